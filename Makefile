@@ -30,10 +30,13 @@ STAGE_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) SDC=$(S
 # $(call stage,OUTPUT,INPUTS,COMMAND): runs COMMAND unless OUTPUT exists and
 # OUTPUT.sha holds the hash of the INPUTS' contents and of COMMAND itself.
 # Contents decide, not file dates, so a checkout or an identical rebuild of
-# an earlier stage does not rerun the stages after it.
+# an earlier stage does not rerun the stages after it. The thread count is
+# left out of the hash, because the stages give the same database with any.
+stage_key = $(subst -threads $(ROUTE_THREADS),,$(subst -threads $(THREADS),,$(filter-out THREADS=%,$(1))))
+
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
-	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { sha256sum $(2); echo '$(call stage_key,$(3))'; } | sha256sum | cut -d' ' -f1 ); \
 	log=$(BUILD_DIR)/logs/$(basename $(notdir $(1))).log; \
 	if [[ -f $(1) && "$$(cat $(1).sha 2>/dev/null)" == "$$hash" ]]; then \
 	  echo "$(1) is up to date"; \
@@ -139,6 +142,47 @@ pictures: finish
 	  $(BUILD_DIR)/reports/congestion_channels.png
 
 # ============================================================================
+# Own checks
+# ============================================================================
+
+# Scan shift through every chain, four-state reset, utilization with the
+# stop and pick paths, and the clock figures, each on the final database.
+# The cases feed each check a bad input that it must reject.
+FINAL    := $(BUILD_DIR)/8_final
+REPORTS  := $(BUILD_DIR)/reports
+
+.PHONY: place-netlist scan-shift four-state targets clocks checks cases
+
+place-netlist: place
+	$(call stage,$(BUILD_DIR)/5_place.v,scripts/write_netlist.tcl $(BUILD_DIR)/5_place.odb,\
+	  INPUT=$(BUILD_DIR)/5_place.odb OUTPUT=$(BUILD_DIR)/5_place.v \
+	  openroad -exit -no_init -threads 1 scripts/write_netlist.tcl)
+
+scan-shift: finish
+	python3 scripts/scan_shift.py $(FINAL).v
+
+four-state: finish
+	python3 scripts/four_state.py $(FINAL).v
+
+targets: finish
+	INPUT=$(FINAL).odb SPEF=$(FINAL).spef openroad -exit -no_init -threads $(THREADS) \
+	  scripts/target_report.tcl | tee $(REPORTS)/targets.rpt
+
+clocks: finish
+	INPUT=$(FINAL).odb SPEF=$(FINAL).spef openroad -exit -no_init -threads $(THREADS) \
+	  scripts/clock_report.tcl | tee $(REPORTS)/final_clocks.rpt
+
+checks: scan-shift four-state targets clocks
+
+cases: place-netlist
+	tests/cases/scan_shift_bad.sh $(BUILD_DIR)/5_place.v
+	tests/cases/four_state_reset_tied.sh $(BUILD_DIR)/5_place.v
+	status=0; \
+	INPUT=$(BUILD_DIR)/5_place.odb EXTRA_SDC=tests/cases/target_report_tight.sdc \
+	  openroad -exit -no_init -threads $(THREADS) scripts/target_report.tcl || status=$$?; \
+	[[ $$status -eq 1 ]] || { echo "target_report: exit $$status where 1 was expected"; exit 1; }
+
+# ============================================================================
 # Checks and sign-off
 # ============================================================================
 
@@ -153,12 +197,15 @@ bench:
 # Global placement and the checks that CI holds it to: floorplan and scan
 # targets, legal macros, connected supplies, then every constraint against
 # the placed database in every mode.
-ci-flow: place
+ci-flow: place-netlist
 	ODB=$(BUILD_DIR)/5_place.odb FLOW_DIR=$(FLOW_DIR) \
 	  openroad -python -exit -no_init scripts/check_floorplan.py
 	$(STAGE_ENV) INPUT=$(BUILD_DIR)/5_place.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_place.tcl
 	signoff run $(CONFIG) --early $(BUILD_DIR)/5_place.odb
+	python3 scripts/scan_shift.py $(BUILD_DIR)/5_place.v
+	python3 scripts/four_state.py $(BUILD_DIR)/5_place.v
+	$(MAKE) cases
 
 ci: bench ci-flow
 
@@ -166,9 +213,14 @@ ci: bench ci-flow
 FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route finish,\
                  $(if $(wildcard $(FLOW_DIR)/$(name).tcl),$(name)))
 
+# The own checks run even when the command fails, and either failing
+# fails the target.
 signoff:
 	$(MAKE) $(lastword $(FLOW_STAGES))
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -77,9 +77,38 @@ global_route \
   -allow_congestion \
   -verbose
 
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Routed wires are longer than the placement estimate, so slew, capacitance
+# and hold are repaired again here, with test_mode free for slew as at
+# placement. Each repair is legalized and its nets routed again
+# incrementally.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/../scripts/clock_report.tcl
 set report [open $report_dir/global_route.rpt w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    puts $report [format "%-28s %10.3f ns" "before repair, worst $side, $corner" [worst_corner_slack $corner $side]]
+  }
+}
+
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   foreach side {max min} {
     puts $report [format "%-28s %10.3f ns" "worst $side slack, $corner" [worst_corner_slack $corner $side]]
@@ -100,11 +129,18 @@ check_placement
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -droute_end_iter      30 \
-  -output_drc           $report_dir/route_drc.rpt \
-  -verbose              1
+set route_args [list -droute_end_iter 30 -output_drc $report_dir/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 
+# Diodes for the nets that still break the ratio on their routed wires,
+# and the router again on what they touched.
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  global_connect
+  detailed_route {*}$route_args
+  incr antenna_round
+}
 check_antennas -report_file $report_dir/antenna.rpt
 write_db $::env(OUTPUT)
 

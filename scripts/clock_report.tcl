@@ -38,6 +38,20 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+# Clock pin of the register that launches a path, whose startpoint the
+# timer gives as the output pin.
+proc launch_clock_pin {end} {
+  set start [get_property $end startpoint]
+  if {[get_property $start is_register_clock] == 1} {
+    return $start
+  }
+  set cell [get_cells -quiet -of_objects $start]
+  if {$cell eq ""} {
+    return ""
+  }
+  return [get_pins -quiet [get_full_name $cell]/CLK]
+}
+
 proc register_clock_mean {clock corner side} {
   sta::worst_slack_cmd max
   set total 0.0
@@ -120,6 +134,74 @@ proc write_clock_report {filename} {
     }
     puts $out [format "%-8s %-40s %10.3f" $corner "hold slack at macro DIN and ADDR, worst" $worst]
     puts $out [format "%-8s %-40s %10d" $corner "macro DIN and ADDR pins failing hold" $failing]
+  }
+
+  # crossing registers, launch to capture, both directions
+  foreach corner {slow fast} {
+    foreach {from to} {clk_core clk_reg clk_reg clk_core} {
+      set errors {}
+      foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                     -scenes $corner -group_path_count 100000 -endpoint_path_count 1] {
+        set start_pin [launch_clock_pin $end]
+        set end_pin [get_property $end endpoint_clock_pin]
+        if {$start_pin eq "" || $end_pin eq ""} continue
+        lappend errors [expr {([pin_clock_arrival $end_pin $corner max] - [pin_clock_arrival $start_pin $corner max]) * 1e9}]
+      }
+      if {[llength $errors] == 0} {
+        error "no register paths from $from to $to at corner $corner"
+      }
+      set mean [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+      set worst [tcl::mathfunc::max {*}[lmap value $errors {expr {abs($value)}}]]
+      puts $out [format "%-8s %-40s %10.3f" $corner "phase error $from to $to, mean" $mean]
+      puts $out [format "%-8s %-40s %10.3f" $corner "phase error $from to $to, worst" $worst]
+      puts $out [format "%-8s %-40s %10d" $corner "register paths $from to $to" [llength $errors]]
+    }
+  }
+
+  # port registers by die edge, against their clock's mean arrival
+  set edges {
+    west  {acq_valid acq_trigger acq_data[*] acq_stop}
+    east  {dfi_*}
+    north {host_*}
+    south {axi_* irq}
+  }
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_reg} {
+      set arrivals {}
+      foreach pin [register_clock_pins $clock] {
+        lappend arrivals [pin_clock_arrival $pin $corner max]
+      }
+      set clock_mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    foreach {edge patterns} $edges {
+      set ports [get_ports $patterns]
+      set clock_pins {}
+      foreach end [find_timing_paths -to $ports -path_delay max -scenes $corner \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        lappend clock_pins [launch_clock_pin $end]
+      }
+      foreach end [find_timing_paths -from $ports -path_delay max -scenes $corner \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        lappend clock_pins [get_property $end endpoint_clock_pin]
+      }
+      set low 1.0
+      set high -1.0
+      set count 0
+      foreach pin [lsort -unique $clock_pins] {
+        if {$pin eq "" || [get_property $pin is_register_clock] != 1} continue
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        set offset [expr {([pin_clock_arrival $pin $corner max] - $clock_mean($clock)) * 1e9}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+        incr count
+      }
+      if {$count == 0} {
+        error "no port registers on the $edge edge at corner $corner"
+      }
+      puts $out [format "%-8s %-40s %10.3f" $corner "$edge port registers from mean, least" $low]
+      puts $out [format "%-8s %-40s %10.3f" $corner "$edge port registers from mean, most" $high]
+      puts $out [format "%-8s %-40s %10d" $corner "$edge port registers" $count]
+    }
   }
 
   set delay_cells 0

@@ -1,0 +1,117 @@
+# ============================================================================
+# target_report.tcl
+# Utilization, stop path and pick path against targets
+# ============================================================================
+
+# INPUT=build/rmc_top/8_final.odb [SPEF=build/rmc_top/8_final.spef] \
+#   [EXTRA_SDC=file] openroad -exit -no_init scripts/target_report.tcl
+# Exits 1 on a missed target and on anything it cannot find.
+
+set script_dir [file dirname [file normalize [info script]]]
+set ::env(FLOW_DIR) [file join [file dirname $script_dir] flow]
+source $::env(FLOW_DIR)/common.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set misses {}
+
+proc report_line {name value unit} {
+  puts [format "%-44s %12s %s" $name $value $unit]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# The keep-out is the hard placement blockage. Fill and decap cells are
+# left out, as at the floorplan.
+set keepout ""
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    if {$keepout ne ""} {
+      error "more than one hard placement blockage"
+    }
+    set keepout [$blockage getBBox]
+  }
+}
+if {$keepout eq ""} {
+  error "no hard placement blockage marks the keep-out"
+}
+
+set core [$block getCoreArea]
+set overlap_x [expr {max(0, min([$core xMax], [$keepout xMax]) - max([$core xMin], [$keepout xMin]))}]
+set overlap_y [expr {max(0, min([$core yMax], [$keepout yMax]) - max([$core yMin], [$keepout yMin]))}]
+set free [expr {double([$core dx]) * [$core dy] - double($overlap_x) * $overlap_y}]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set to_um2 [expr {1.0 / ($dbu * $dbu)}]
+report_line "core less keep-out" [format %.0f [expr {$free * $to_um2}]] um2
+report_line "standard cells, fill and decap excluded" [format %.0f [expr {$cell_area * $to_um2}]] um2
+report_line "macros" [format %.0f [expr {$macro_area * $to_um2}]] um2
+report_line "utilization over the core less the keep-out" \
+  [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free}]] %
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+set ::sdc_mode func
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+read_sdc [file join [file dirname $script_dir] flow sdc rmc_top.sdc]
+if {[info exists ::env(EXTRA_SDC)]} {
+  read_sdc $::env(EXTRA_SDC)
+}
+if {[info exists ::env(SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  report_line "parasitics" extracted ""
+} else {
+  estimate_parasitics -placement
+  report_line "parasitics" "placement estimate" ""
+}
+
+# Worst setup slack of the paths that a list of options selects.
+proc worst_path_slack {name args} {
+  set ends [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no timed path for $name"
+  }
+  set slack [expr {[[lindex $ends 0] slack] * 1e9}]
+  report_line "setup slack, slow, $name" [format %.3f $slack] ns
+  if {$slack < 0} {
+    lappend ::misses $name
+  }
+}
+
+# stop: the free count to the stop register, and that register to the pin
+set stop_register [get_cells u_ingress.stop_q*]
+if {[llength $stop_register] != 1} {
+  error "expected one stop register, found [llength $stop_register]"
+}
+worst_path_slack "free count to stop register" -to [get_pins [get_full_name $stop_register]/D]
+worst_path_slack "stop register to acq_stop" -from $stop_register -to [get_ports acq_stop]
+
+# pick: through the scheduler's row and column choice
+set pick_nets [get_nets -quiet {u_sched.row_pick[*] u_sched.col_pick[*]}]
+if {[llength $pick_nets] != 8} {
+  error "expected 8 pick nets, found [llength $pick_nets]"
+}
+worst_path_slack "scheduler pick" -through $pick_nets
+
+if {[llength $misses] > 0} {
+  puts "target_report: MISSED [join $misses {, }]"
+  exit 1
+}
+puts "target_report: PASS"
