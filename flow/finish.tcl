@@ -36,14 +36,19 @@ write_def $final.def
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit ships one set of extraction rules, so both corners read the
-# same SPEF here. Sign-off extracts its own corners.
+# The kit ships one set of nominal extraction rules. The hand-off SPEF is
+# nominal, and the reports here read its capacitance times 1.12 at the slow
+# corner and 0.88 at the fast one, as sign-off does.
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $final.slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $final.fast.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $final.spef
+  read_spef -corner $corner $final.$corner.spef
 }
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ foreach master $sram_masters {
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $final.spef
+read_spef $final.$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing model

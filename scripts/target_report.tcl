@@ -3,7 +3,7 @@
 # Utilization, stop path and pick path against targets
 # ============================================================================
 
-# INPUT=build/rmc_top/8_final.odb [SPEF=build/rmc_top/8_final.spef] \
+# INPUT=build/rmc_top/8_final.odb [SPEF=build/rmc_top/8_final.CORNER.spef] \
 #   [EXTRA_SDC=file] openroad -exit -no_init scripts/target_report.tcl
 # Exits 1 on a missed target and on anything it cannot find.
 
@@ -74,7 +74,7 @@ if {[info exists ::env(EXTRA_SDC)]} {
 }
 if {[info exists ::env(SPEF)]} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]
   }
   report_line "parasitics" extracted ""
 } else {
