@@ -366,7 +366,9 @@ written once tier one holds all of its rows, so the drain waits for a full
 
 A short block ends a block before its 2 KB boundary. Its length is rounded up
 to 64 bytes. Bytes of the last beat beyond the data are masked with
-``dfi_wrdata_mask`` and keep their old DRAM contents. The next block starts at
+``dfi_wrdata_mask`` and keep their old DRAM contents. When the data ends half
+way through a beat, the masked upper half carries the first 16 bytes of the
+block's final row, which the gearbox still holds. The next block starts at
 the next 2 KB boundary, with the next row.
 
 5.2 Flush

@@ -45,6 +45,7 @@ module rmc_model;
   longint short_end   = -1;
   bit     stream_error = 1'b0;
   longint writes_seen  = 0;
+  longint padding_checked = 0;
   longint flush_requests = 0;
   longint flush_base     = 0;
   longint short_blocks   = 0;
@@ -459,6 +460,20 @@ module rmc_model;
                            address, i, row, index, data[8*i +: 8], expected[8*i +: 8]));
           mismatches++;
         end
+      end
+    end
+
+    // The masked half of a short block's last beat is checked as well. The
+    // gearbox fills it from the tier-one capture register, which holds the
+    // final row until the next read, so other bytes mean a stray capture.
+    if (!missing && short_end == address + 16) begin
+      longint final_row;
+      final_row = runs[$].first_row + wrap(short_end - runs[$].base) / ROW_BYTES - 1;
+      if (final_row >= 0 && final_row < rows.size()) begin
+        padding_checked++;
+        if (data[255:128] !== rows[final_row][127:0])
+          fail($sformatf("WRITE 0x%07h masked half: 0x%032h, expected the head of row %0d, 0x%032h",
+                         address, data[255:128], final_row, rows[final_row][127:0]));
       end
     end
 
