@@ -431,6 +431,26 @@ to it from its TopMetal1 pins down. The drop in the chip's TopMetal2 belongs
 to the chip's budget. The integration notes state this split, and the
 feed-point pitch is set at the first IR run.
 
+3.6 RTL freeze
+--------------
+
+The RTL is frozen at commit 0886ad5, the last change to rtl/ and design.json
+before the first whole sign-off run, which called for no RTL change. The
+outline is frozen with it, as listed below.
+
+====================================== ======================
+Quantity                               Value
+====================================== ======================
+Die                                    2,910.24 x 1,942.92 um
+Core, lower left corner at             10.08, 11.34 um
+Core                                   2,890.08 x 1,920.24 um
+Keep-out, northwest corner of the die  582.24 x 487.62 um
+====================================== ======================
+
+From the freeze on, a change to the RTL needs a reason from a report, a
+review finding or a failing test, stated in its commit message, and coverage
+is part of every CI run.
+
 4 Operation
 ===========
 
