@@ -78,7 +78,11 @@ Two variants of the script, which were not committed, took up the wires of
 every net. Incremental global routing of all of them did not finish in ten
 minutes. Routing the whole design again on new guides finished clean, but
 the new wires left setup at -5.467 ns and recovery at -1.591 ns, far worse
-than the routed database. Commit 8ad04d9 takes the
+than the routed database. A third variant, also not committed, took up
+the wires of the nets that the router named and ran it again. Each of nine
+runs named 9 to 41 new nets. Taking up every net at a port or SRAM pin
+(5,052 nets) let the router read the database, but its first two iterations
+held about 500,000 violations, so it was stopped. Commit 8ad04d9 takes the
 stage out of the flow, and the results below are those of the routed
 database without it.
 

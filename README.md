@@ -48,6 +48,7 @@ that `make finish` builds at commit 8ad04d9.
 | Scan shift, 16 chains of the final netlist | pass | pass | 8ad04d9, `make scan-shift` |
 | Four-state reset, final netlist (Icarus) | no unknown control output | pass | 8ad04d9, `make four-state` |
 | Floorplan and scan targets | 8 checks | 8 pass | CI, `scripts/check_floorplan.py` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built, slow and fast Liberty | 8ad04d9, `make views` |
 
 ## RTL freeze
 
@@ -68,9 +69,12 @@ four-state, target and clock reports, and CI.
 Open: the timing, electrical and clock-slew misses of the routed database,
 which repair at global route read as met; the NW.b1 DRC markers, whose fix
 (a 2 um vertical row halo) needs a rebuild from the floorplan; one surviving
-mutant in each draw (runs/second_pass.rst names them); the hand-off views of
-this pass. The ECO stage on the routed database did not route back cleanly
-(runs/second_pass.rst, section 3).
+mutant in each draw (runs/second_pass.rst names them). The ECO stage on the
+routed database did not route back cleanly in three variants
+(runs/second_pass.rst, section 3). `make views` built the hand-off views of
+this database (GDS, LEF, Liberty at the slow and fast corners, each in a
+session of its own, netlist, SPEF and SDC); no typical-corner Liberty is
+written.
 
 ## Tools
 
