@@ -175,6 +175,10 @@ Mutant       Change                           Why it survives
              stuck in u_drain.u_blocks        entry 1, which no run reaches
 ============ ================================ ============================================
 
+``make signoff`` at commit c929bc7 found every stage up to date from the
+committed scripts, ran the whole sign-off run again (SIGNOFF OPEN, 26 checks
+passed, with the record now present) and the own checks, which passed.
+
 7 Next pass
 ===========
 

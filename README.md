@@ -15,7 +15,10 @@ whole sign-off run (`signoff run signoff/rmc_top.toml --record`, run
 signoff_final, both modes, slow, typical and fast corners, every check) left
 slack, electrical, clock-pin slew and one DRC rule open. Each miss stands in
 [signoff/pending](signoff/pending) with its figure and cause, and
-[runs/second_pass.rst](runs/second_pass.rst) records the pass.
+[runs/second_pass.rst](runs/second_pass.rst) records the pass. `make signoff`
+at commit c929bc7 found every stage up to date from the committed scripts,
+ended with SIGNOFF OPEN (26 checks passed; drc, slack, clocks and electrical
+open) and passed the own checks.
 
 ## Targets and measured results
 
