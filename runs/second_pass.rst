@@ -151,6 +151,10 @@ Port registers from the mean, south            -0.153 to +0.043   -0.065 to +0.0
 Hold at macro DIN and ADDR, worst              +0.035             -0.050
 ============================================== ================== ==================
 
+``make signoff`` at commit c929bc7 found every stage up to date from the
+committed scripts, ran the whole sign-off run again (SIGNOFF OPEN, 26 checks
+passed, with the record now present) and the own checks, which passed.
+
 6 Mutants
 =========
 
@@ -174,10 +178,6 @@ Mutant       Change                           Why it survives
 98 (control) ``units_q`` write condition      a short block's size rewritten in queue
              stuck in u_drain.u_blocks        entry 1, which no run reaches
 ============ ================================ ============================================
-
-``make signoff`` at commit c929bc7 found every stage up to date from the
-committed scripts, ran the whole sign-off run again (SIGNOFF OPEN, 26 checks
-passed, with the record now present) and the own checks, which passed.
 
 7 Next pass
 ===========
