@@ -181,9 +181,11 @@ command outputs and the address and bank of phases with ``dfi_cs_n`` = 1 are
 2:0 at 0, and address bit 10 at 0 (no auto-precharge).
 
 The data of a WRITE issued in cycle *t* are driven in cycle *t* + 2 with
-``dfi_wrdata_en`` = 1. ``dfi_rddata_en`` is 1 in cycle *t* + 2 for a READ in
-cycle *t*. The PHY returns read bursts in order with ``dfi_rddata_valid``, at
-most 16 cycles after the READ.
+``dfi_wrdata_en`` = 1. ``dfi_wrdata`` and ``dfi_wrdata_mask`` are undefined
+while ``dfi_wrdata_en`` is 0, and can be unknown in simulation until the
+first WRITE after power-up. ``dfi_rddata_en`` is 1 in cycle *t* + 2 for a
+READ in cycle *t*. The PHY returns read bursts in order with
+``dfi_rddata_valid``, at most 16 cycles after the READ.
 
 DRAM addresses are byte addresses of 29 bits. Bits 28:15 select the row,
 14:12 the bank and 11:0 the byte within the 4 KB row of the two x16 devices.
@@ -225,6 +227,8 @@ host_rd_last     out   1       last beat of a request
 A request reads consecutive beats. Beat addresses wrap from 2^24 - 1 to 0.
 Beats return in request order and, within a request, in address order. Every
 beat returns the DRAM contents at the time of its READ command.
+``host_rd_data`` is undefined while ``host_rd_valid`` is 0, and can be unknown
+in simulation until the first beat after power-up.
 
 A beat whose address lies in the uncommitted range, from COMMITTED up to but
 not including WRITE_ADDR (both as beat addresses, modulo 2^24), is held until

@@ -163,9 +163,9 @@ Each domain has its own active-low reset pin, which enters through
 ``reset_sync`` instances of two register stages. Assertion and release are
 both synchronized, so a domain reset changes only right after a clock edge of
 its domain, and no register of either domain samples a flop that is being
-reset mid-cycle. All other registers use asynchronous reset pins driven by
-these synchronized resets. With ``test_mode`` at 1 every synchronizer is
-bypassed and the pin drives its reset directly.
+reset mid-cycle. Every other register that has a reset uses an asynchronous
+reset pin driven by these synchronized resets. With ``test_mode`` at 1 every
+synchronizer is bypassed and the pin drives its reset directly.
 
 The core reset passes two synchronizers in series. The first
 (``u_command_reset``) resets the DFI command registers, so DRAM commands stop,
@@ -198,6 +198,48 @@ toggles, receiving toggles, held request and response data) is reset by
 domain thus clears both ends of a handshake together, and no toggle is
 replayed or invented. The clk_core copy of the configuration registers is
 reset by the register reset.
+
+A register is reset only where its value after reset matters. Control state,
+valid bits, pointers, counters, handshake toggles, flags and configuration
+registers are reset, and so is every register whose reset value can reach a
+control output. Data registers that are always loaded before they are read,
+under a valid, an enable or a pointer that is itself reset, have no reset.
+They use the same flop cells as the others with RESET_B tied high, and hold
+an unknown value in simulation until their first load. This takes the core
+reset net from 9,728 flops down to 1,869. The data outputs
+``dfi_wrdata``, ``dfi_wrdata_mask`` and ``host_rd_data`` can then be unknown
+before their first load, which the interface specification allows because
+they are undefined while ``dfi_wrdata_en`` and ``host_rd_valid`` are 0.
+
+The registers of each unit are listed below, with the flop counts of the
+synthesized netlist at STAGE_DEPTH 6.
+
+=============== =========================================== ========================================= ===== ========
+Unit            With reset                                  Without reset                             Reset No reset
+=============== =========================================== ========================================= ===== ========
+acq_ingress     stop, time base, port valid and trigger,    port data, two write data stages, trigger 180   1,277
+                segment state and counters, write pointer,  time of the open segment, segment-end
+                fill level, segment-end valid, dropped      record
+                counters
+tier1_ctrl      write plan                                  none                                      22    0
+tier1_lane (x6) macro control and address, group select,    write data, read capture                  156   768
+                capture enable
+drain           read pipeline and pointers, block forming,  gearbox leftover unit and parked beats,   399   1,872
+                credit, gearbox and queue pointers, block   boundary queue entries, descriptor words
+                queue, descriptor control and count, flush
+write staging   slot pointers, count, full and empty        entries                                   17    1,728
+dram_sched      sequencer, command queue, bank and rank     write data and mask                       754   288
+                timers, read credit, COMMITTED, DFI
+                command registers, data-phase valid bits
+readback        request, hold and release, last-beat flags, read staging entries, host beat data      188   1,798
+                read staging pointers, host beat valid and
+                last
+desc_store      macro control and address, read valid       write data, read data                     14    128
+core_regs       all                                         none                                      256   0
+reg_file        all                                         none                                      201   0
+reset_sync (x3) none                                        synchronizer stages                       0     6
+Total                                                                                                 2,187 7,865
+=============== =========================================== ========================================= ===== ========
 
 The effect of each reset is given in the interface specification, section 2.2.
 Its minimum length must cover the synchronizer stages and the longest pipeline

@@ -133,12 +133,8 @@ module acq_ingress (
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_q <= '0;
-    end else begin
-      data_q <= acq_data;
-    end
+  always_ff @(posedge port_clk) begin
+    data_q <= acq_data;
   end
 
   // ==========================================================================
@@ -193,7 +189,6 @@ module acq_ingress (
       seg_left_q     <= '0;
       seg_stored_q   <= '0;
       seg_overflow_q <= 1'b0;
-      seg_time_q     <= '0;
       pending_q      <= '0;
       write_ptr_q    <= '0;
       used_q         <= '0;
@@ -212,7 +207,6 @@ module acq_ingress (
         seg_left_q     <= seg_length_q - 16'd1;
         seg_stored_q   <= 16'(store);
         seg_overflow_q <= drop;
-        seg_time_q     <= time_q;
       end else if (member) begin
         in_seg_q       <= ~last_row;
         seg_left_q     <= seg_left_q - 16'd1;
@@ -231,6 +225,13 @@ module acq_ingress (
     end
   end
 
+  // trigger time of the open segment
+  always_ff @(posedge clk) begin
+    if (start) begin
+      seg_time_q <= time_q;
+    end
+  end
+
   assign status_recording = in_seg_q;
 
   // ==========================================================================
@@ -239,21 +240,19 @@ module acq_ingress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_end_valid     <= 1'b0;
-      seg_end_ptr       <= '0;
-      seg_end_rows      <= '0;
-      seg_end_time      <= '0;
-      seg_end_overflow  <= 1'b0;
-      seg_end_truncated <= 1'b0;
+      seg_end_valid <= 1'b0;
     end else begin
       seg_end_valid <= end_normal | end_truncated;
-      if (end_normal || end_truncated) begin
-        seg_end_ptr       <= write_ptr_q + 11'(store);
-        seg_end_rows      <= (start ? 16'd0 : seg_stored_q) + 16'(store);
-        seg_end_time      <= start ? time_q : seg_time_q;
-        seg_end_overflow  <= (~start & seg_overflow_q) | drop;
-        seg_end_truncated <= end_truncated;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_normal || end_truncated) begin
+      seg_end_ptr       <= write_ptr_q + 11'(store);
+      seg_end_rows      <= (start ? 16'd0 : seg_stored_q) + 16'(store);
+      seg_end_time      <= start ? time_q : seg_time_q;
+      seg_end_overflow  <= (~start & seg_overflow_q) | drop;
+      seg_end_truncated <= end_truncated;
     end
   end
 
@@ -286,12 +285,8 @@ module acq_ingress (
     .gated_clk   (stage2_clk)
   );
 
-  always_ff @(posedge stage2_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_s2_q <= '0;
-    end else begin
-      data_s2_q <= data_q;
-    end
+  always_ff @(posedge stage2_clk) begin
+    data_s2_q <= data_q;
   end
 
   clock_gate u_stage3_gate (
@@ -301,12 +296,8 @@ module acq_ingress (
     .gated_clk   (stage3_clk)
   );
 
-  always_ff @(posedge stage3_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= '0;
-    end else begin
-      write_data <= data_s2_q;
-    end
+  always_ff @(posedge stage3_clk) begin
+    write_data <= data_s2_q;
   end
 
   // ==========================================================================

@@ -45,16 +45,18 @@ module desc_store (
       write_q  <= 1'b0;
       read_q   <= 1'b0;
       addr_q   <= '0;
-      wdata_q  <= '0;
     end else begin
       ready_q  <= 1'b1;
       enable_q <= desc_wr_valid | read_accept;
       write_q  <= desc_wr_valid;
       read_q   <= read_accept;
       addr_q   <= desc_wr_valid ? desc_wr_addr : desc_rd_addr;
-      if (desc_wr_valid) begin
-        wdata_q <= desc_wr_data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_wr_valid) begin
+      wdata_q <= desc_wr_data;
     end
   end
 
@@ -80,13 +82,15 @@ module desc_store (
     if (!rst_n) begin
       read_done_q        <= 1'b0;
       desc_rd_data_valid <= 1'b0;
-      desc_rd_data       <= '0;
     end else begin
       read_done_q        <= read_q;
       desc_rd_data_valid <= read_done_q;
-      if (read_done_q) begin
-        desc_rd_data <= dout;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done_q) begin
+      desc_rd_data <= dout;
     end
   end
 

@@ -456,10 +456,8 @@ module drain #(
       desc_second_q   <= 1'b0;
       desc_finish_q   <= 1'b0;
       desc_entry_q    <= '0;
-      desc_word1_q    <= '0;
       desc_wr_valid   <= 1'b0;
       desc_wr_addr    <= '0;
-      desc_wr_data    <= '0;
       desc_count      <= '0;
       seg_any_q       <= 1'b0;
       last_end_ptr_q  <= '0;
@@ -485,13 +483,10 @@ module drain #(
       desc_finish_q <= desc_second_q;
       desc_wr_valid <= take | desc_second_q;
       if (take) begin
-        desc_entry_q  <= desc_count[6:0];
-        desc_wr_addr  <= {desc_count[6:0], 1'b0};
-        desc_wr_data  <= {10'd0, seg_length, 3'd0, seg_start_q, 4'd0};
-        desc_word1_q  <= {14'd0, head_truncated, head_overflow, head_time};
+        desc_entry_q <= desc_count[6:0];
+        desc_wr_addr <= {desc_count[6:0], 1'b0};
       end else if (desc_second_q) begin
-        desc_wr_addr  <= {desc_entry_q, 1'b1};
-        desc_wr_data  <= desc_word1_q;
+        desc_wr_addr <= {desc_entry_q, 1'b1};
       end
       if (desc_second_q) begin
         desc_count <= desc_count + 16'd1;
@@ -504,6 +499,16 @@ module drain #(
       if (desc_second_q) begin
         last_end_addr_q <= seg_end_addr;
       end
+    end
+  end
+
+  // descriptor words
+  always_ff @(posedge clk) begin
+    if (take) begin
+      desc_wr_data <= {10'd0, seg_length, 3'd0, seg_start_q, 4'd0};
+      desc_word1_q <= {14'd0, head_truncated, head_overflow, head_time};
+    end else if (desc_second_q) begin
+      desc_wr_data <= desc_word1_q;
     end
   end
 

@@ -61,12 +61,8 @@ module drain_boundary_queue #(
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= push_entry;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_entry;
     end
 
     assign entries[i] = entry_q;

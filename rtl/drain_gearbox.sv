@@ -84,12 +84,8 @@ module drain_gearbox #(
     .gated_clk   (left_clk)
   );
 
-  always_ff @(posedge left_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      left_unit_q <= '0;
-    end else begin
-      left_unit_q <= row_data[383:256];
-    end
+  always_ff @(posedge left_clk) begin
+    left_unit_q <= row_data[383:256];
   end
 
   // ==========================================================================
@@ -174,12 +170,8 @@ module drain_gearbox #(
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= load_first ? store_first : second_beat;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_q <= load_first ? store_first : second_beat;
     end
 
     assign selected[i] = {256{read_slot_q[i]}} & entry_q;

@@ -677,14 +677,9 @@ module dram_sched
     .gated_clk   (wrdata_clk)
   );
 
-  always_ff @(posedge wrdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wrdata_q <= '0;
-      wrmask_q <= '0;
-    end else begin
-      wrdata_q <= wr_stage_data[BEAT_BITS-1:0];
-      wrmask_q <= wr_stage_data[BEAT_BITS+31:BEAT_BITS];
-    end
+  always_ff @(posedge wrdata_clk) begin
+    wrdata_q <= wr_stage_data[BEAT_BITS-1:0];
+    wrmask_q <= wr_stage_data[BEAT_BITS+31:BEAT_BITS];
   end
 
   assign wr_stage_pop    = write_q2;

@@ -272,12 +272,14 @@ module readback
     .gated_clk   (beat_clk)
   );
 
+  always_ff @(posedge beat_clk) begin
+    beat_data_q <= stage_head[BEAT_BITS-1:0];
+  end
+
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_data_q <= '0;
       beat_last_q <= 1'b0;
     end else begin
-      beat_data_q <= stage_head[BEAT_BITS-1:0];
       beat_last_q <= stage_head[BEAT_BITS];
     end
   end

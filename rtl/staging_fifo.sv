@@ -50,12 +50,8 @@ module staging_fifo #(
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= push_data;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
     end
 
     assign selected[i] = {WIDTH{read_slot[i]}} & entry_q;

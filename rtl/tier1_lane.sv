@@ -69,12 +69,8 @@ module tier1_lane (
     .gated_clk   (write_clk)
   );
 
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data_q <= '0;
-    end else begin
-      write_data_q <= write_data;
-    end
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_data;
   end
 
   // ==========================================================================
@@ -131,12 +127,8 @@ module tier1_lane (
     .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= select_b_q ? b_dout : a_dout;
-    end
+  always_ff @(posedge capture_clk) begin
+    read_data <= select_b_q ? b_dout : a_dout;
   end
 
 endmodule
