@@ -122,12 +122,20 @@ VIEWS_DIR := $(BUILD_DIR)/views
 
 views: finish
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_slow.lib,\
-	  $(FLOW_DIR)/views.tcl $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
 	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call stage,$(VIEWS_DIR)/$(DESIGN)_typ.lib,\
+	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=typ \
+	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
-	  $(FLOW_DIR)/views.tcl $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
 	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast \
+	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call stage,$(VIEWS_DIR)/$(DESIGN)_shift.sdc,\
+	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/shift.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=shift \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
 
 # layout and the macro channels' global-route congestion, for the documents

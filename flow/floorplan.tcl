@@ -58,32 +58,16 @@ set cell_area [expr {($netlist_area + $scan_area) * (1.0 + $placement_repair)}]
 # ----------------------------------------------------------------------------
 
 # The outline is 3:2 and the keep-out takes the northwest fifth of its width
-# and quarter of its height. Cells and macros after placement fill 53 % of
-# the core less the keep-out.
-set aspect      1.5
-set utilization 0.53
+# and quarter of its height.
 set core_x      10.08
 set core_y      11.34
 set site_width  0.48
 set row_height  3.78
 
-# smallest outline whose core less the keep-out holds the planned area
-set free_area [expr {($cell_area + $macro_area) / $utilization}]
-set low  100.0
-set high 20000.0
-while {$high - $low > 0.01} {
-  set width  [expr {($low + $high) / 2.0}]
-  set height [expr {$width / $aspect}]
-  set core   [expr {($width - 2 * $core_x) * ($height - 2 * $core_y)}]
-  set inside [expr {($width / 5.0 - $core_x) * ($height / 4.0 - $core_y)}]
-  if {$core - $inside < $free_area} {
-    set low $width
-  } else {
-    set high $width
-  }
-}
-set die_width   [expr {2 * $core_x + [snap_up [expr {$high - 2 * $core_x}] $site_width]}]
-set die_height  [expr {2 * $core_y + [snap_up [expr {$high / $aspect - 2 * $core_y}] $row_height]}]
+# The outline was sized at RTL freeze as the smallest 3:2 die whose core less
+# the keep-out held the planned area at 53 %, and is fixed from then on.
+set die_width   2910.24
+set die_height  1942.92
 set core_right  [expr {$die_width - $core_x}]
 set core_top    [expr {$die_height - $core_y}]
 
@@ -241,8 +225,11 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
 place_sram $desc_macro [lindex $column_x 1] [snap_down [expr {$core_top - $desc_height}] 0.005] R0
 
 # Rows under macros go, with a halo for pin access, and so do the slivers
-# between the keep-out and the west column.
-cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 40.0
+# between the keep-out and the west column. The SRAMs' n-well reaches their
+# top edge, so the vertical halo is 2 um: at 1 um a mirrored row above an
+# unflipped macro left 1.08 um of p-well between the n-wells (NW.b1 wants
+# 1.8 um).
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 40.0
 
 # The whole array is a soft blockage. The placer then keeps other logic out
 # of the channels, which place.tcl fills with the lanes' own cells, and out

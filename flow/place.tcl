@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
@@ -130,6 +131,57 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
 puts "lane channels: [llength $held] cells held in place"
 
 # ----------------------------------------------------------------------------
+# Host request registers
+# ----------------------------------------------------------------------------
+
+# The host link's 4.5 ns input budget leaves about 3.8 ns inside the block,
+# and the readback's request registers had been placed by their fanout,
+# about 1 mm from the north pins (-0.32 ns at the first sign-off). The
+# registers that host inputs reach through at most three gates, and those
+# gates, are held to a band under the host pins.
+set host_cells [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match host_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set front [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $host_cells $inst]} continue
+        dict set host_cells $inst 1
+        if {[[$inst getMaster] isSequential] || $depth == 3} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {[string match host_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend pin_xs [$box xMin]
+  }
+}
+set die_box [$block getDieArea]
+set band [ord::microns_to_dbu 80.0]
+set core_box [$block getCoreArea]
+set host_region [odb::dbRegion_create $block host_inputs]
+odb::dbBox_create $host_region \
+  [expr {[tcl::mathfunc::min {*}$pin_xs] - $band}] [expr {[$core_box yMax] - $band}] \
+  [expr {[tcl::mathfunc::max {*}$pin_xs] + $band}] [$core_box yMax]
+dict for {inst flag} $host_cells {
+  $host_region addInst $inst
+}
+puts "host inputs: [dict size $host_cells] cells held under the north pins"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -137,8 +189,33 @@ puts "lane channels: [llength $held] cells held in place"
 # netlist it left the core clock's worst functional slack at -0.11 ns,
 # against -26.5 ns without, where minimum gates of the drain ended up
 # driving wires across the die. Scan is not stitched yet, so the shift
-# paths do not steer it.
+# paths do not steer it. It keeps the buffers that it adds, so the reset
+# nets are kept from it and get their trees after it.
+set reset_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set reset_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set reset_pins 0
+      break
+    }
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr reset_pins
+    }
+  }
+  if {$reset_pins > 64} {
+    lappend reset_nets $net
+  }
+}
+
+foreach net $reset_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -timing_driven
+foreach net $reset_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -149,10 +226,63 @@ foreach inst $held {
 
 source $::env(FLOW_DIR)/scan_chains.tcl
 
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
 # Synthesis leaves a single tie cell for each constant value, with the
-# macros' unused inputs on it. Every tied pin gets a tie cell beside it.
-repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+# macros' unused inputs and the reset pins of registers without a reset on
+# it. The pins of each value are shared out in 30 um squares, at most 8 to
+# a tie cell (the fanout limit), and each cell is set at the centre of its
+# pins, so that the lane channels keep their rows for the lanes' logic. The
+# synthesis cell takes the first group, because destroying cells here left
+# the timer's network broken for repair_design (ORD-2008).
+set tie_square [ord::microns_to_dbu 30.0]
+set tie_cells 0
+foreach {master_name pin_name} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set master [$db findMaster $master_name]
+  set pins 0
+  set cells 0
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master || [string match tie_cell_* [$tie getName]]} continue
+    set tie_net [[$tie findITerm $pin_name] getNet]
+    if {$tie_net eq "NULL"} continue
+    set squares [dict create]
+    foreach iterm [$tie_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend squares [list [expr {$x / $tie_square}] [expr {$y / $tie_square}]] [list $iterm $x $y]
+      incr pins
+    }
+    set first 1
+    dict for {square points} $squares {
+      for {set start 0} {$start < [llength $points]} {incr start 8} {
+        set group [lrange $points $start [expr {$start + 7}]]
+        set x [expr {round([mean [lmap point $group {lindex $point 1}]])}]
+        set y [expr {round([mean [lmap point $group {lindex $point 2}]])}]
+        if {$first} {
+          set cell $tie
+          set first 0
+        } else {
+          set cell [odb::dbInst_create $block $master "tie_cell_$tie_cells"]
+          set net [odb::dbNet_create $block "tie_net_$tie_cells"]
+          [$cell findITerm $pin_name] connect $net
+          incr tie_cells
+          foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr cells
+      }
+    }
+  }
+  puts "tie cells $master_name: $cells for $pins pins"
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -196,7 +326,6 @@ set spare_mix {
 }
 
 # Each tie cell feeds at most 8 inputs, the kit's fanout limit.
-set db [ord::get_db]
 set tie_master [$db findMaster sg13g2_tielo]
 set ties 0
 set tie_loads 8
@@ -233,6 +362,69 @@ foreach spare $spares {
 }
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# A reset net that reaches hundreds of registers is built as a buffer tree
+# from the placed registers, so that repair_design does not leave it as
+# chains of small buffers (recovery missed by 0.84 ns at the first sign-off).
+# The reset pins are split in halves across the longer side of their box
+# until each group holds at most 8, and each group gets a buffer at its
+# centre. The buffers are grouped the same way, level by level, until the
+# root drives at most 8.
+proc split_groups {points} {
+  if {[llength $points] <= 8} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [split_groups [lrange $sorted $half end]]]
+}
+
+set tree_buffers 0
+foreach net $reset_nets {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "RESET_B"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set sinks [llength $points]
+  set level 0
+  while {[llength $points] > 8} {
+    set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set next {}
+    foreach group [split_groups $points] {
+      set buffer [odb::dbInst_create $block $master "reset_tree_buffer_$tree_buffers"]
+      set branch [odb::dbNet_create $block "reset_tree_net_$tree_buffers"]
+      incr tree_buffers
+      set x [expr {round([mean [lmap point $group {lindex $point 1}]])}]
+      set y [expr {round([mean [lmap point $group {lindex $point 2}]])}]
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set points $next
+    incr level
+  }
+  puts "reset tree [$net getName]: $sinks reset pins, $level levels"
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
@@ -247,8 +439,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement
 
-# repair_design leaves the reset nets as chains of small buffers across the
-# die, which miss recovery by 1.1 ns; a short setup repair sizes them up
 repair_timing -setup -setup_margin 0.05 -max_passes 4
 detailed_placement
 optimize_mirroring

@@ -69,7 +69,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock wires stay off Metal2, as the tree builder assumed.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 global_route \
   -congestion_iterations 30 \
@@ -94,8 +95,11 @@ foreach corner {slow fast} {
   }
 }
 
+# Extraction after detailed routing read 62 slew and 51 capacitance misses
+# that global-route parasitics had passed, on nets that detour round the
+# macro columns, so slew and capacitance keep a 20 % margin here.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement

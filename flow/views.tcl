@@ -12,8 +12,23 @@ file mkdir $views_dir
 
 set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set cell_corner  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner  [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set spef_suffix  [dict get {slow slow.spef typ spef fast fast.spef} $corner]
+
+# The shift mode's constraints come from a session of their own, with the
+# slow Liberty, since the timer reads one mode at a time.
+if {$corner eq "shift"} {
+  read_db $::env(INPUT)
+  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach master $sram_masters {
+    read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $::env(SDC)] shift.sdc]
+  write_sdc -no_timestamp $views_dir/${design}_shift.sdc
+  exit
+}
 
 read_db $::env(INPUT)
 read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
@@ -21,9 +36,10 @@ foreach master $sram_masters {
   read_liberty $kit_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
 
+# The timing model is written in the functional mode.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $final.$corner.spef
+read_sdc [file join [file dirname $::env(SDC)] func.sdc]
+read_spef $final.$spef_suffix
 
 # ----------------------------------------------------------------------------
 # Timing model
@@ -37,8 +53,11 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_sdc -no_timestamp $views_dir/$design.sdc
-  foreach suffix {gds v spef def} {
+  write_sdc -no_timestamp $views_dir/${design}_func.sdc
+  foreach suffix {gds v def} {
     file copy -force $final.$suffix $views_dir/$design.$suffix
+  }
+  foreach {from to} {spef typ slow.spef slow fast.spef fast} {
+    file copy -force $final.$from $views_dir/${design}_$to.spef
   }
 }

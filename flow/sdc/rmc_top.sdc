@@ -79,6 +79,11 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
   # flow: reset bypass off, scan_en left free
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en is constant in both signed-off modes (0 in func, 1 in shift at
+  # 40 ns), and capture is not at speed, so no mode has a setup path from it.
+  # The flow times it for hold alone, to keep the SE pins' hold repair
+  # without spending setup repair on a 10,000-pin net at the core period.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ============================================================================
