@@ -39,18 +39,18 @@ DR-5   A register reset alone returns the flush   high     Every register on eit
        request toggle to 0 while the core's                between the domains is reset by the AND of     cycle of a flush request, a descriptor read and
        acknowledge stays 1, so the core starts a           both resets.                                   a register write), bench run resets
        flush that was not requested.
-DR-6   A scan shift passes a 0 through a scanned  high     reset_sync takes the pin directly in test      scan shift simulation through every chain (not
-       reset synchronizer and resets its domain            mode, the shift SDC holds the pin inactive,    written yet), signoff crossings in the shift
-       in the middle of the shift.                         and no chain ends on a synchronizer's first    mode
-                                                           stage.
+DR-6   A scan shift passes a 0 through a scanned  high     reset_sync takes the pin directly in test      scripts/scan_shift.py (shifts a pattern through
+       reset synchronizer and resets its domain            mode, the shift SDC holds the pin inactive,    all 16 chains of the final netlist with both
+       in the middle of the shift.                         and no chain ends on a synchronizer's first    reset pins held inactive), signoff crossings in
+                                                           stage.                                         the shift mode
 DR-7   Words that arrive while acq_ingress is in  high     acq_stop is forced by the reset pin and falls  bench run resets (acq_stop through the reset, a
        reset are lost uncounted, and a word in             one cycle after acq_ingress leaves reset.      word in the first cycle after acq_stop falls
        the first cycle after release is                                                                   starts a segment at time 0)
        discarded.
 DR-8   A 0.5 ns macro clock advance alone leaves  high     One sg13g2_dlygate4sd3_1 on each DIN and ADDR  signoff timing (hold at the slow and fast
-       DIN hold about 0.2 ns short at the slow             net, and the advance kept as read-path margin  corners), macro-pin hold script (not written
-       corner and about 0.08 ns at the fast                (5.1, 5.2).                                    yet)
-       corner.
+       DIN hold about 0.2 ns short at the slow             net, and the advance kept as read-path margin  corners), scripts/clock_report.tcl (macro clock
+       corner and about 0.08 ns at the fast                (5.1, 5.2).                                    advance and the hold slack at every macro DIN
+       corner.                                                                                            and ADDR pin, slow and fast)
 DR-9   With the descriptor macro under the array, medium   The west column starts at the core's south     scripts/check_floorplan.py (every channel opens
        the top west channel half faces the                 edge, and the descriptor macro sits in the     onto free core below the keep-out), congestion
        keep-out.                                           north strip above the east column.             map of the first placement
@@ -112,5 +112,7 @@ the reference model. The model runs are the Murphi runs of ``make model``
 (specification, appendix section 4), and a run marked "must fail" has to
 report its counterexample. signoff timing, crossings and ir are checks of the
 sign-off command. The floorplan check is ``scripts/check_floorplan.py``. The
-scan shift simulation and the macro-pin hold script are the project's own
-scripts, and neither is written yet.
+scan shift simulation (``scripts/scan_shift.py``) and the clock report
+(``scripts/clock_report.tcl``), which gives the macro clock advance and the
+hold slack at the macro pins, are the project's own scripts, run by
+``make checks`` on the final database.

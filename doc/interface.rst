@@ -273,7 +273,9 @@ scan_in          in    16      chain inputs
 scan_out         out   16      chain outputs, 0 in the RTL
 ================ ===== ======= ================================================
 
-Both are 0 in functional operation.
+Both are 0 in functional operation. ``scan_out`` then shows the last flop
+of each chain, and is undefined, since a chain can end on a data register
+that has no reset.
 
 4 Registers
 ===========

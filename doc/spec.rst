@@ -309,6 +309,10 @@ on the first stage of a reset synchronizer. In shift mode both domain resets com
 which the tester holds inactive, and every clock gate is open through its test
 enable.
 
+Capture uses the tester clock as well, so no mode times a change of
+``scan_en`` at the core period. The flow therefore checks only hold from
+``scan_en``, and both signed-off modes hold it constant.
+
 3 Floorplan
 ===========
 
@@ -531,10 +535,13 @@ their edge.
 --------------------------
 
 A write to tier one is never stalled. In a cycle in which one group is
-written, the drain can read only the other group. The extra stage on the
-write path lets acq_ingress announce each write to tier1_ctrl at *P* + 1, so
-the drain's read decision at *P* + 2 knows the write group three edges before
-the macro edge at *P* + 4, one more than the two that the decision needs.
+written, the drain can read only the other group. The drain reads at most one
+group of a lane in a cycle, and the lane's capture register takes every macro
+read at the next edge (*D* + 3 in section 4.1), so no row is read that the
+drain does not capture. The extra stage on the write path lets acq_ingress
+announce each write to tier1_ctrl at *P* + 1, so the drain's read decision at
+*P* + 2 knows the write group three edges before the macro edge at *P* + 4,
+one more than the two that the decision needs.
 
 During a full-rate burst the write group alternates every cycle. Consecutive
 rows alternate groups too, so the drain reads consecutive rows only in runs,

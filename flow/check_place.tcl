@@ -58,6 +58,35 @@ if {![llength $macros]} {
 }
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Every cell of a placement region's group lies inside one of its boxes.
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set box [$inst getBBox]
+      set inside 0
+      foreach bound $boxes {
+        if {[$box xMin] >= [$bound xMin] && [$box yMin] >= [$bound yMin] &&
+            [$box xMax] <= [$bound xMax] && [$box yMax] <= [$bound yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        fault "[$inst getName] lies outside its region [$region getName]"
+      }
+    }
+  }
+  if {$members == 0} {
+    fault "region [$region getName] holds no cell"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 

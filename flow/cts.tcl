@@ -18,12 +18,13 @@ file mkdir $report_dir
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold at most 8 sinks, within 40 um so that the last wires stay short. The
 # builder routes round the macros, whose Metal1 to Metal4 are blocked, and
-# estimates clock wires on Metal4 and Metal5, where route.tcl keeps them.
+# estimates clock wires on Metal3 to Metal5, the layers that route.tcl
+# gives the clock nets.
 # Buffers every 100 um hold the slew on the trunks that cross the array.
 # The trees get no non-default rule, because timing repair on a tree with
 # one stopped on ODB-0445. The tree builder finds no layout for its dummy
 # loads (CTS-0118), so it is built without them.
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \

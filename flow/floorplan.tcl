@@ -101,9 +101,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# A row whose top edge meets the keep-out is shortened too, because the
+# keep-out's Metal1 obstruction cuts the supply rail along that edge.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [um $keepout_south]} {
+  if {[$box yMax] < [um $keepout_south]} {
     continue
   }
   set site  [$row getSite]

@@ -138,10 +138,16 @@ puts "lane channels: [llength $held] cells held in place"
 # and the readback's request registers had been placed by their fanout,
 # about 1 mm from the north pins (-0.32 ns at the first sign-off). The
 # registers that host inputs reach through at most three gates, and those
-# gates, are held to a band under the host pins.
+# gates, are set under their pin, a row further down for each gate, and
+# held there while the rest is placed. A placement region did not serve:
+# the global placer diverged on it (GPL-0304).
+set core_box [$block getCoreArea]
+set row_step [ord::microns_to_dbu 3.78]
 set host_cells [dict create]
 foreach bterm [$block getBTerms] {
   if {![string match host_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set front [list [$bterm getNet]]
   for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
     set next {}
@@ -151,6 +157,9 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         if {[dict exists $host_cells $inst]} continue
         dict set host_cells $inst 1
+        $inst setLocation $pin_x [expr {[$core_box yMax] - (2 + $depth) * $row_step}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
         if {[[$inst getMaster] isSequential] || $depth == 3} continue
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -161,23 +170,6 @@ foreach bterm [$block getBTerms] {
     }
     set front $next
   }
-}
-set pin_xs {}
-foreach bterm [$block getBTerms] {
-  if {[string match host_* [$bterm getName]]} {
-    set box [$bterm getBBox]
-    lappend pin_xs [$box xMin]
-  }
-}
-set die_box [$block getDieArea]
-set band [ord::microns_to_dbu 80.0]
-set core_box [$block getCoreArea]
-set host_region [odb::dbRegion_create $block host_inputs]
-odb::dbBox_create $host_region \
-  [expr {[tcl::mathfunc::min {*}$pin_xs] - $band}] [expr {[$core_box yMax] - $band}] \
-  [expr {[tcl::mathfunc::max {*}$pin_xs] + $band}] [$core_box yMax]
-dict for {inst flag} $host_cells {
-  $host_region addInst $inst
 }
 puts "host inputs: [dict size $host_cells] cells held under the north pins"
 
@@ -230,14 +222,29 @@ source $::env(FLOW_DIR)/scan_chains.tcl
 # Tie cells
 # ----------------------------------------------------------------------------
 
+# Pins are split in halves across the longer side of their box until each
+# group holds at most 8, the fanout limit. The reset trees below use the
+# same split.
+proc split_groups {points} {
+  if {[llength $points] <= 8} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [split_groups [lrange $sorted $half end]]]
+}
+
 # Synthesis leaves a single tie cell for each constant value, with the
 # macros' unused inputs and the reset pins of registers without a reset on
-# it. The pins of each value are shared out in 30 um squares, at most 8 to
-# a tie cell (the fanout limit), and each cell is set at the centre of its
-# pins, so that the lane channels keep their rows for the lanes' logic. The
-# synthesis cell takes the first group, because destroying cells here left
-# the timer's network broken for repair_design (ORD-2008).
-set tie_square [ord::microns_to_dbu 30.0]
+# it. Its pins are split into groups of at most 8, and each group gets a tie
+# cell at its centre, so that the lane channels keep their rows for the
+# lanes' logic. The synthesis cell takes the first group, because destroying
+# cells here left the timer's network broken for repair_design (ORD-2008).
 set tie_cells 0
 foreach {master_name pin_name} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set master [$db findMaster $master_name]
@@ -247,37 +254,34 @@ foreach {master_name pin_name} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     if {[$tie getMaster] ne $master || [string match tie_cell_* [$tie getName]]} continue
     set tie_net [[$tie findITerm $pin_name] getNet]
     if {$tie_net eq "NULL"} continue
-    set squares [dict create]
+    set points {}
     foreach iterm [$tie_net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
-      dict lappend squares [list [expr {$x / $tie_square}] [expr {$y / $tie_square}]] [list $iterm $x $y]
-      incr pins
+      lappend points [list $iterm $x $y]
     }
+    incr pins [llength $points]
     set first 1
-    dict for {square points} $squares {
-      for {set start 0} {$start < [llength $points]} {incr start 8} {
-        set group [lrange $points $start [expr {$start + 7}]]
-        set x [expr {round([mean [lmap point $group {lindex $point 1}]])}]
-        set y [expr {round([mean [lmap point $group {lindex $point 2}]])}]
-        if {$first} {
-          set cell $tie
-          set first 0
-        } else {
-          set cell [odb::dbInst_create $block $master "tie_cell_$tie_cells"]
-          set net [odb::dbNet_create $block "tie_net_$tie_cells"]
-          [$cell findITerm $pin_name] connect $net
-          incr tie_cells
-          foreach point $group {
-            set iterm [lindex $point 0]
-            $iterm disconnect
-            $iterm connect $net
-          }
+    foreach group [split_groups $points] {
+      set x [expr {round([mean [lmap point $group {lindex $point 1}]])}]
+      set y [expr {round([mean [lmap point $group {lindex $point 2}]])}]
+      if {$first} {
+        set cell $tie
+        set first 0
+      } else {
+        set cell [odb::dbInst_create $block $master "tie_cell_$tie_cells"]
+        set net [odb::dbNet_create $block "tie_net_$tie_cells"]
+        [$cell findITerm $pin_name] connect $net
+        incr tie_cells
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $net
         }
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        incr cells
       }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr cells
     }
   }
   puts "tie cells $master_name: $cells for $pins pins"
@@ -368,24 +372,9 @@ foreach spare $spares {
 # A reset net that reaches hundreds of registers is built as a buffer tree
 # from the placed registers, so that repair_design does not leave it as
 # chains of small buffers (recovery missed by 0.84 ns at the first sign-off).
-# The reset pins are split in halves across the longer side of their box
-# until each group holds at most 8, and each group gets a buffer at its
-# centre. The buffers are grouped the same way, level by level, until the
-# root drives at most 8.
-proc split_groups {points} {
-  if {[llength $points] <= 8} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [split_groups [lrange $sorted $half end]]]
-}
-
+# The reset pins are split into groups of at most 8 as the tied pins are,
+# and each group gets a buffer at its centre. The buffers are grouped the
+# same way, level by level, until the root drives at most 8.
 set tree_buffers 0
 foreach net $reset_nets {
   set points {}

@@ -63,6 +63,66 @@ report_line "utilization over the core less the keep-out" \
   [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free}]] %
 
 # ----------------------------------------------------------------------------
+# Cells by kind
+# ----------------------------------------------------------------------------
+
+# Kinds follow the names that the flow's stages give their cells, and a
+# cell that none of them names counts as logic.
+set kinds {
+  spares     {^spare_}
+  ties       {^(tie_cell_|spare_tie_)}
+  clock      {^(clkbuf|delaybuf|macro_clock_buffer|clk_reg_delay)}
+  reset      {^reset_tree_buffer_}
+  hold       {^hold}
+  ports      {^(input|output)[0-9]}
+  repair     {^(place|load|wire|fanout|rebuffer|split|max_|gain|buffer|scan)[0-9]}
+  diodes     {^(macro_diode_|ANTENNA)}
+}
+set counts [dict create]
+foreach {kind pattern} $kinds {
+  dict set counts $kind 0
+}
+foreach kind {logic flops clock_gates fill} {
+  dict set counts $kind 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$inst getName]
+  set master_name [$master getName]
+  if {[string match sg13g2_fill_* $master_name] || [string match sg13g2_decap_* $master_name]} {
+    dict incr counts fill
+    continue
+  }
+  set kind ""
+  foreach {candidate pattern} $kinds {
+    if {[regexp $pattern $name]} {
+      set kind $candidate
+      break
+    }
+  }
+  if {$kind eq ""} {
+    if {[string match sg13g2_tie* $master_name]} {
+      set kind ties
+    } elseif {[string match sg13g2_slgcp* $master_name]} {
+      set kind clock_gates
+    } elseif {[$master isSequential]} {
+      set kind flops
+    } else {
+      set kind logic
+    }
+  }
+  dict incr counts $kind
+}
+set total 0
+foreach kind {logic flops clock_gates clock reset hold repair ports ties spares diodes} {
+  report_line "cells, $kind" [dict get $counts $kind] ""
+  incr total [dict get $counts $kind]
+}
+report_line "cells, fill and decap excluded" $total ""
+report_line "fill and decap cells" [dict get $counts fill] ""
+
+# ----------------------------------------------------------------------------
 # Timing at the slow corner
 # ----------------------------------------------------------------------------
 

@@ -24,6 +24,22 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# bench
+# ----------------------------------------------------------------------------
+
+# design.json holds the twelve runs that the bench check allows. These two
+# runs of the same bench cover the tFAW window at tRRD 1 and short blocks
+# back to back. They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "rmc_tb"
+files    = ["tb/tb_report_pkg.sv", "model/rmc_model_pkg.sv", "model/rmc_model.sv",
+            "tb/tb_clock_reset.sv", "tb/tb_frontend.sv", "tb/tb_host.sv",
+            "tb/tb_axi_master.sv", "tb/tb_ddr3_phy.sv", "tb/tb_ddr3_checker.sv",
+            "tb/rmc_tb.sv"]
+plusargs = ["+test=faw +seed=13", "+test=short_blocks +seed=14"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # modes
 # ----------------------------------------------------------------------------
 
