@@ -191,6 +191,41 @@ cases: place-netlist
 	[[ $$status -eq 1 ]] || { echo "target_report: exit $$status where 1 was expected"; exit 1; }
 
 # ============================================================================
+# ECO revision
+# ============================================================================
+
+# The frozen RTL and bench stay as they are. The ECO's changes are patches in
+# eco/, applied to a copy whose design.json names the patched files, so that
+# signoff runs the bench on the ECO revision from a configuration that names
+# that design.json. A patch that needs fuzz stops the target.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$file; \
+	done
+	python3 -c 'import json, sys; \
+	  src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
+	  design["files"] = [src + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [src + "/" + name for name in design["bench"]["files"]]; \
+	  design["model"] = src + "/" + design["model"]; \
+	  json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
+
+# synthesis of the patched RTL, for its cell and flop counts
+eco-synth: BUILD_DIR := build/eco/$(DESIGN)
+eco-synth: RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+eco-synth: eco-rtl
+	$(call stage,$(BUILD_DIR)/1_synth.v,$(FLOW_DIR)/synth.tcl $(RTL),\
+	  $(STAGE_ENV) RTL="$(RTL)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+	  yosys -c $(FLOW_DIR)/synth.tcl)
+
+# ============================================================================
 # Checks and sign-off
 # ============================================================================
 

@@ -5,7 +5,11 @@ Ipiales-RMC design review
 The architecture of Ipiales-RMC was reviewed against the requirements before
 design work began, and only faults that could be shown with a failing case
 were kept (DR-1 to DR-13). A second reading of the architecture added the
-cases R2-1 to R2-6. The table below gives each failing case, its severity, the
+cases R2-1 to R2-6. Two later changes of the architecture, the rule of which
+registers have a reset (specification 2.2) and the structure of the clock and
+reset trees (2.1 and the placement and clock-tree scripts), were reviewed the
+same way against the requirements and the change alone, and added R3-1 to
+R3-5. The table below gives each failing case, its severity, the
 fix now in the design or the reason for none, and the test or run that covers
 it. Section numbers refer to the specification.
 
@@ -101,7 +105,35 @@ R2-6   The reset rule omits the sending toggles,  high     Sending toggles are c
        toggle that the core takes as a new                 reset completes with SLVERR.                   answered with SLVERR), bench run registers
        command after release.                                                                             (descriptor read in a core reset gives SLVERR,
                                                                                                           flush dropped), bench run reset_cycles
+R3-1   The band that was to hold the host input medium   The 147 cells that host inputs reach through   placement log (147 cells held under the north
+       registers under the north pins is a                 three gates are set under their pins and held  pins), signoff timing (setup at host_req_*
+       placement region that the global placer             while the rest is placed. check_place.tcl      inputs), flow/check_place.tcl (cells of every
+       ignores, so 140 of 147 cells end up to              fails a cell outside its region.               region inside it)
+       400 um away.
+R3-2   The tree builder estimates clock wires on  medium   The builder estimates clock wires on Metal3 to scripts/clock_report.tcl on the extracted
+       Metal4 and Metal5 while the router may use          Metal5, the layers the router is given for     design (macro clock advance at the slow and fast
+       Metal3, whose resistance is 2.35 times              clocks, and the advance is measured again on   corners)
+       higher, so the 0.5 ns macro advance is              the extracted design.
+       picked on optimistic delays.
+R3-3   Eight of the 16 chains end on a data       low      interface specification 3.5: scan_out is       scripts/four_state.py (reports scan_out bits
+       register without reset, so those scan_out          undefined in functional operation.             apart from the control outputs)
+       bits are unknown after reset.
+R3-4   Tie cells shared by 30 um squares average  low      Tied pins are split by location into groups of placement log (1,801 tie cells for 10,590
+       4.1 pins a cell, about twice the cells              at most 8, as the reset trees are.             pins), scripts/target_report.tcl (cells by kind)
+       that the fanout limit allows.
+R3-5   The flow's setup exception on scan_en      low      specification 2.3 states that capture uses the signoff timing in both modes (scan_en held
+       rests on capture not being at speed,               tester clock, so no mode times a change of     constant by case analysis), flow hold repair on
+       which neither the requirements nor the             scan_en at the core period.                    the SE pins
+       specification state.
 ====== ========================================== ======== ============================================== ================================================
+
+The review of the reset rule worked these cases without a fault: boundary
+queue, segment-end and descriptor words read only under a valid or a select
+that has a reset; write staging data and mask loaded only under a reset
+valid; host_rd_valid and host_rd_last from reset registers; no transfer
+register between the domains without its reset; no clock-gate enable from a
+register without reset; recovery and removal of the new reset trees at
+placement (+4.111 ns and +0.642 ns).
 
 The bench runs are the runs of the top-level testbench that the sign-off
 bench check executes: workload, burst, readback (two seeds), resets,

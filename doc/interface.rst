@@ -433,3 +433,80 @@ Register reset during a flush or descriptor      Cancelled; no response is owed 
 read
 Trigger while eight descriptors are pending      Ignored and counted
 ================================================ ==============================================
+
+7 ECO revision
+==============
+
+The block ships in two revisions. In the base revision the drain writes a
+block once tier one holds all of its rows, and writes the tail of a segment
+only on a flush (section 5). In the ECO revision every end-of-segment marker
+makes the drain write the rows of that segment that are still in tier one or
+in the drain at once, as a short block. Every other rule of this document
+holds for both revisions.
+
+7.1 Segment ends
+----------------
+
+A marker is the end of a segment, either at SEG_ROWS words or by truncation
+when CTRL.enable falls (a register reset included). The short block holds the
+rows of the ended segment not yet written, is rounded up to 64 bytes and is
+masked beyond the data as in section 5.1. No flush is needed, and the next
+segment starts at the next 2 KB boundary. What the host sees is listed below.
+
+========================== ================================== ==================================
+Item                       Base revision                      ECO revision
+========================== ================================== ==================================
+Descriptor start address   first byte of the segment          first byte of the segment, on a
+                                                              2 KB boundary for every segment
+                                                              after one that has ended
+Descriptor length          48 bytes per stored row            48 bytes per stored row (the data,
+                                                              not the rounded short block)
+DRAM after the last row    unchanged until the block fills    padding up to the next 64 bytes,
+                           or a flush                         masked, so old contents stay
+Next segment               directly after the last row        at the next 2 KB boundary
+COMMITTED and WRITE_ADDR   move on with the next block        next 2 KB boundary after the last
+                                                              WRITE of the short block
+DESC_COUNT, IRQ_STATUS     once the block fills or a flush    once the segment's last row is
+bit 0                      writes the last row                read, with no flush
+Host read of the newest    must flush first                   committed without a flush, and the
+segment                                                       hold rule of section 3.3 applies
+========================== ================================== ==================================
+
+A descriptor is written no earlier than 9 clk_core cycles after the edge that
+accepts the segment's last word. A trigger accepted within 8 cycles of that
+edge therefore still counts the descriptor as pending (section 3.1). The short
+block enters the command queue like any block, so the WRITE ordering of
+section 3.2 holds.
+
+7.2 Markers that meet other events
+----------------------------------
+
+The outcome of a marker that meets another event is listed below.
+
+=========================================== =====================================================
+Case                                        Outcome
+=========================================== =====================================================
+Marker and CMD.flush together, in either    One short block is written. The flush ends at the
+order                                       newest segment that has ended when the core sees the
+                                            request (section 5.2), and flush_done rises after its
+                                            last WRITE
+Marker with the last row across a 2 KB      The full block is written first. The 16 or 32 bytes
+boundary                                    of the last row beyond the boundary follow as a short
+                                            block of 64 bytes, and the next segment starts at the
+                                            2 KB boundary after it
+Segment ending exactly on 64 bytes          The short block has no masked byte
+(stored rows a multiple of 4)
+Segment ending exactly on 2 KB (stored      No short block. The last block is full, and the next
+rows a multiple of 128)                     segment starts directly at that boundary
+Marker while write staging is full          The short block waits for room like any block. No row
+                                            is lost and the block order is kept
+Core reset near a marker                    As in section 2.2. WRITEs issued before the command
+                                            stop are complete, bytes of a short block not yet
+                                            written keep their old contents, and the next
+                                            recording starts at address 0
+Register reset near a marker                CTRL.enable falls, so an open segment ends as
+                                            truncated and is written as a short block. A segment
+                                            that had already ended is written unchanged, and the
+                                            core loses nothing
+Both resets near a marker                   As a core reset
+=========================================== =====================================================

@@ -156,6 +156,26 @@ the lane registers. This advance serves as margin on the macro read path
 wide capture registers) are gated through ``clock_gate``, an
 ``sg13g2_slgcp_1`` whose test enable is ``test_mode``.
 
+The tree is built by the tree builder from the placed design, round the
+macros, with leaf clusters of at most 8 sinks (the kit's fanout limit) within
+40 um and buffers at most 100 um apart on the trunks. The builder balances
+the trees behind the clock gates against the free ones with delay buffers at
+the root of the register tree. Each SRAM clock pin then gets its own
+``sg13g2_buf_8``, fed from the tree net that gives the advance, and the
+clk_reg root gets delay cells until its mean register arrival at the slow
+corner is within 30 ps of the core clock's. The targets of the tree are
+listed below. ``scripts/clock_report.tcl`` measures them on the extracted
+design, and the sign-off run measures the clock-pin slew.
+
+========================================= =================== ==============
+Figure                                    Target              Corner
+========================================= =================== ==============
+clk_core register arrival spread          0.4 ns              slow
+macro clock advance, every macro          0.4 to 0.6 ns       slow
+clk_reg mean arrival from clk_core's      within 0.03 ns      slow
+clock-pin slew, every register and macro  below 150 ps        every corner
+========================================= =================== ==============
+
 2.2 Resets
 ----------
 
@@ -1051,7 +1071,136 @@ is 85% at every depth, and at depth 4 the drain's loop has no slack (*L* + 2
 leaves two entries of slack in the loop and meets the workload goals
 (section 5.6).
 
-7 Model checking
+7 ECO revision
+==============
+
+7.1 Change
+----------
+
+The ECO revision writes the tail of every segment at its end-of-segment
+marker, as the interface specification, section 7, states. The frozen RTL and
+testbench stay as they are. The change is a patch to the drain's read-start
+term (section 4.2), whose cells lie at the east side of the array beside the
+spare cells (section 3.3). The base revision's short-block logic is reused
+for it. Its end row is taken from the head of the boundary queue instead of
+the flush's target, so every ended segment gets a short block. A flush then
+finds its target written by these short blocks, and its completion rule is
+unchanged.
+
+When a full block ends inside the last row of a segment, the units of that
+row beyond the 2 KB boundary stay in the gearbox and go out alone as a short
+block without rows. The segment is taken from the queue in the cycle after
+its last read, but the short-block values registered in that cycle still
+describe its end, and the short block is committed in the next cycle. Nothing
+can hold that commit back, because the full block's command has been accepted
+before its last rows could be read, and the block queue holds no other
+unpopped block.
+
+A full block must never run past a segment end. The short-block values are
+registered for timing and describe the previous cycle, so within reach of a
+segment end the full block waits until they have settled. Two registers are
+added for this, as listed below.
+
+=========== ========================================== ==========================================
+Register    Set when                                   Effect
+=========== ========================================== ==========================================
+near_q      the head of the boundary queue ends within a full block waits for settled short-block
+            64 rows of the read pointer, or a marker   values that place the segment end beyond it
+            enters the queue
+steady_q    no segment was taken and no marker entered the settled values belong to the present
+            the queue in the previous cycle            head of the queue
+=========== ========================================== ==========================================
+
+A segment end lies inside the next block when fewer rows than the block needs
+(42 or 43) remain before it. The read pointer moves by at most one row a
+cycle, so a window of 44 rows would cover the cycle that near_q lags. The
+window of 64 rows needs only the top five bits of the difference. Far from a
+segment end, blocks start exactly as in the base revision, and next to one a
+full block waits one or two cycles.
+
+7.2 Size and timing
+-------------------
+
+The synthesis of section 6 (flow script, slow library, hierarchy kept) of
+both revisions at commit b7d275a gives the counts listed below.
+
+======================== ============= ============ ===========
+Quantity                 Base revision ECO revision Difference
+======================== ============= ============ ===========
+drain module, cells      2,320         2,399        +79
+drain module, flops      395           397          +2
+drain unit, cells        7,574         7,653        +79
+Total cells              24,386        24,465       +79
+======================== ============= ============ ===========
+
+The change stays inside the requirements' budget of 150 gates and about 7
+flops. Note that a new synthesis restructures the drain module's logic (its
+area grows by 562 um2 of 39,718 um2), so the ECO on the routed database grafts
+the change instead of taking the new netlist.
+
+The commit decision gains two gate levels behind registers only. The new
+registers and short_fits_q are reached from the boundary queue's read pointer
+through its head multiplexer, like the existing path from that pointer to
+rows_left_q. In the synthesized netlist, without buffers or wires, their
+worst slack is -3.6 to -5.6 ns, against -6.1 ns for rows_left_q (-7.8 ns in
+the base revision), so the ECO adds no deeper path. These figures come from
+OpenSTA on the unbuffered netlist and only compare depths. Placed timing of
+the ECO has not been run.
+
+7.3 Descriptor latency
+----------------------
+
+The interface specification, section 7.1, gives 9 cycles as the earliest
+descriptor after a segment's last word. The steps are listed below in
+clk_core edges after the edge *P* that accepts the word.
+
+======== ===================================================================
+Edge     Step
+======== ===================================================================
+*P* + 1  Segment end registered in acq_ingress, row announced to tier1_ctrl
+*P* + 2  Head of the boundary queue valid, row counted as written
+*P* + 3  Short-block values registered
+*P* + 4  Short block committed
+*P* + 5  Last row read, read pointer at the segment end
+*P* + 6  Descriptor word 0 written
+*P* + 7  Descriptor word 1 written, descriptor done
+*P* + 8  acq_ingress registers descriptor done
+*P* + 9  Pending descriptor count decremented
+======== ===================================================================
+
+7.4 Verification
+----------------
+
+The testbench and reference model change by a patch of their own, and the
+twelve runs stay the same. The model accepts a block write up to the end of any segment that has ended,
+checks that every segment after an ended one starts on a 2 KB boundary, and
+takes the latency above as its lower bound on pending descriptors. The
+register run expects the descriptors of eight one-row segments without a
+flush. The review run adds the directed cases listed below, each checked
+without a flush for the rows in DRAM, DESC_COUNT, the descriptor, COMMITTED
+and WRITE_ADDR, and the start of the next segment.
+
+=========================================== ====================================================
+Case                                        Stimulus
+=========================================== ====================================================
+Segment ending exactly on 64 bytes          4, 20 and 40 rows
+Segment ending exactly on 2 KB              128 and 256 rows
+Last row at or across a block boundary      41 to 44, 85 to 87 and 171 rows
+Marker with a flush                         CMD.flush written 0 to 30 cycles into a segment of
+                                            24 rows, in steps of 2
+Marker with write staging full              segments of 60, 5 and 20 rows, of 128, 10 and 60,
+                                            of 43, 10 and 60, and of 86, 4 and 50, recorded
+                                            while the PHY trains after a core reset, so each
+                                            block starts with the next segments in tier one
+Each reset near a marker                    core, register and both resets, started 0 to 15
+                                            cycles after the sixteenth word of a segment of 20
+                                            rows, then a segment of 5 rows
+=========================================== ====================================================
+
+The workload run gives the same figures in both revisions, because its one
+segment never ends during the measurement.
+
+8 Model checking
 ================
 
 The scheduler's ordering, hold and bank-state rules were model-checked in

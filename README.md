@@ -106,5 +106,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make cases` | each own check against its bad input in tests/cases |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
 | `make model` | the Murphi models |
+| `make eco-rtl` | the ECO revision's RTL and bench: rtl/, tb/ and model/ with the patches in eco/ applied, in build/eco/src with its own design.json |
+| `make eco-synth` | synthesis of the ECO revision's RTL in build/eco/rmc_top |
 
 Build products go to `build/`, which is ignored by git.
