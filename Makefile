@@ -57,7 +57,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan scan pdn place cts route finish
+.PHONY: synth floorplan scan pdn place cts route repair finish
 
 synth:
 	@[[ -n "$(RTL)" ]] || { echo "synth: no RTL files (design.json lists none)"; exit 1; }
@@ -104,10 +104,16 @@ route: cts
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/6_cts.odb OUTPUT=$(BUILD_DIR)/7_route.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/route.tcl)
 
-finish: route
+repair: route
+	$(call stage,$(BUILD_DIR)/7_repair.odb,\
+	  $(FLOW_DIR)/repair.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_route.odb,\
+	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_route.odb OUTPUT=$(BUILD_DIR)/7_repair.odb \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/repair.tcl)
+
+finish: repair
 	$(call stage,$(BUILD_DIR)/8_final.odb,\
-	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_route.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_route.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
+	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair.odb,\
+	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_repair.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 # ============================================================================
@@ -253,7 +259,7 @@ ci-flow: place-netlist
 ci: bench ci-flow
 
 # Every stage whose script exists, then the whole sign-off run.
-FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route finish,\
+FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair finish,\
                  $(if $(wildcard $(FLOW_DIR)/$(name).tcl),$(name)))
 
 # The own checks run even when the command fails, and either failing

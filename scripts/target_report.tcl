@@ -123,6 +123,56 @@ report_line "cells, fill and decap excluded" $total ""
 report_line "fill and decap cells" [dict get $counts fill] ""
 
 # ----------------------------------------------------------------------------
+# Lane channels
+# ----------------------------------------------------------------------------
+
+# Each channel is the space between the two macros of a lane, over their
+# width. Its utilization is the area of the standard cells inside it, fill
+# excluded, over the area of its rows.
+set lane_macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {^u_lane\\?\[(\d+)\\?\]\..*u_ram_([ab])\.} [$inst getName] -> lane group]} {
+    dict set lane_macros $lane $group [$inst getBBox]
+  }
+}
+if {[dict size $lane_macros] != 6} {
+  error "expected 6 lanes of two macros, found [dict size $lane_macros]"
+}
+foreach lane [lsort -integer [dict keys $lane_macros]] {
+  set below [dict get $lane_macros $lane b]
+  set above [dict get $lane_macros $lane a]
+  set x0 [$below xMin]
+  set x1 [$below xMax]
+  set y0 [$below yMax]
+  set y1 [$above yMin]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set row_area [expr {$row_area + double(max(0, min([$box xMax], $x1) - max([$box xMin], $x0))) * [$box dy]}]
+    }
+  }
+  set used 0.0
+  set ties 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      incr ties
+    }
+  }
+  if {$row_area <= 0} {
+    error "lane $lane channel has no rows"
+  }
+  report_line "lane $lane channel utilization, fill excluded" [format %.1f [expr {100.0 * $used / $row_area}]] %
+  report_line "lane $lane channel tie cells" $ties ""
+}
+
+# ----------------------------------------------------------------------------
 # Timing at the slow corner
 # ----------------------------------------------------------------------------
 
