@@ -104,16 +104,22 @@ route: cts
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/6_cts.odb OUTPUT=$(BUILD_DIR)/7_route.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/route.tcl)
 
+# Repair runs twice, because the first round's new nets are only estimated
+# when it repairs them, and the second round sees them extracted.
 repair: route
 	$(call stage,$(BUILD_DIR)/7_repair.odb,\
 	  $(FLOW_DIR)/repair.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_route.odb,\
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_route.odb OUTPUT=$(BUILD_DIR)/7_repair.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/repair.tcl)
+	$(call stage,$(BUILD_DIR)/7_repair2.odb,\
+	  $(FLOW_DIR)/repair.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair.odb,\
+	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_repair.odb OUTPUT=$(BUILD_DIR)/7_repair2.odb \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/repair.tcl)
 
 finish: repair
 	$(call stage,$(BUILD_DIR)/8_final.odb,\
-	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_repair.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
+	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair2.odb,\
+	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_repair2.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 # ============================================================================
@@ -223,13 +229,46 @@ eco-rtl:
 	  design["model"] = src + "/" + design["model"]; \
 	  json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
 
-# synthesis of the patched RTL, for its cell and flop counts
-eco-synth: BUILD_DIR := build/eco/$(DESIGN)
+# synthesis of the patched RTL, for its cell and flop counts and as the
+# reference of the graft
+ECO_BUILD := build/eco/$(DESIGN)
+BASE_DIR  := $(BUILD_DIR)
+
+eco-synth: BUILD_DIR := $(ECO_BUILD)
 eco-synth: RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 eco-synth: eco-rtl
 	$(call stage,$(BUILD_DIR)/1_synth.v,$(FLOW_DIR)/synth.tcl $(RTL),\
 	  $(STAGE_ENV) RTL="$(RTL)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
 	  yosys -c $(FLOW_DIR)/synth.tcl)
+
+# The graft on the base's repaired routed database (the one that is signed
+# off), and fill, netlist, SPEF and GDS of the result. Both run in a make of
+# their own with BUILD_DIR set to the ECO's folder, because a prerequisite
+# would inherit it and build the base there.
+.PHONY: eco eco-finish eco-stage eco-finish-stage
+
+eco: repair eco-synth
+	$(MAKE) --no-print-directory eco-stage
+
+eco-finish: eco
+	$(MAKE) --no-print-directory eco-finish-stage
+
+eco-stage eco-finish-stage: BUILD_DIR := $(ECO_BUILD)
+
+eco-stage:
+	$(call stage,$(BUILD_DIR)/7_eco.odb,\
+	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_diff.tcl $(FLOW_DIR)/common.tcl scripts/clock_report.tcl $(SDC) \
+	  $(BASE_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BASE_DIR)/7_repair2.odb,\
+	  $(STAGE_ENV) INPUT=$(BASE_DIR)/7_repair2.odb OUTPUT=$(BUILD_DIR)/7_eco.odb \
+	  BASE_NETLIST=$(BASE_DIR)/1_synth.v ECO_NETLIST=$(BUILD_DIR)/1_synth.v \
+	  $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+eco-finish-stage:
+	$(call stage,$(BUILD_DIR)/8_final.odb,\
+	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) \
+	  $(BUILD_DIR)/7_eco.odb,\
+	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_eco.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
+	  $(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 # ============================================================================
 # Checks and sign-off
@@ -263,12 +302,16 @@ FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fi
                  $(if $(wildcard $(FLOW_DIR)/$(name).tcl),$(name)))
 
 # The own checks run even when the command fails, and either failing
-# fails the target.
+# fails the target. The ECO revision follows the base: its graft on the
+# base's routed database, its sign-off and its scan shift simulation.
 signoff:
 	$(MAKE) $(lastword $(FLOW_STAGES))
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-finish || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco || status=1; \
+	python3 scripts/scan_shift.py $(ECO_BUILD)/8_final.v || status=1; \
 	exit $$status
 
 clean:

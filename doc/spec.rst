@@ -1059,10 +1059,35 @@ Each step of STAGE_DEPTH adds a write and a read staging entry, about 800
 cells, but the drain parks one beat fewer (10 - STAGE_DEPTH), so the total
 moves by only 180 to 480 cells a step.
 
-The flow run at placement (depth 6) gives 35,520 cells. Of these, 2,785 are
-tie cells for the macros' unused test and mask pins, 1,361 are port buffers
-and 116 are repair buffers, which leaves 31,258 cells of logic, scan and hold
-delay cells.
+The placed and routed cell counts by kind are listed below, from
+``scripts/target_report.tcl`` (fill excluded). Registers without a reset
+tie their RESET_B pin high, so most tie cells serve them, at most 8 pins a
+cell. Repair counts the buffers of placement and routing repair, and clock
+counts the tree's buffers and delay buffers, the macro clock buffers and the
+clk_reg root delay cells.
+
+======================== ============ ============
+Kind                     Placed       Routed
+======================== ============ ============
+logic                    14,439       14,460
+flops                    10,052       10,052
+clock gates              44           51
+clock tree               0            4,760
+reset trees              328          328
+hold delay cells         0            3,376
+repair buffers           5,047        5,197
+port buffers             1,271        1,271
+tie cells                1,801        1,802
+spares and their ties    129          129
+antenna diodes           0            2,455
+Total                    33,111       43,881
+======================== ============ ============
+
+The placed figures are those of commit 28541a2 and the routed ones those of
+the database after the second repair round, before fill (runs/third_pass.rst,
+section 4). The planned
+31,000 cells compare with the logic, flops, clock gates and ties, about
+26,300 placed; the rest is added by placement, the trees and repair.
 
 STAGE_DEPTH is set to 6, the planned value. Depth 4 would come nearest to
 31,000 cells, by about 350 placed cells (1%), but the locked efficiency goal

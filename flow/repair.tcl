@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/../scripts/clock_report.tcl
 set block      [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)/reports
 set spef_stem  [file rootname $::env(OUTPUT)]
+set stage      [string range [file tail $spef_stem] 2 end]
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
@@ -52,7 +53,7 @@ proc record_figures {label} {
     lappend figures [worst_corner_slack $corner min] [total_corner_slack $corner min]
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::report_dir/repair_${label}_electrical.rpt
+    > $::report_dir/${::stage}_${label}_electrical.rpt
   lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]
   return $figures
@@ -125,6 +126,62 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked [$inst getName]
+}
+
+# repair_design leaves constant nets alone, so a shared tie cell whose net
+# misses a pin's slew limit gets a second tie cell beside that pin, which
+# takes the loads within 20 um of it (an SRAM's mask pins allow 0.38 ns at
+# the fast corner).
+report_check_types -max_slew -violators > $report_dir/${stage}_tie_slew.rpt
+set slew_report [open $report_dir/${stage}_tie_slew.rpt]
+set slew_pins {}
+foreach line [split [read $slew_report] "\n"] {
+  if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    lappend slew_pins $inst_name $pin_name
+  }
+}
+close $slew_report
+set tie_reach [ord::microns_to_dbu 20.0]
+set split_ties 0
+foreach {inst_name pin_name} $slew_pins {
+  set pin [get_pins -quiet $inst_name/$pin_name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [set tie_net [$iterm getNet]] eq "NULL"} continue
+  if {[string match tie_split_net_* [$tie_net getName]]} continue
+  set tie ""
+  foreach other [$tie_net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      set tie [$other getInst]
+      set tie_pin [[$other getMTerm] getName]
+    }
+  }
+  if {$tie eq ""} continue
+  lassign [$iterm getAvgXY] found x y
+  set cell [odb::dbInst_create $block [$tie getMaster] "tie_split_$split_ties"]
+  set net [odb::dbNet_create $block "tie_split_net_$split_ties"]
+  [$cell findITerm $tie_pin] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach other [$tie_net getITerms] {
+    if {![$other isInputSignal]} continue
+    lassign [$other getAvgXY] found other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) <= $tie_reach} {
+      $other disconnect
+      $other connect $net
+    }
+  }
+  incr split_ties
+}
+puts "repair: $split_ties tie cells added for slew"
+
+# The new tie nets leave the estimator's state behind (EST-0104), so the
+# estimates and the extracted values are loaded again.
+if {$split_ties > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef_stem}_before.$corner.spef
+  }
 }
 
 unset_case_analysis [get_ports test_mode]
@@ -203,18 +260,18 @@ global_route -end_incremental
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set drc_report $report_dir/repair_drc.rpt
+set drc_report $report_dir/${stage}_drc.rpt
 set route_args [list -droute_end_iter 30 -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 
 set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
+while {[check_antennas] && $antenna_round < 5} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   global_connect
   detailed_route {*}$route_args
   incr antenna_round
 }
-set antenna_nets [check_antennas -report_file $report_dir/repair_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
 
 set drc [open $drc_report]
 set route_violations [regexp -all -line {^\s*violation type:} [read $drc]]
@@ -243,7 +300,7 @@ if {$route_violations == 0 && $moved == 0} {
 extract_corners $spef_stem
 set after [record_figures after]
 
-set report [open $report_dir/repair.rpt w]
+set report [open $report_dir/$stage.rpt w]
 puts $report [format "%-36s %10s %10s" "" before after]
 set index 0
 foreach label {

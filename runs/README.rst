@@ -19,6 +19,13 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-24 8ad04d9  route (2)   -0.986     -62.038    -0.139 fast  0          0         45,893   second_pass.rst
 2026-12-24 8ad04d9  sign-off    -0.837     n/a        -0.096 fast  0          260 (3)   45,893   second_pass.rst
 2026-12-24 (4)      ECO         -5.467     -2362.1    -0.027 fast  n/a        0         46,903   second_pass.rst
+2026-12-24 28541a2  placement   +0.030     0.000      n/a          n/a        n/a       33,111   third_pass.rst
+2026-12-24 28541a2  clock tree  +0.042     0.000      +0.033 fast  n/a        n/a       39,709   third_pass.rst
+2026-12-24 28541a2  global rt.  -0.138     -0.169     -0.027 fast  0          n/a       n/a      third_pass.rst
+2026-12-24 28541a2  route (5)   -0.390     -3.439     -0.059 fast  0          0         43,499   third_pass.rst
+2026-12-24 81f366d  repair (6)  -0.132     -0.331     -0.030 fast  0          0         43,856   third_pass.rst
+2026-12-24 81f366d  sign-off    +0.019     0.000      +0.011       0          2 (7)     43,856   third_pass.rst
+2026-12-24 (8)      repair 2    +0.061     0.000      -0.043 fast  0          0         43,894   third_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -37,3 +44,16 @@ is the kit deck's NW.b1 markers, and the router's own check found none.
 (4) The ECO stage of commit 12c33c4, changed to take up every wire and route
 the whole design again after its repair. That variant was not committed,
 since its result was worse than the routed database.
+
+(5) The finishing stage's report on the routed database, before any repair
+stage, in the flow mode (scan_en free, with no setup check from it).
+
+(6) The repair stage's own report on its extraction, first round.
+
+(7) Sign-off run signoff_third: setup and hold pass in both modes at every
+corner; DRC is the kit deck's two NW.b1 markers. Antenna, electrical and
+clocks fail or are open (runs/third_pass.rst, section 5).
+
+(8) Second round of the repair stage, on the first round's result, with the
+scripts of the commit that records it; the stage's own report, hold read
+with scan_en free.

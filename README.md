@@ -10,15 +10,20 @@ descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 
 ![rmc_top after routing](runs/rmc_top_routed.png)
 
-The design is **not signed off**. The second pass reached a GDS, and the
-whole sign-off run (`signoff run signoff/rmc_top.toml --record`, run
-signoff_final, both modes, slow, typical and fast corners, every check) left
-slack, electrical, clock-pin slew and one DRC rule open. Each miss stands in
-[signoff/pending](signoff/pending) with its figure and cause, and
-[runs/second_pass.rst](runs/second_pass.rst) records the pass. `make signoff`
-at commit c929bc7 found every stage up to date from the committed scripts,
-ended with SIGNOFF OPEN (26 checks passed; drc, slack, clocks and electrical
-open) and passed the own checks.
+The design is **not signed off**. The third pass rebuilt it from synthesis
+with a fix for each class of the second pass's misses and added a repair
+stage on the routed database. The whole sign-off run on its database after
+one repair round (`signoff run signoff/rmc_top.toml --record`, run
+signoff_third, commit 81f366d) passed setup and hold in both modes at every
+corner, equivalence, LVS, IR drop, power and 20 more checks, and left
+antenna (2 nets), electrical, clocks and two NW.b1 markers open. The repair
+stage now runs twice; its second round read no slew and no antenna miss on
+its own extraction, and the whole sign-off run on that database had not
+ended when this was written. Each miss stands in
+[signoff/pending](signoff/pending), and [runs/third_pass.rst](runs/third_pass.rst)
+records the pass. The ECO revision's graft runs on the routed database but
+fails equivalence on two registers and setup by 0.678 ns, so release 1.0 is
+not tagged.
 
 ## Targets and measured results
 
@@ -28,30 +33,35 @@ that `make finish` builds at commit 8ad04d9.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; coverage pass; mutants 28 of 30 and 19 of 20 | cec2a3b, `signoff run --only design,bench,coverage,mutants` |
-| Sustained write efficiency | >= 85% | 91.6% | 8ad04d9, signoff_final, bench run `workload` |
-| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 8ad04d9, signoff_final |
-| Beats per cycle inside a block | >= 1.0 | 1.000 | 8ad04d9, signoff_final |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; coverage pass; mutants 28 of 30 and 19 of 20 by the design's bench, 29 of 30 with the extra runs | 81f366d, signoff_third |
+| Sustained write efficiency | >= 85% | 91.6% | 81f366d, signoff_third, bench run `workload` |
+| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 81f366d, signoff_third |
+| Beats per cycle inside a block | >= 1.0 | 1.000 | 81f366d, signoff_third |
 | Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | 33fcd35, `make model` |
-| Cells (planned 31,000) | ceiling 62,000 | 24,338 in the sign-off count of the synthesized netlist; 45,893 routed without fill | 8ad04d9, signoff_final; `make finish` |
-| Setup, 8.333 ns, func, slow corner | >= 0 | -0.320 ns setup (host_req_addr to u_readback), -0.837 ns recovery (core reset tree) | 8ad04d9, signoff_final |
-| Hold, slow / typical / fast | >= 0 | -0.022 / -0.047 / -0.096 ns on scan-data endpoints | 8ad04d9, signoff_final |
-| Port budgets, port-register skew | limits file | pass | 8ad04d9, signoff_final |
-| Clock-pin slew at typical | <= 150 ps | 266.7 ps on 15 of 10,052 pins | 8ad04d9, signoff_final |
-| Slew, capacitance, fanout | Liberty and SDC | slew over on 62 pins, capacitance on 51 | 8ad04d9, signoff_final |
-| Macro clock advance, slow / fast | plan 0.5 ns | 0.417 / 0.181 ns | 8ad04d9, `make clocks` |
-| Stop path, pick path, slow corner | >= 0 | stop +4.984 and +1.560 ns, pick +0.539 ns | 8ad04d9, `make targets` |
-| Utilization, core less keep-out | 53% at floorplan | 53.1% placed, 57.5% routed | 8ad04d9, `make targets` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 8ad04d9, `make route` |
-| Antenna, routing, LVS | clean | pass | 8ad04d9, signoff_final |
-| DRC (kit deck, main rules) | clean | 260 NW.b1 markers above the east SRAM column | 8ad04d9, signoff_final |
-| Static IR drop | <= 3% per rail | pass | 8ad04d9, signoff_final |
-| Power (workload) | figure | 132.5 mW | 8ad04d9, signoff_final |
-| Equivalence, gate simulation, crossings, structure | pass | pass | 8ad04d9, signoff_final |
-| Scan shift, 16 chains of the final netlist | pass | pass | 8ad04d9, `make scan-shift` |
-| Four-state reset, final netlist (Icarus) | no unknown control output | pass | 8ad04d9, `make four-state` |
+| Cells (planned 31,000) | ceiling 62,000 | 24,208 in the sign-off count of the synthesized netlist; 33,111 placed, 43,856 routed without fill | 81f366d, signoff_third; doc/spec.rst section 6 |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | +0.019 ns worst | 81f366d, signoff_third |
+| Hold, every mode and corner | >= 0 | +0.011 ns worst | 81f366d, signoff_third |
+| Port budgets | limits file | pass | 81f366d, signoff_third |
+| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.669 ns func (4 ingress registers), 1.258 ns shift (1 register) | 81f366d, signoff_third |
+| Clock-pin slew at typical | <= 150 ps | 450.9 ps on 24 of 10,052 pins | 81f366d, signoff_third |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 1.584 ns | 28541a2, finishing report before repair |
+| Slew, capacitance, fanout | Liberty and SDC | slew over on 50 pins, capacitance on 9 (one repair round); 0 slew, 6 capacitance and 5 fanout on the second round's own extraction | 81f366d, signoff_third; repair 2 stage report |
+| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.425 mean (0.188 to 0.567) / 0.189 ns | 28541a2, finishing report before repair |
+| Stop path, pick path, slow corner | >= 0 | stop +5.315 and +1.942 ns, pick +0.347 ns (placement-estimate wires) | repair 2 database, `scripts/target_report.tcl` |
+| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.2% routed | 28541a2, repair 2 database, `scripts/target_report.tcl` |
+| Global-route overflow, router violations | 0 | 0 and 0 | 28541a2, `make route`; each repair round |
+| Antenna | clean | 2 nets after one repair round; 0 after the second (stage report) | 81f366d, signoff_third |
+| Routing, LVS, grid | clean | pass | 81f366d, signoff_third |
+| DRC (kit deck, main rules) | clean | 2 NW.b1 markers (260 in the second pass) | 81f366d, signoff_third |
+| Static IR drop | <= 3% per rail | pass | 81f366d, signoff_third |
+| Power (workload) | figure | 143.9 mW | 81f366d, signoff_third |
+| Equivalence, rtl, gate simulation, crossings, structure | pass | pass | 81f366d, signoff_third |
+| Scan shift, 16 chains | pass | pass on the placed netlist | CI, `scripts/scan_shift.py` |
+| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the placed netlist | CI, `scripts/four_state.py` |
 | Floorplan and scan targets | 8 checks | 8 pass | CI, `scripts/check_floorplan.py` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built, slow and fast Liberty | 8ad04d9, `make views` |
+| ECO: cells added plus moved | <= 400 | 321 (on the unrepaired routed database) | flow/eco.tcl, runs/third_pass.rst section 6 |
+| ECO: equivalence to the patched RTL, slack | pass | 2 registers differ; setup -0.678 ns | same |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | script writes slow, typical and fast Liberty, SPEF per corner, SDC per mode; not run on this pass's database | `make views` |
 
 ## RTL freeze
 
@@ -66,18 +76,15 @@ in CI.
 
 Closed: specification and interface (doc/), Murphi models of the scheduler,
 the RTL, the self-checking testbench and reference model, constraints by
-mode, the flow from synthesis to GDS, the project's own scan shift,
-four-state, target and clock reports, and CI.
+mode, the flow from synthesis to GDS with a repair stage on the routed
+database, the project's own scan shift, four-state, target and clock
+reports, and CI.
 
-Open: the timing, electrical and clock-slew misses of the routed database,
-which repair at global route read as met; the NW.b1 DRC markers, whose fix
-(a 2 um vertical row halo) needs a rebuild from the floorplan; one surviving
-mutant in each draw (runs/second_pass.rst names them). The ECO stage on the
-routed database did not route back cleanly in three variants
-(runs/second_pass.rst, section 3). `make views` built the hand-off views of
-this database (GDS, LEF, Liberty at the slow and fast corners, each in a
-session of its own, netlist, SPEF and SDC); no typical-corner Liberty is
-written.
+Open: antenna, electrical, clock-pin slew, port skew and two NW.b1 markers
+of the base (signoff/pending); the clock tree's spread of 1.584 ns against
+0.4 ns; the ECO revision's equivalence and timing, its sign-off, views and
+the integration notes' figures for it; release 1.0. Mutants 4 and 98
+survive (runs/third_pass.rst, section 7).
 
 ## Tools
 
@@ -101,12 +108,13 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make ci` | the test command of CI: bench, coverage and mutants; the flow through placement with its checks and the early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
-| `make signoff` | every stage to GDS, then `signoff run` and the own checks |
+| `make signoff` | every stage to GDS, then `signoff run` and the own checks, then the ECO revision's graft, sign-off and scan shift |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
 | `make model` | the Murphi models |
 | `make eco-rtl` | the ECO revision's RTL and bench: rtl/, tb/ and model/ with the patches in eco/ applied, in build/eco/src with its own design.json |
 | `make eco-synth` | synthesis of the ECO revision's RTL in build/eco/rmc_top |
+| `make eco-finish` | the ECO graft on the base's repaired routed database, then fill, netlist, SPEF and GDS in build/eco/rmc_top |
 
 Build products go to `build/`, which is ignored by git.
