@@ -25,7 +25,8 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-24 28541a2  route (5)   -0.390     -3.439     -0.059 fast  0          0         43,499   third_pass.rst
 2026-12-24 81f366d  repair (6)  -0.132     -0.331     -0.030 fast  0          0         43,856   third_pass.rst
 2026-12-24 81f366d  sign-off    +0.019     0.000      +0.011       0          2 (7)     43,856   third_pass.rst
-2026-12-24 (8)      repair 2    +0.061     0.000      -0.043 fast  0          0         43,894   third_pass.rst
+2026-12-24 c74b52e  repair 2    +0.061     0.000      -0.043 fast  0          0         43,894   third_pass.rst
+2026-12-24 c74b52e  sign-off    pass       0.000      -0.004 fast  0          2 (7)     43,894   third_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -54,6 +55,6 @@ stage, in the flow mode (scan_en free, with no setup check from it).
 corner; DRC is the kit deck's two NW.b1 markers. Antenna, electrical and
 clocks fail or are open (runs/third_pass.rst, section 5).
 
-(8) Second round of the repair stage, on the first round's result, with the
-scripts of the commit that records it; the stage's own report, hold read
-with scan_en free.
+Second round of the repair stage (c74b52e): the stage's own report, hold read
+with scan_en free. Sign-off run signoff_final3 on its final database: setup
+passes; hold misses by 0.0036 ns on one endpoint; DRC as in (7).

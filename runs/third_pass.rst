@@ -197,9 +197,20 @@ on the first round's extracted result:
    router violations                                        0
 
 These are the stage's own figures, with hold read with scan_en free. The
-whole sign-off run on that database was started at the time of this record
-and is not part of it. signoff/pending keeps the misses of run
-signoff_third until it ends.
+whole sign-off run on the final database of commit c74b52e (run
+signoff_final3) gave:
+
+.. code-block:: text
+
+   PASS  antenna, slew, fanout, setup and recovery in both modes at every corner
+   FAIL  slack        hold/func/fast_1p32V_m40C: -0.003559 ns, u_lane[0].write_data_q[10]/Q to u_lane[0].u_ram_a.u_macro/A_DIN[10]; 1 of 21112 endpoints
+   OPEN  electrical   capacitance/func/slow: 5 pins over; worst fanout19176/X 736.2 fF (at most 600)
+   OPEN  clocks       slew/typ 445.63 ps on 24 pins; port_skew func 0.65524 ns, shift 1.2256 ns
+   OPEN  drc          rule/NW.b1: 2 at (1869.22, 280.97), (1004.74, 280.97)
+   SIGNOFF FAIL rmc_top (not signed off): 24 passed; failed: antenna (stale pending row), slack; open: drc, clocks, electrical
+
+The own checks (make checks) were not run on this database. CI passed on
+commit c74b52e (placed netlist: scan shift and four-state pass).
 
 6 ECO revision
 ==============

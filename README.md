@@ -8,22 +8,20 @@ through a DFI 4:1 PHY. Segments get descriptors (start, length, timestamp) in
 a 256x64 SRAM. The host reads data back over a valid/ready link and reads
 descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 
-![rmc_top after routing](runs/rmc_top_routed.png)
+![rmc_top after routing and two repair rounds, commit c74b52e](runs/rmc_top_routed.png)
 
 The design is **not signed off**. The third pass rebuilt it from synthesis
 with a fix for each class of the second pass's misses and added a repair
-stage on the routed database. The whole sign-off run on its database after
-one repair round (`signoff run signoff/rmc_top.toml --record`, run
-signoff_third, commit 81f366d) passed setup and hold in both modes at every
-corner, equivalence, LVS, IR drop, power and 20 more checks, and left
-antenna (2 nets), electrical, clocks and two NW.b1 markers open. The repair
-stage now runs twice; its second round read no slew and no antenna miss on
-its own extraction, and the whole sign-off run on that database had not
-ended when this was written. Each miss stands in
-[signoff/pending](signoff/pending), and [runs/third_pass.rst](runs/third_pass.rst)
-records the pass. The ECO revision's graft runs on the routed database but
-fails equivalence on two registers and setup by 0.678 ns, so release 1.0 is
-not tagged.
+stage on the routed database, run twice. The whole sign-off run on the final
+database of commit c74b52e (`signoff run signoff/rmc_top.toml --record`, run
+signoff_final3) passed 24 checks, among them setup and recovery in both
+modes at every corner, antenna, equivalence, LVS, IR drop and power. Open:
+hold by 0.0036 ns on one SRAM data pin at the fast corner, capacitance on 5
+pins, clock-pin slew and port skew from the clock tree, and two NW.b1
+markers. Each miss stands in [signoff/pending](signoff/pending), and
+[runs/third_pass.rst](runs/third_pass.rst) records the pass. The ECO
+revision's graft runs on the routed database but fails equivalence on two
+registers and setup by 0.678 ns, so release 1.0 is not tagged.
 
 ## Targets and measured results
 
@@ -39,23 +37,23 @@ that `make finish` builds at commit 8ad04d9.
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 81f366d, signoff_third |
 | Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | 33fcd35, `make model` |
 | Cells (planned 31,000) | ceiling 62,000 | 24,208 in the sign-off count of the synthesized netlist; 33,111 placed, 43,856 routed without fill | 81f366d, signoff_third; doc/spec.rst section 6 |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | +0.019 ns worst | 81f366d, signoff_third |
-| Hold, every mode and corner | >= 0 | +0.011 ns worst | 81f366d, signoff_third |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass | c74b52e, signoff_final3 |
+| Hold, every mode and corner | >= 0 | -0.0036 ns on 1 endpoint at fast (SRAM A_DIN) | c74b52e, signoff_final3 |
 | Port budgets | limits file | pass | 81f366d, signoff_third |
-| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.669 ns func (4 ingress registers), 1.258 ns shift (1 register) | 81f366d, signoff_third |
-| Clock-pin slew at typical | <= 150 ps | 450.9 ps on 24 of 10,052 pins | 81f366d, signoff_third |
+| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.655 ns func (4 ingress registers), 1.226 ns shift (1 register) | c74b52e, signoff_final3 |
+| Clock-pin slew at typical | <= 150 ps | 445.6 ps on 24 of 10,052 pins | c74b52e, signoff_final3 |
 | clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 1.584 ns | 28541a2, finishing report before repair |
-| Slew, capacitance, fanout | Liberty and SDC | slew over on 50 pins, capacitance on 9 (one repair round); 0 slew, 6 capacitance and 5 fanout on the second round's own extraction | 81f366d, signoff_third; repair 2 stage report |
+| Slew, capacitance, fanout | Liberty and SDC | slew and fanout pass; capacitance over on 5 pins (worst 736 fF of 600) | c74b52e, signoff_final3 |
 | Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.425 mean (0.188 to 0.567) / 0.189 ns | 28541a2, finishing report before repair |
 | Stop path, pick path, slow corner | >= 0 | stop +5.315 and +1.942 ns, pick +0.347 ns (placement-estimate wires) | repair 2 database, `scripts/target_report.tcl` |
 | Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.2% routed | 28541a2, repair 2 database, `scripts/target_report.tcl` |
 | Global-route overflow, router violations | 0 | 0 and 0 | 28541a2, `make route`; each repair round |
-| Antenna | clean | 2 nets after one repair round; 0 after the second (stage report) | 81f366d, signoff_third |
-| Routing, LVS, grid | clean | pass | 81f366d, signoff_third |
-| DRC (kit deck, main rules) | clean | 2 NW.b1 markers (260 in the second pass) | 81f366d, signoff_third |
-| Static IR drop | <= 3% per rail | pass | 81f366d, signoff_third |
+| Antenna | clean | pass | c74b52e, signoff_final3 |
+| Routing, LVS, grid | clean | pass | c74b52e, signoff_final3 |
+| DRC (kit deck, main rules) | clean | 2 NW.b1 markers (260 in the second pass) | c74b52e, signoff_final3 |
+| Static IR drop | <= 3% per rail | pass | c74b52e, signoff_final3 |
 | Power (workload) | figure | 143.9 mW | 81f366d, signoff_third |
-| Equivalence, rtl, gate simulation, crossings, structure | pass | pass | 81f366d, signoff_third |
+| Equivalence, rtl, gate simulation, crossings, structure | pass | pass | c74b52e, signoff_final3 |
 | Scan shift, 16 chains | pass | pass on the placed netlist | CI, `scripts/scan_shift.py` |
 | Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the placed netlist | CI, `scripts/four_state.py` |
 | Floorplan and scan targets | 8 checks | 8 pass | CI, `scripts/check_floorplan.py` |
@@ -80,8 +78,8 @@ mode, the flow from synthesis to GDS with a repair stage on the routed
 database, the project's own scan shift, four-state, target and clock
 reports, and CI.
 
-Open: antenna, electrical, clock-pin slew, port skew and two NW.b1 markers
-of the base (signoff/pending); the clock tree's spread of 1.584 ns against
+Open: hold on one SRAM data pin, capacitance on 5 pins, clock-pin slew,
+port skew and two NW.b1 markers of the base (signoff/pending); the clock tree's spread of 1.584 ns against
 0.4 ns; the ECO revision's equivalence and timing, its sign-off, views and
 the integration notes' figures for it; release 1.0. Mutants 4 and 98
 survive (runs/third_pass.rst, section 7).
