@@ -158,7 +158,10 @@ wide capture registers) are gated through ``clock_gate``, an
 
 The tree is built by the tree builder from the placed design, round the
 macros, with leaf clusters of at most 8 sinks (the kit's fanout limit) within
-40 um and buffers at most 100 um apart on the trunks. The builder balances
+40 um and buffers at most 100 um apart on the trunks. A register that the
+builder leaves more than 150 um from its driver is moved, with up to 7 others
+within 40 um of it, onto a new ``sg13g2_buf_8`` at their centre, fed from the
+net above that driver where it has room. The builder balances
 the trees behind the clock gates against the free ones with delay buffers at
 the root of the register tree. Each SRAM clock pin then gets its own
 ``sg13g2_buf_8``, fed from the tree net that gives the advance, and the

@@ -45,6 +45,99 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# The builder hangs some registers on a tree point several hundred um away
+# (up to 750 um on the lane control registers), and those wires, which
+# detour round the macros once routed, broke the clock pin slew limit. Each
+# group of up to 8 such registers within 40 um gets a buffer at its centre,
+# fed from the net above its driver where that has room, so that their
+# arrival changes little.
+set far_distance [ord::microns_to_dbu 150.0]
+set group_reach  [ord::microns_to_dbu 40.0]
+set far_buffer   [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set far_groups 0
+set far_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  set feed $net
+  set driver_inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    set parent [[$driver_inst findITerm A] getNet]
+    if {$parent ne "NULL" && [llength [$parent getITerms]] + [llength $far] <= 9} {
+      set feed $parent
+    }
+  }
+
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {[llength $group] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    if {$feed ne $net && [llength [$feed getITerms]] >= 9} {
+      set feed $net
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set buffer [odb::dbInst_create $block $far_buffer "clkbuf_far_$far_groups"]
+    set far_net [odb::dbNet_create $block "clknet_far_$far_groups"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $far_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr far_groups
+    incr far_sinks [llength $group]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "far sinks: $far_sinks registers more than 150 um from their driver, $far_groups buffers added"
+
+# ----------------------------------------------------------------------------
 # Register clock delay
 # ----------------------------------------------------------------------------
 

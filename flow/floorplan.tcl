@@ -227,11 +227,13 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
 place_sram $desc_macro [lindex $column_x 1] [snap_down [expr {$core_top - $desc_height}] 0.005] R0
 
 # Rows under macros go, with a halo for pin access, and so do the slivers
-# between the keep-out and the west column. The SRAMs' n-well reaches their
-# top edge, so the vertical halo is 2 um: at 1 um a mirrored row above an
-# unflipped macro left 1.08 um of p-well between the n-wells (NW.b1 wants
-# 1.8 um).
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 40.0
+# between the keep-out and the west column. The SRAMs' n-well reaches 0.225
+# um past their bottom edge and up to their top edge, and a cell's n-well
+# 0.39 um past its row, so a row needs 2.415 um of gap to keep the 1.8 um of
+# p-well that NW.b1 wants: at 1 um a mirrored row above an unflipped macro
+# left 1.08 um, and at 2 um the unflipped row 2.34 um below the lowest
+# unflipped macros left 1.725 um. The vertical halo is 2.5 um.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.5 -row_min_width 40.0
 
 # The whole array is a soft blockage. The placer then keeps other logic out
 # of the channels, which place.tcl fills with the lanes' own cells, and out
