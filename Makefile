@@ -128,11 +128,14 @@ finish: repair
 
 # One session a corner, because with both loaded the fast timing model
 # takes the slow corner's clock-to-output.
-VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_DIR = $(BUILD_DIR)/views
 
-.PHONY: views
+.PHONY: views views-stage eco-views eco-views-stage
 
 views: finish
+	$(MAKE) --no-print-directory views-stage
+
+views-stage:
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_slow.lib,\
 	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
 	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow \
@@ -270,6 +273,13 @@ eco-finish-stage:
 	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_eco.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
+# the ECO revision's views, from its own folder
+eco-views: eco-finish
+	$(MAKE) --no-print-directory eco-views-stage
+
+eco-views-stage: BUILD_DIR := $(ECO_BUILD)
+eco-views-stage: views-stage
+
 # ============================================================================
 # Checks and sign-off
 # ============================================================================
@@ -303,15 +313,18 @@ FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fi
 
 # The own checks run even when the command fails, and either failing
 # fails the target. The ECO revision follows the base: its graft on the
-# base's routed database, its sign-off and its scan shift simulation.
+# base's routed database, its sign-off and its scan shift simulation. Both
+# revisions' views are written at the end.
 signoff:
 	$(MAKE) $(lastword $(FLOW_STAGES))
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) eco-finish || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco || status=1; \
 	python3 scripts/scan_shift.py $(ECO_BUILD)/8_final.v || status=1; \
+	$(MAKE) eco-views || status=1; \
 	exit $$status
 
 clean:

@@ -62,8 +62,8 @@ DR-10  If the chip's TopMetal2 drops 0.5% to the  medium   Not adopted. The bloc
        feed points and the block uses 2.8%, the            per rail is its own target from its TopMetal1  crossings, integration notes (section 7)
        cells see 3.3%.                                     pins. The TopMetal2 drop is the chip's budget,
                                                            and the integration notes state the split and
-                                                           that the feed-point pitch is set at the first
-                                                           IR run.
+                                                           the rail pitch that the IR run assumes (201.6
+                                                           um between rails of one net).
 DR-11  A READ of an older block passes a queued   high     Column commands of one kind keep their order.  model runs messages, messages_read_order and
        READ of a newer block, so the host takes            A read may pass a write and a write may pass a messages_write_order (the last two must fail),
        the wrong beat as its data.                         read.                                          MC-13 and MC-14 in bench run murphi, bench run

@@ -7,10 +7,11 @@ Ipiales-RMC integration notes
 
 ``rmc_top`` is a hard block in IHP SG13G2 that records four ADC channels into
 DDR3 memory through an external DFI 4:1 PHY. It is one level with 13 SRAM
-macros. At placement the die is 2,910.24 x 1,942.92 um, with a keep-out of
-582.24 x 487.62 um at its northwest corner for the chip's process and
-temperature monitor. The keep-out is blocked for placement and routing on
-every layer.
+macros. The die is 2,910.24 x 1,942.92 um, with a keep-out of
+582.24 x 487.62 um at its northwest corner (x 0 to 582.24 um, y 1,455.30 to
+1,942.92 um) for the chip's process and temperature monitor. In the final
+database of commit c74b52e the keep-out is a placement blockage and carries
+routing obstructions on Metal1 to TopMetal2.
 
 The ports, registers and their behaviour are specified in the Ipiales-RMC
 interface specification. These notes state what the chip must provide at the
@@ -23,19 +24,43 @@ The pins are placed by interface on the edges listed below. Each budget is
 the part of the cycle left to the logic outside the block, counted from the
 mean clock arrival at the block's registers. For an input it is the latest
 arrival after the clock edge, and for an output the time needed before the
-next edge. Hold is met with 0 ns outside.
+next edge. Hold is met with 0 ns outside. The counts and edges are those of
+the pins in the final database of commit c74b52e, which holds 1,457 signal
+pins and the two supply pins.
 
-======================= ================== ==== ================================ ======== =======
-Interface               Prefix             Pins Edge                             Clock    Budget
-======================= ================== ==== ================================ ======== =======
-Acquisition             ``acq_``           387  west, below the keep-out         clk_core 3.75 ns
-DRAM PHY (DFI)          ``dfi_``           632  east                             clk_core 4.2 ns
-Host link               ``host_``          293  north, at the northeast          clk_core 4.5 ns
-Register bus, interrupt ``axi_``, ``irq``  107  south                            clk_reg  6.7 ns
-Clocks and resets       ``clk_``, ``rst_`` 4    south, clocks at the column gap
-Test                    ``scan_``,         34   south                            shift    10 ns
+======================= ================== ==== ============================== ======== =======
+Interface               Prefix             Pins Edge                           Clock    Budget
+======================= ================== ==== ============================== ======== =======
+Acquisition             ``acq_``           387  west, below the keep-out       clk_core 3.75 ns
+DRAM PHY (DFI)          ``dfi_``           632  east                           clk_core 4.2 ns
+Host link               ``host_``          293  north, at the northeast        clk_core 4.5 ns
+Register bus, interrupt ``axi_``, ``irq``  107  south                          clk_reg  6.7 ns
+Clocks and resets       ``clk_``, ``rst_`` 4    south, clocks at the column
+                                                gap
+Test                    ``scan_``,         34   south                          shift    10 ns
                         ``test_mode``
-======================= ================== ==== ================================ ======== =======
+======================= ================== ==== ============================== ======== =======
+
+The pin layers and the span of the pin centres along each edge are listed
+below in die coordinates, from the same database.
+
+======================= ========= ============================================
+Pins                    Layer     Centres
+======================= ========= ============================================
+``acq_``                Metal3    x = 0.50 um, y = 33.18 to 1,433.46 um
+``dfi_``                Metal3    x = 2,909.74 um, y = 32.76 to 1,910.16 um
+``host_``               Metal2    y = 1,942.42 um, x = 2,282.40 to 2,879.04 um
+``axi_``, ``irq``       Metal2    y = 0.50 um, x = 2,361.60 to 2,877.60 um
+``scan_``               Metal2    y = 0.50 um, x = 47.52 to 2,356.80 um
+``rst_core_n``          Metal2    y = 0.50 um, x = 1,403.52 um
+``clk_core``            Metal2    y = 0.50 um, x = 1,416.96 um
+``clk_reg``             Metal2    y = 0.50 um, x = 1,430.40 um
+``rst_reg_n``           Metal2    y = 0.50 um, x = 1,443.84 um
+``test_mode``           Metal2    y = 0.50 um, x = 1,456.80 um
+======================= ========= ============================================
+
+The column gap between the two macro columns runs from x = 1,396.98 to
+1,476.98 um, so both clock pins enter at its foot.
 
 3 Clocks
 ========
@@ -58,6 +83,17 @@ Both clocks must run whenever either reset is asserted. The SDC gives clk_reg
 exactly twice the clk_core period (16.666 ns), because at 16.667 ns the timer
 would find edges 1 ps apart between the domains. In the shift mode both clock
 pins carry the 40 ns tester clock.
+
+The mean clock arrival at the registers, counted from the pin, is listed
+below for the func mode in run signoff_final3 on commit c74b52e. The shift
+mode has the same arrivals.
+
+============ ================== ================== ==================
+Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
+============ ================== ================== ==================
+clk_core     3.746 ns           2.411 ns           1.674 ns
+clk_reg      3.538 ns           2.205 ns           1.462 ns
+============ ================== ================== ==================
 
 4 Resets
 ========
@@ -142,58 +178,223 @@ block is held while acquisition is idle, until a flush commits it.
 =======
 
 The block's supply pins (VDD, VSS) are its TopMetal1 straps, 2.20 um wide at
-a pitch of 100.8 um. The chip's TopMetal2 rails must run across them and feed
-them at the crossings. The block's grid carries no supply wiring inside the
-keep-out.
+a pitch of 100.8 um. Each net has 28 straps, listed below from the final
+database of commit c74b52e. The grid carries no supply wiring inside the
+keep-out. TopMetal2 is left empty for the chip, whose TopMetal2 rails must
+run across the straps and feed them through TopVia2 at the crossings.
+
+==== ====== ==================================== ============================
+Net  Straps Centres (x)                          Extent (y)
+==== ====== ==================================== ============================
+VDD  28     101.38 um + k x 100.8 um, k = 0..27  11.12 to 1,931.80 um
+VSS  28     151.78 um + k x 100.8 um, k = 0..27  10.71 or 11.12 to 1,931.80 or
+                                                 1,932.21 um
+==== ====== ==================================== ============================
+
+The straps with k below 5 end at y = 1,453.66 um, under the keep-out.
 
 The static IR-drop limit of 3% per rail applies to the block from its
-TopMetal1 pins down, and the block is signed off against it with feed points
-at the TopMetal2 crossings. The drop in the chip's TopMetal2 rails up to those
-points belongs to the chip's budget and adds to the block's. The feed-point
-pitch is set at the first IR run.
+TopMetal1 pins down. The analysis takes the chip's TopMetal2 rails as
+horizontal, VDD and VSS alternating every 100.8 um, so that rails of one net
+are 201.6 um apart (the first VDD rail at y = 110.88 um, the first VSS rail
+at y = 211.68 um). Each strap is fed where a rail of its net crosses it, which
+gives 265 VDD and 242 VSS feed points (``scripts/feed_points.py`` writes them
+into the sign-off configurations). The chip must feed the straps at least at
+these points. Run signoff_irtest (``signoff run --only power,ir`` on the final
+database of commit c74b52e) gave the results below with the power of the
+workload run.
+
+==== =============== ============================ ======================= ==================
+Rail Worst drop      Cell                         Location                Left of 3% (36 mV)
+==== =============== ============================ ======================= ==================
+VDD  10.3 mV (0.86%) clkbuf_leaf_1_clk_core_regs  1,008.24, 279.21 um     25.7 mV (2.14%)
+VSS  2.92 mV (0.24%) macro_diode_138              1,862.64, 1,810.62 um   33.1 mV (2.76%)
+==== =============== ============================ ======================= ==================
+
+With every TopMetal1 pin shape held at the ideal supply over its whole
+length (run signoff_final3) the drops were 10.3 mV and 2.89 mV, so the
+TopMetal1 between feed points adds little at this rail pitch.
+
+The chip's TopMetal2 rails and the TopVia2 cuts take their drop from the
+chip's own budget. If the chip holds the block's cells to 3% of the 1.2 V
+supply, the drop up to the feed points must stay within the figures in the
+last column.
+
+The power of the workload run (bench run workload, seed 1, func mode,
+typical corner 1.20 V 25 C) in run signoff_final3 is listed below. Activity
+comes from a run without cell delays, so glitch power is left out. All of the
+155,773 pins were annotated.
+
+=============================== ==========
+Quantity                        Value
+=============================== ==========
+Total power                     144.0 mW
+Internal                        113.7 mW
+Switching                       30.3 mW
+Leakage                         0.024 mW
+Clock network                   48.9 mW
+Registers                       39.5 mW
+Combinational logic             17.4 mW
+SRAM macros                     38.2 mW
+Mean supply current at 1.20 V   120 mA
+Workload length, energy         153.5 us, 22.1 uJ
+=============================== ==========
 
 8 Scan
 ======
 
-Every register is scanned, in 16 chains that never mix the two clocks. In the
-flow at placement, chain 15 holds the 203 clk_reg flops and chains 0 to 14
-hold about 656 clk_core flops each. ``scan_in[i]`` and ``scan_out[i]`` belong
-to chain *i*. While shifting, ``test_mode`` and ``scan_en`` are 1, both reset
-pins are held at 1 and both clock pins carry the 40 ns tester clock. A quarter
-of the shift period (10 ns) is left to the tester at each end of a chain.
+Every register is scanned, in 16 chains that never mix the two clocks.
+``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*. The chain lengths
+are listed below from the scan chain report of the final database of commit
+c74b52e, 10,052 flops in all.
+
+============================= ======== =====
+Chains                        Clock    Flops
+============================= ======== =====
+0, 1, 3, 5, 6, 8, 10, 11, 13  clk_core 657
+2, 4, 7, 9, 12, 14            clk_core 656
+15                            clk_reg  203
+============================= ======== =====
+
+While shifting, ``test_mode`` and ``scan_en`` are 1, both reset pins are held
+at 1 and both clock pins carry the 40 ns tester clock. A full load or unload
+takes 657 shift cycles (26.28 us), and chain 15 is padded with 454 leading
+bits to be loaded in the same pass. A quarter of the shift period (10 ns) is
+left to the tester at each end of a chain. In run signoff_final3
+the shift mode has a worst setup slack of 26.514 ns at the slow corner and a
+worst hold slack of -0.0036 ns at the fast corner (see section 9.3).
 
 9 Channel congestion and timing margin
 ======================================
 
 Every lane of tier one is a pair of macros facing each other across a
 horizontal channel, which holds the lane's write, address, capture and mux
-logic. The figures of the channels and of the two named paths are listed
-below, at placement on the RTL of commit 4b92a1a unless the table says
-otherwise.
+logic. The channel is 79.38 um (21 row pitches) high and 784.48 um wide.
+Rows keep 2 um from the macros, so 19 placement rows of 3.78 um remain. On
+each horizontal layer (Metal3 and Metal5, 0.42 um pitch) the channel height
+holds 189 tracks. Traffic of the other column crosses the macros on Metal5
+between the power straps, with repeaters in the gaps between pairs and in
+the column gap.
 
-================================================ ===============================
-Quantity                                         Value
-================================================ ===============================
-Channel height                                   79.38 um (21 rows)
-Nets per channel                                 280
-Lane registers per channel                       158
-Horizontal signals at any point (planned)        88, 37 um of Metal3 at 0.42 um
-Scheduler pick path (synthesis, before wiring)   11 to 12 gates, 3.6 to 3.9 ns
-                                                 at the slow corner
-Stop path, row accepted to ``acq_stop`` at pin   2 register edges of 4 allowed
-================================================ ===============================
+9.1 Channel use
+---------------
 
-The channels route their horizontal signals on Metal3 at about 50% use of
-the channel height. Traffic of the other column crosses the macros on Metal5
-between the power straps, with repeaters in the gaps between pairs and in the
-column gap. Global-route overflow in the channels is not measured yet.
+The global route of commit c74b52e (route stage) ended with no overflow on
+any layer. Its use of the routing resource left by the layer adjustments and
+blockages is listed below for the whole block.
 
-The scheduler's pick and bank-state update take one cycle. Before wiring the
-pick path leaves about 4 ns of the 8.333 ns cycle for wiring, clock-to-output,
-setup, uncertainty and derates. The stop path has two cycles of latency in
-hand against the front end's skid, and ``acq_stop`` is driven from its stop
-register through one OR gate with the reset pin.
+======= ====== ====== ====== ====== =====
+Layer   Metal2 Metal3 Metal4 Metal5 Total
+======= ====== ====== ====== ====== =====
+Use     41.0%  46.6%  16.7%  18.2%  26.7%
+======= ====== ====== ====== ====== =====
 
-.. note::
+The channels are listed below for the final database of commit c74b52e.
+Cells and utilization come from ``scripts/target_report.tcl`` (standard cells
+over the channel's rows, fill excluded). Track use comes from
+``scripts/channel_congestion.tcl``, which reroutes the database globally with
+the route stage's layer adjustments and reads the router's cells (7.2 um
+square) whose centre lies in the channel. The router counts the tracks that
+the adjustments take (half of Metal3, 65% of Metal2) as used, so the Metal3
+column reads at least 50% in an empty channel. A full cell has no track left
+and is not an overflow.
 
-   Figures of the routed design follow the first full pass.
+==== ===== ===== ============ ============ ============= ================ ============
+Lane Cells Flops Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
+                                           cell          M4 / M5
+==== ===== ===== ============ ============ ============= ================ ============
+0    917   156   35.7%        74.6%        94.4%         5 / 0 / 4        0
+1    929   157   36.2%        79.0%        94.4%         111 / 109 / 68   0
+2    892   156   33.9%        73.7%        94.1%         110 / 109 / 1    0
+3    871   156   33.7%        75.4%        94.4%         3 / 0 / 5        0
+4    930   158   38.8%        77.4%        100.0%        115 / 109 / 80   0
+5    961   156   38.0%        79.6%        94.1%         112 / 109 / 10   0
+==== ===== ===== ============ ============ ============= ================ ============
+
+In lanes 1, 2, 4 and 5 the full cells are almost all in one row of router
+cells that straddles the lower edge of the macro above the channel. The
+macro blocks that row on Metal2 to Metal4, and its centre falls inside the
+channel only in these lanes. With half of Metal3 taken by the adjustment,
+wires take about 24% to 30% of the Metal3 tracks in the channels (about 45
+to 56 of 189), against 88 horizontal signals planned at about 50% use. No
+channel runs out of tracks at the global route, and detailed routing ended
+with no violation.
+
+A change of the channel height moves every channel of a column together,
+because the pair pitch sets the array. The cost of one row per channel is
+listed below, from the same figures.
+
+======================================= ======================================
+Quantity per row, each channel          Value
+======================================= ======================================
+Height                                  3.78 um
+Tracks on Metal3 and on Metal5          9 each (189 become 198 or 180)
+Row area                                2,965 um2
+Utilization of the fullest channel      36.8% with 20 rows, 40.9% with 18
+(lane 4, 21,844 um2 of cells)
+Column height (three channels)          11.34 um (array top 1,458.00 um moves
+                                        to 1,469.34 or 1,446.66 um)
+======================================= ======================================
+
+Any such change moves the macros and so reruns the flow from the floorplan.
+The die is frozen, and the channels' 871 to 961 cells are placed, routed and
+repaired again.
+
+9.2 Timing margin
+-----------------
+
+The setup slack of the scheduler pick path and the stop path at the slow
+corner (func mode, 1.08 V 125 C, extracted wires) is listed below, from
+``scripts/target_report.tcl`` on the final database of commit c74b52e.
+
+================================================= ==========
+Path                                              Slack
+================================================= ==========
+Scheduler pick, through the row and column pick   +0.130 ns
+Free count to the stop register                   +5.298 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +1.988 ns
+================================================= ==========
+
+The scheduler's pick and bank-state update take one cycle. The worst setup
+slack of the whole block in run signoff_final3 is +0.038 ns at the slow
+corner, on another path. The stop path has two register edges of latency
+against the four that the front end's skid allows, and ``acq_stop`` is driven
+from its stop register through one OR gate with the reset pin.
+
+9.3 Open items at the boundary
+------------------------------
+
+Run signoff_final3 did not sign the block off. The items below touch the
+chip's integration.
+
+- Hold fails by 0.0036 ns at the fast corner in both modes. In the func mode
+  the one failing endpoint is the A_DIN[10] pin of u_lane[0].u_ram_a, inside
+  the block.
+- The clock of 4 of the 2,563 clk_core port registers arrives up to
+  0.655 ns after the mean at the slow corner (u_ingress.valid_q), against
+  0.5 ns. The pin budgets of section 2 count from the mean, and setup and
+  hold at the pins pass in the same run with the real arrivals.
+- In the shift mode one port register (u_lane[3].b_read_q) is 1.226 ns from
+  the mean, against 1.2 ns.
+
+9.4 ECO revision
+----------------
+
+The ECO revision's figures are listed in the same form once its run exists.
+Its graft on the routed database has no sign-off run yet, so its column
+reads "not run" below.
+
+========================================== ============== ============== ============
+Quantity                                   Source         Commit c74b52e ECO revision
+========================================== ============== ============== ============
+Signal pins                                final database 1,457          not run
+Metal3 use, fullest channel                final database 79.6% (lane 5) not run
+Over-capacity router cells in channels     final database 0              not run
+Scheduler pick slack, slow                 final database +0.130 ns      not run
+Stop register to ``acq_stop`` slack, slow  final database +1.988 ns      not run
+Worst setup slack, slow                    signoff_final3 +0.038 ns      not run
+Worst hold slack, fast                     signoff_final3 -0.0036 ns     not run
+Static IR drop, VDD                        signoff_final3 0.85%          not run
+Static IR drop, VSS                        signoff_final3 0.24%          not run
+Workload power                             signoff_final3 144.0 mW       not run
+========================================== ============== ============== ============

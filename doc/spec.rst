@@ -497,8 +497,10 @@ The TopMetal1 straps are 2.20 um wide at a pitch of 100.8 um, with a VDD and
 a VSS strap centred on the column gap, and the Metal5 straps are 2.00 um wide
 at 98.28 um. The block is one level, and the 3% drop limit per rail applies
 to it from its TopMetal1 pins down. The drop in the chip's TopMetal2 belongs
-to the chip's budget. The integration notes state this split, and the
-feed-point pitch is set at the first IR run.
+to the chip's budget. The integration notes state this split. The chip's
+TopMetal2 rails are taken as horizontal, VDD and VSS alternating every
+100.8 um (201.6 um between rails of one net), and the drop is judged with a
+feed point wherever a rail crosses a strap of its net, 507 points in all.
 
 3.6 RTL freeze
 --------------
