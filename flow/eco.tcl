@@ -693,39 +693,37 @@ legalize $added
 
 # Nets of the base keep the extracted values, and the graft's nets get
 # placement estimates. The pins that the graft added to base nets read
-# the old wire, which the report after routing corrects.
+# the old wire until the graft is routed and extracted for the second round.
 read_corners ${spef_stem}_base
 
 # Every base net, and every base cell without a pin on a graft net, is
-# marked dont_touch, so that the repair works on the graft alone. odb
-# refuses to move a pin of a dont_touch cell or net, so the marks come off
-# before the antenna diodes go in.
-set eco_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $net_state [$net getName]]} {
-    dict set eco_nets [$net getName] 1
+# marked dont_touch, so that the repair works on the graft alone. Cells on
+# the boundary stay free, because buffering a graft net reconnects their
+# pins. odb refuses to move a pin of a dont_touch cell or net, so the marks
+# come off before the antenna diodes go in.
+proc mark_base {} {
+  set marks {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || ![dict exists $::net_state [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend marks $net
   }
-}
-set touch_marks {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $eco_nets [$net getName]] || [$net isDoNotTouch]} continue
-  $net setDoNotTouch 1
-  lappend touch_marks $net
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $cell_state [$inst getName]] || [$inst isDoNotTouch]} continue
-  set boundary 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $eco_nets [$net getName]]} {
-      set boundary 1
-      break
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::cell_state [$inst getName]] || [$inst isDoNotTouch]} continue
+    set boundary 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $::net_state [$net getName]]} {
+        set boundary 1
+        break
+      }
+    }
+    if {!$boundary} {
+      $inst setDoNotTouch 1
+      lappend marks $inst
     }
   }
-  if {!$boundary} {
-    $inst setDoNotTouch 1
-    lappend touch_marks $inst
-  }
+  return $marks
 }
 
 # Pin swaps, gate clones and buffer removal reconnect the inputs of a cell,
@@ -740,68 +738,95 @@ proc attempt {args} {
   }
 }
 
-set before_repair [llength [$block getInsts]]
-unset_case_analysis [get_ports test_mode]
-attempt repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+# On estimates, sizing goes first, because each buffer counts against the
+# limit of 400 cells and a resized gate of the graft does not. On routed
+# nets the buffering pass goes first, because after a sizing pass it stops
+# on global routes that no longer reach every pin (RSZ-0074).
+proc repair_graft {passes} {
+  set marks [mark_base]
+  set before [llength [$::block getInsts]]
+  unset_case_analysis [get_ports test_mode]
+  attempt repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
 
-set_case_analysis 0 [get_ports scan_en]
-attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-attempt repair_timing -hold -hold_margin 0.04 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set repair_added [expr {[llength [$block getInsts]] - $before_repair}]
-
-foreach object $touch_marks {
-  $object setDoNotTouch 0
-}
-
-# New cells, and cells that the repair resized, are legalized
-set resized 0
-set free {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cell_state $name]} {
-    lappend free $inst
-  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $cell_state $name] 0]} {
-    lappend free $inst
-    incr resized
+  set_case_analysis 0 [get_ports scan_en]
+  foreach pass $passes {
+    set options {}
+    if {$pass eq "sizing"} {
+      set options -skip_buffering
+    }
+    attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 {*}$options \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
+  unset_case_analysis [get_ports scan_en]
+  attempt repair_timing -hold -hold_margin 0.04 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+  foreach object $marks {
+    $object setDoNotTouch 0
+  }
+  return [expr {[llength [$::block getInsts]] - $before}]
 }
-legalize $free
-puts "eco: repair added $repair_added cells and resized $resized cells of the base or the spares"
+
+# Cells that are new since the state given, and cells that the repair
+# resized since then, are legalized.
+proc legalize_changes {state} {
+  set free {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $state $name] || [[$inst getMaster] getName] ne [lindex [dict get $state $name] 0]} {
+      lappend free $inst
+    }
+  }
+  legalize $free
+}
+
+# Nets whose pins changed since the state given, or whose cells were
+# resized or moved
+proc changed_since {cells nets} {
+  set changed [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    if {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return $changed
+}
+
+proc take_up_wires {nets} {
+  set count 0
+  foreach name [dict keys $nets] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set repair_added [repair_graft {sizing buffering}]
+legalize_changes $cell_state
+puts "eco: repair on estimates added $repair_added cells"
 
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
 
-set changed_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
-    dict set changed_nets $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cell_state $name]} continue
-  if {[dict get $cell_state $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] 1
-    }
-  }
-}
-set taken_up 0
-foreach name [dict keys $changed_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken_up
-  }
-}
+set changed_nets [changed_since $cell_state $net_state]
+set taken_up [take_up_wires $changed_nets]
 puts "eco: [dict size $changed_nets] nets changed, wires of $taken_up taken up"
 
 # The base was routed with congestion allowed, so the router is told the
@@ -815,6 +840,43 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 set drc_report $report_dir/eco_drc.rpt
 set route_args [list -droute_end_iter 30 -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The routed graft is extracted, repaired again with the same limits, and
+# the nets that this round changes are routed once more.
+extract_corners ${spef_stem}_routed
+read_corners ${spef_stem}_routed
+
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set routed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set routed_nets [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+set repair_added_routed [repair_graft {buffering sizing}]
+legalize_changes $routed_cells
+set rerouted [changed_since $routed_cells $routed_nets]
+set taken_up_routed [take_up_wires $rerouted]
+puts "eco: repair on extracted wires added $repair_added_routed cells, [dict size $rerouted] nets changed"
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+detailed_route {*}$route_args
+
+set changed_nets [changed_since $cell_state $net_state]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cell_state $name] && [[$inst getMaster] getName] ne [lindex [dict get $cell_state $name] 0]} {
+    incr resized
+  }
+}
 
 # Violating pins from the antenna report, by net
 proc antenna_pins {report} {
@@ -947,9 +1009,11 @@ puts $report [format "%-36s %10d" "cells removed" $cells_removed]
 puts $report [format "%-36s %10d" "spare cells used" [llength $spares_used]]
 puts $report [format "%-36s %10d" "buffers splitting tapped nets" $split_buffers]
 puts $report [format "%-36s %10d" "cells added by the repair" $repair_added]
-puts $report [format "%-36s %10d" "cells resized by the repair" $resized]
+puts $report [format "%-36s %10d" "cells added by the routed repair" $repair_added_routed]
+puts $report [format "%-36s %10d" "base and spare cells resized" $resized]
 puts $report [format "%-36s %10d" "nets changed" [dict size $changed_nets]]
 puts $report [format "%-36s %10d" "wires taken up" $taken_up]
+puts $report [format "%-36s %10d" "wires taken up after extraction" $taken_up_routed]
 puts $report [format "%-36s %10d" "antenna rounds" $antenna_round]
 puts $report [format "%-36s %10d" "antenna nets, changed by the ECO" $antenna_own]
 puts $report [format "%-36s %10d" "antenna nets, left by the base" $antenna_base]

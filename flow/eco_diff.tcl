@@ -37,6 +37,34 @@ foreach {module path} [list base $::env(BASE_NETLIST) eco $::env(ECO_NETLIST)] {
   set text [read $file]
   close $file
   regsub -all -line {^(\s+sg13g2_dfrbpq_1 \\[^$ ]+)\$_[A-Z0-9_]+ } $text {\1$q } text
+
+  # Each flop's D pin is fed through two inverters of its own. equiv_make
+  # gives a port's value to every gate that reads the same net, so without
+  # them base logic that shares a net with a changed register's D was
+  # proved as if it read the ECO's next state. The graft moves only the pin.
+  set lines {}
+  set pairs {}
+  set index 0
+  set in_flop 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+sg13g2_dfrbpq_1 } $line]} {
+      set in_flop 1
+    }
+    if {$in_flop && [regexp {^(\s+\.D\()(.*)(\),?)$} $line -> head net tail]} {
+      lappend pairs "  sg13g2_inv_1 _d_pin_${index}_a_ (.A($net), .Y(_d_pin_${index}_n_));"
+      lappend pairs "  sg13g2_inv_1 _d_pin_${index}_b_ (.A(_d_pin_${index}_n_), .Y(_d_pin_${index}_d_));"
+      set line "${head}_d_pin_${index}_d_$tail"
+      incr index
+    }
+    if {[string match {*);*} $line]} {
+      set in_flop 0
+    }
+    lappend lines $line
+  }
+  set text [join $lines "\n"]
+  set end [string last "endmodule" $text]
+  set text "[string range $text 0 [expr {$end - 1}]][join $pairs "\n"]\n[string range $text $end end]"
+
   set file [open $out_dir/$module.v w]
   puts -nonewline $file $text
   close $file
@@ -96,8 +124,9 @@ foreach {module other ports other_ports} [list eco base $eco_ports $base_ports b
 # Named wires that both netlists keep, and that the routed database still
 # holds, are cut points too. A proved one can stand in for its cone, and
 # one that differs is rebuilt from the ECO netlist and takes over its
-# loads. Every other point is proved with the cut points taken as equal,
-# which holds once the differing ones are rebuilt.
+# loads, base logic included. Every other point is proved with the cut
+# points at their values in the ECO netlist, which holds once the
+# differing ones are rebuilt.
 set file [open $::env(ECO_DATABASE_NETS)]
 set database_nets [dict create]
 foreach name [split [read $file] "\n"] {
@@ -119,7 +148,11 @@ select -clear
 opt_clean
 design -save split
 
-equiv_make base eco equiv
+# The ECO netlist goes in as gold, because the solver gives the output of
+# an unproven equivalence cell its gold value. With the base as gold, a point
+# read through a differing cut point was proved against the base's value
+# of that point, which the graft replaces.
+equiv_make eco base equiv
 hierarchy -top equiv
 equiv_simple
 tee -q -o $out_dir/equiv_status.txt equiv_status
