@@ -27,6 +27,12 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-24 81f366d  sign-off    +0.019     0.000      +0.011       0          2 (7)     43,856   third_pass.rst
 2026-12-24 c74b52e  repair 2    +0.061     0.000      -0.043 fast  0          0         43,894   third_pass.rst
 2026-12-24 c74b52e  sign-off    pass       0.000      -0.004 fast  0          2 (7)     43,894   third_pass.rst
+2026-12-24 0ead1ae  clock tree  +0.068     0.000      +0.041 fast  n/a        n/a       41,077   fourth_pass.rst
+2026-12-24 0ead1ae  global rt.  +0.030     0.000      -0.272 (8)   0          n/a       n/a      fourth_pass.rst
+2026-12-24 0ead1ae  route (5)   -0.829     -4.660     -0.039 fast  0          0         45,107   fourth_pass.rst
+2026-12-24 0ead1ae  repair (6)  +0.084     0.000      -0.041 fast  0          0         45,365   fourth_pass.rst
+2026-12-24 0ead1ae  repair 2    +0.084     0.000      -0.040 fast  0          0         45,372   fourth_pass.rst
+2026-12-24 0ead1ae  sign-off    +0.106     0.000      +0.006 fast  0          0         45,372   fourth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -58,3 +64,7 @@ clocks fail or are open (runs/third_pass.rst, section 5).
 Second round of the repair stage (c74b52e): the stage's own report, hold read
 with scan_en free. Sign-off run signoff_final3 on its final database: setup
 passes; hold misses by 0.0036 ns on one endpoint; DRC as in (7).
+
+(8) Fourth pass, global route: the hold figure is the worst slack that the
+hold repair left, within its buffer limit (RSZ-0064), with global-route
+estimates.

@@ -8,20 +8,21 @@ through a DFI 4:1 PHY. Segments get descriptors (start, length, timestamp) in
 a 256x64 SRAM. The host reads data back over a valid/ready link and reads
 descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 
-![rmc_top after routing and two repair rounds, commit c74b52e](runs/rmc_top_routed.png)
+![rmc_top after routing and repair, commit 0ead1ae](runs/rmc_top_routed.png)
 
-The design is **not signed off**. The third pass rebuilt it from synthesis
-with a fix for each class of the second pass's misses and added a repair
-stage on the routed database, run twice. The whole sign-off run on the final
-database of commit c74b52e (`signoff run signoff/rmc_top.toml --record`, run
-signoff_final3) passed 24 checks, among them setup and recovery in both
-modes at every corner, antenna, equivalence, LVS, IR drop and power. Open:
-hold by 0.0036 ns on one SRAM data pin at the fast corner, capacitance on 5
-pins, clock-pin slew and port skew from the clock tree, and two NW.b1
-markers. Each miss stands in [signoff/pending](signoff/pending), and
-[runs/third_pass.rst](runs/third_pass.rst) records the pass. The ECO
-revision's graft runs on the routed database but fails equivalence on two
-registers and setup by 0.678 ns, so release 1.0 is not tagged.
+The design is **not signed off**. The fourth pass rebuilt it from the
+floorplan with a wider row halo under the macros and a buffer for each group
+of clock sinks that the tree builder left far from their driver. The whole
+sign-off run on its final database (`signoff run signoff/rmc_top.toml
+--record`, run signoff_final4 on commit 0ead1ae, with the IR feed points of
+b497e49) passed 25 checks: setup, hold and recovery in both modes at every
+corner, clock-pin slew and port skew, DRC, antenna, equivalence, LVS, IR drop
+and power among them. Open: capacitance on 4 pins at the slow corner (worst
+656.6 fF of 600), listed in [signoff/pending](signoff/pending), and the
+specification's clock spread target. [runs/fourth_pass.rst](runs/fourth_pass.rst)
+records the pass. The ECO revision's graft now proves equivalent to the
+patched RTL, but misses setup by 0.528 ns and has not been grafted on this
+database, so release 1.0 is not tagged.
 
 ## Targets and measured results
 
@@ -31,34 +32,34 @@ that `make finish` builds at commit 8ad04d9.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; coverage pass; mutants 28 of 30 and 19 of 20 by the design's bench, 29 of 30 with the extra runs | 81f366d, signoff_third |
-| Sustained write efficiency | >= 85% | 91.6% | 81f366d, signoff_third, bench run `workload` |
-| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 81f366d, signoff_third |
-| Beats per cycle inside a block | >= 1.0 | 1.000 | 81f366d, signoff_third |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; coverage pass; mutants 29 of 30 and 19 of 20 | 0ead1ae, signoff_final4 |
+| Sustained write efficiency | >= 85% | 91.6% | 0ead1ae, signoff_final4, bench run `workload` |
+| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 0ead1ae, signoff_final4 |
+| Beats per cycle inside a block | >= 1.0 | 1.000 | 0ead1ae, signoff_final4 |
 | Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | 33fcd35, `make model` |
-| Cells (planned 31,000) | ceiling 62,000 | 24,208 in the sign-off count of the synthesized netlist; 33,111 placed, 43,856 routed without fill | 81f366d, signoff_third; doc/spec.rst section 6 |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass | c74b52e, signoff_final3 |
-| Hold, every mode and corner | >= 0 | -0.0036 ns on 1 endpoint at fast (SRAM A_DIN) | c74b52e, signoff_final3 |
-| Port budgets | limits file | pass | 81f366d, signoff_third |
-| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.655 ns func (4 ingress registers), 1.226 ns shift (1 register) | c74b52e, signoff_final3 |
-| Clock-pin slew at typical | <= 150 ps | 445.6 ps on 24 of 10,052 pins | c74b52e, signoff_final3 |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 1.584 ns | 28541a2, finishing report before repair |
-| Slew, capacitance, fanout | Liberty and SDC | slew and fanout pass; capacitance over on 5 pins (worst 736 fF of 600) | c74b52e, signoff_final3 |
-| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.425 mean (0.188 to 0.567) / 0.189 ns | 28541a2, finishing report before repair |
-| Stop path, pick path, slow corner | >= 0 | stop +5.315 and +1.942 ns, pick +0.347 ns (placement-estimate wires) | repair 2 database, `scripts/target_report.tcl` |
-| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.2% routed | 28541a2, repair 2 database, `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 28541a2, `make route`; each repair round |
-| Antenna | clean | pass | c74b52e, signoff_final3 |
-| Routing, LVS, grid | clean | pass | c74b52e, signoff_final3 |
-| DRC (kit deck, main rules) | clean | 2 NW.b1 markers (260 in the second pass) | c74b52e, signoff_final3 |
-| Static IR drop | <= 3% per rail | pass | c74b52e, signoff_final3 |
-| Power (workload) | figure | 143.9 mW | 81f366d, signoff_third |
-| Equivalence, rtl, gate simulation, crossings, structure | pass | pass | c74b52e, signoff_final3 |
+| Cells (planned 31,000) | ceiling 62,000 | 24,872 in the sign-off count of the synthesized netlist; 45,372 routed without fill | 0ead1ae, signoff_final4 and finishing report; by kind in doc/spec.rst section 6 (c74b52e) |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.106 ns slow) | 0ead1ae, signoff_final4 |
+| Hold, every mode and corner | >= 0 | pass (+0.0058 ns fast, SRAM A_DIN) | 0ead1ae, signoff_final4 |
+| Port budgets | limits file | pass | 0ead1ae, signoff_final4 |
+| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.434 ns func, 1.178 ns shift | 0ead1ae, signoff_final4 |
+| Clock-pin slew at typical | <= 150 ps | 83.0 ps | 0ead1ae, signoff_final4 |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.666 ns at the clock tree, 1.622 ns routed | 0ead1ae, clock-tree and finishing reports |
+| Slew, capacitance, fanout | Liberty and SDC | slew and fanout pass; capacitance over on 4 pins (worst 656.6 fF of 600) | 0ead1ae, signoff_final4 |
+| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.421 mean (0.177 to 0.616) / 0.19 ns | 0ead1ae, finishing report |
+| Stop path, pick path, slow corner | >= 0 | stop +5.298 and +1.988 ns, pick +0.130 ns (extracted wires) | c74b52e final database, `scripts/target_report.tcl`; not run on 0ead1ae |
+| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.2% routed | 28541a2, repair 2 database, `scripts/target_report.tcl`; not run on 0ead1ae |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0ead1ae, `make route`; each repair round |
+| Antenna | clean | pass | 0ead1ae, signoff_final4 |
+| Routing, LVS, grid | clean | pass | 0ead1ae, signoff_final4 |
+| DRC (kit deck, main rules) | clean | pass | 0ead1ae, signoff_final4 |
+| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.29% VDD, 0.24% VSS | 0ead1ae, signoff_final4 |
+| Power (workload) | figure | 146.7 mW | 0ead1ae, signoff_final4 |
+| Equivalence, rtl, gate simulation, crossings, structure | pass | pass | 0ead1ae, signoff_final4 |
 | Scan shift, 16 chains | pass | pass on the placed netlist | CI, `scripts/scan_shift.py` |
 | Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the placed netlist | CI, `scripts/four_state.py` |
 | Floorplan and scan targets | 8 checks | 8 pass | CI, `scripts/check_floorplan.py` |
-| ECO: cells added plus moved | <= 400 | 321 (on the unrepaired routed database) | flow/eco.tcl, runs/third_pass.rst section 6 |
-| ECO: equivalence to the patched RTL, slack | pass | 2 registers differ; setup -0.678 ns | same |
+| ECO: cells added plus moved | <= 400 | 375 | graft on the c74b52e database, stage report |
+| ECO: equivalence to the patched RTL, slack | pass | equiv and rtl pass; setup -0.528 ns (stage report) | graft on the c74b52e database, `signoff run --only equiv,rtl` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | script writes slow, typical and fast Liberty, SPEF per corner, SDC per mode; not run on this pass's database | `make views` |
 
 ## RTL freeze
@@ -78,11 +79,11 @@ mode, the flow from synthesis to GDS with a repair stage on the routed
 database, the project's own scan shift, four-state, target and clock
 reports, and CI.
 
-Open: hold on one SRAM data pin, capacitance on 5 pins, clock-pin slew,
-port skew and two NW.b1 markers of the base (signoff/pending); the clock tree's spread of 1.584 ns against
-0.4 ns; the ECO revision's equivalence and timing, its sign-off, views and
-the integration notes' figures for it; release 1.0. Mutants 4 and 98
-survive (runs/third_pass.rst, section 7).
+Open: capacitance on 4 pins of the base (signoff/pending); the clock
+tree's routed spread of 1.622 ns against the 0.4 ns target; the ECO
+revision's setup (-0.528 ns), its graft on this pass's database, its
+sign-off and views; make checks and make views on this pass's database;
+release 1.0. Mutants 4 and 98 survive (runs/third_pass.rst, section 7).
 
 ## Tools
 
