@@ -57,7 +57,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan scan pdn place cts route repair finish
+.PHONY: synth floorplan scan pdn place cts route repair fix finish
 
 synth:
 	@[[ -n "$(RTL)" ]] || { echo "synth: no RTL files (design.json lists none)"; exit 1; }
@@ -115,6 +115,16 @@ repair: route
 	  $(FLOW_DIR)/repair.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair.odb,\
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_repair.odb OUTPUT=$(BUILD_DIR)/7_repair2.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/repair.tcl)
+
+# The last hold endpoints and capacitance pins that repair leaves get a
+# delay cell or a stronger driver each, and only their nets are routed
+# again. It does not feed finish yet, because no whole sign-off run has
+# judged its output.
+fix: repair
+	$(call stage,$(BUILD_DIR)/7_fix.odb,\
+	  $(FLOW_DIR)/fix.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair2.odb,\
+	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_repair2.odb OUTPUT=$(BUILD_DIR)/7_fix.odb \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/fix.tcl)
 
 finish: repair
 	$(call stage,$(BUILD_DIR)/8_final.odb,\

@@ -173,3 +173,56 @@ fanout buffers and a hold delay cell, then 15 levels of grafted logic, to
 u_drain.short_beats_q[6]. Only 25 cells of the budget are left. After the
 extracted repair the report reads 0 wires taken up although 74 nets
 changed, which was not looked into.
+
+6 Last-miss stage
+=================
+
+flow/fix.tcl (``make fix``) takes the repair stage's last database and its
+extraction, puts an sg13g2_dlygate4sd1_1 in front of each endpoint that
+misses hold by less than 0.1 ns with 0.5 ns of setup to spare, gives each
+driver over its capacitance limit the next drive strength of its function
+(or an sg13g2_buf_8 for all its loads where there is none), and routes only
+the changed nets again. It ran on this pass's repair-2 database in a folder
+of its own and reported the figures below (flow's own view, hold with
+scan_en free).
+
+================================== ========== ==========
+Figure                             Before     After
+================================== ========== ==========
+Hold endpoints below 0 ns          2          0
+Worst hold, fast (ns)              -0.040     +0.014
+Capacitance pins over              4          0
+Delay cells added                             2
+Drivers resized                               3
+Drivers given a buffer                        1
+Antenna rounds                                2
+Antenna violations                            0
+Router violations                             0
+Unchanged cells moved                         0
+================================== ========== ==========
+
+The buffer went to _26433_/X, an sg13g2_mux2_2, which has no stronger
+version. An earlier version without it left that pin over. The stage does
+not feed finish yet, because no whole sign-off run has judged its output.
+
+The finishing stage then ran on the stage's output in the same folder, and
+a sign-off subset ran on that (``signoff run --only
+slack,electrical,clocks,antenna,routing,equiv``, run signoff_fixcheck, from a
+work tree whose build folder held those files). Every check of the subset
+passed; electrical failed only because the pending row for capacitance had
+no miss left under it.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   FAIL  electrical   19 of 20 items passed, 102 s
+           fail pending/*: nothing fails under the pending row rmc_top:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 102 s
+   PASS  routing      6 of 6 items passed, 221 s
+   PASS  clocks       16 of 16 items passed, 354 s
+
+Setup at the slow corner is +0.088 ns, hold at the fast corner +0.056 ns,
+the worst capacitance 297.8 fF of 300, clock-pin slew 83.0 ps and port skew
+0.425 ns (func) and 1.154 ns (shift). DRC, LVS, IR and the other checks were
+not run on this database.

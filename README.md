@@ -19,8 +19,12 @@ b497e49) passed 25 checks: setup, hold and recovery in both modes at every
 corner, clock-pin slew and port skew, DRC, antenna, equivalence, LVS, IR drop
 and power among them. Open: capacitance on 4 pins at the slow corner (worst
 656.6 fF of 600), listed in [signoff/pending](signoff/pending), and the
-specification's clock spread target. [runs/fourth_pass.rst](runs/fourth_pass.rst)
-records the pass. The ECO revision's graft now proves equivalent to the
+specification's clock spread target. A last-miss stage on the routed
+database (`make fix`) clears those pins, and a sign-off subset on its
+finished output (run signoff_fixcheck: slack, electrical, clocks, antenna,
+routing, equivalence) found no miss, but it does not feed the finishing
+stage until a whole sign-off run has judged it.
+[runs/fourth_pass.rst](runs/fourth_pass.rst) records the pass. The ECO revision's graft now proves equivalent to the
 patched RTL, but misses setup by 0.528 ns and has not been grafted on this
 database, so release 1.0 is not tagged.
 
@@ -108,6 +112,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
 | `make signoff` | every stage to GDS, then `signoff run` and the own checks, then the ECO revision's graft, sign-off and scan shift |
+| `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb); not yet part of make signoff |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
