@@ -108,28 +108,27 @@ route: cts
 # when it repairs them, and the second round sees them extracted.
 repair: route
 	$(call stage,$(BUILD_DIR)/7_repair.odb,\
-	  $(FLOW_DIR)/repair.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_route.odb,\
+	  $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/edit.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_route.odb,\
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_route.odb OUTPUT=$(BUILD_DIR)/7_repair.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/repair.tcl)
 	$(call stage,$(BUILD_DIR)/7_repair2.odb,\
-	  $(FLOW_DIR)/repair.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair.odb,\
+	  $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/edit.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair.odb,\
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_repair.odb OUTPUT=$(BUILD_DIR)/7_repair2.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/repair.tcl)
 
 # The last hold endpoints and capacitance pins that repair leaves get a
 # delay cell or a stronger driver each, and only their nets are routed
-# again. It does not feed finish yet, because no whole sign-off run has
-# judged its output.
+# again.
 fix: repair
 	$(call stage,$(BUILD_DIR)/7_fix.odb,\
-	  $(FLOW_DIR)/fix.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair2.odb,\
+	  $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/edit.tcl scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair2.odb,\
 	  $(STAGE_ENV) THREADS=$(ROUTE_THREADS) INPUT=$(BUILD_DIR)/7_repair2.odb OUTPUT=$(BUILD_DIR)/7_fix.odb \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/fix.tcl)
 
-finish: repair
+finish: fix
 	$(call stage,$(BUILD_DIR)/8_final.odb,\
-	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_repair2.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_repair2.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
+	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py scripts/clock_report.tcl $(FLOW_DIR)/common.tcl $(SDC) $(BUILD_DIR)/7_fix.odb,\
+	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/7_fix.odb OUTPUT=$(BUILD_DIR)/8_final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 # ============================================================================
@@ -260,7 +259,7 @@ eco-synth: eco-rtl
 # would inherit it and build the base there.
 .PHONY: eco eco-finish eco-stage eco-finish-stage
 
-eco: repair eco-synth
+eco: fix eco-synth
 	$(MAKE) --no-print-directory eco-stage
 
 eco-finish: eco
@@ -270,9 +269,9 @@ eco-stage eco-finish-stage: BUILD_DIR := $(ECO_BUILD)
 
 eco-stage:
 	$(call stage,$(BUILD_DIR)/7_eco.odb,\
-	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_diff.tcl $(FLOW_DIR)/common.tcl scripts/clock_report.tcl $(SDC) \
-	  $(BASE_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BASE_DIR)/7_repair2.odb,\
-	  $(STAGE_ENV) INPUT=$(BASE_DIR)/7_repair2.odb OUTPUT=$(BUILD_DIR)/7_eco.odb \
+	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_diff.tcl $(FLOW_DIR)/edit.tcl $(FLOW_DIR)/common.tcl scripts/clock_report.tcl $(SDC) \
+	  $(BASE_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BASE_DIR)/7_fix.odb,\
+	  $(STAGE_ENV) INPUT=$(BASE_DIR)/7_fix.odb OUTPUT=$(BUILD_DIR)/7_eco.odb \
 	  BASE_NETLIST=$(BASE_DIR)/1_synth.v ECO_NETLIST=$(BUILD_DIR)/1_synth.v \
 	  $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
@@ -318,7 +317,7 @@ ci-flow: place-netlist
 ci: bench ci-flow
 
 # Every stage whose script exists, then the whole sign-off run.
-FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair finish,\
+FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fix finish,\
                  $(if $(wildcard $(FLOW_DIR)/$(name).tcl),$(name)))
 
 # The own checks run even when the command fails, and either failing

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/../scripts/clock_report.tcl
+source $::env(FLOW_DIR)/edit.tcl
 
 set block      [ord::get_db_block]
 set db         [ord::get_db]
@@ -17,31 +18,10 @@ set stage      [string range [file tail $spef_stem] 2 end]
 file mkdir $report_dir
 
 # The repair stage left its extraction of this database beside it.
-foreach corner {slow fast} {
-  read_spef -corner $corner $input_stem.$corner.spef
-}
+read_corners $input_stem
 
-# ----------------------------------------------------------------------------
-# State before
-# ----------------------------------------------------------------------------
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
-set cell_state [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set net_state [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  dict set net_state [$net getName] [net_pins $net]
-}
+set cell_state [cell_states]
+set net_state [net_states]
 
 proc hold_misses {margin} {
   set misses {}
@@ -76,19 +56,8 @@ set hold_worst_before [worst_corner_slack fast min]
 set capacitance_before [capacitance_misses]
 puts "fix: [dict size $hold_before] hold endpoints and [llength $capacitance_before] capacitance pins to mend"
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked [$inst getName]
-}
+start_incremental_route
+set locked [lock_placed]
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -164,81 +133,26 @@ foreach pin $capacitance_before {
     continue
   }
   replace_cell [$inst getName] $bigger
-  $inst setPlacementStatus PLACED
   incr resized
 }
 
-detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-check_placement
+unlock $locked
+legalize_changes $cell_state
 
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
 
-set changed [dict create]
-dict for {name pins} $net_state {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [net_pins $net] ne $pins} {
-    dict set changed $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cell_state $name]} continue
-  if {[dict get $cell_state $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
-    }
-  }
-}
-set taken_up 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken_up
-  }
-}
+set taken_up [take_up_wires [changed_since $cell_state $net_state]]
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set drc_report $report_dir/${stage}_drc.rpt
-set route_args [list -droute_end_iter 30 -output_drc $drc_report -verbose 1]
-detailed_route {*}$route_args
-set antenna_round 0
-while {[check_antennas] && $antenna_round < 5} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  global_connect
-  detailed_route {*}$route_args
-  incr antenna_round
-}
-set antenna_nets [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
+lassign [route_with_antennas] antenna_round antenna_nets route_violations
+set moved [moved_cells $cell_state]
 
-set drc [open $drc_report]
-set route_violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
-
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cell_state $name]} continue
-  lassign [dict get $cell_state $name] master location
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] ne $location} {
-    incr moved
-  }
-}
 if {$route_violations == 0 && $moved == 0} {
   write_db $::env(OUTPUT)
 }
@@ -247,16 +161,8 @@ if {$route_violations == 0 && $moved == 0} {
 # Report
 # ----------------------------------------------------------------------------
 
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $spef_stem.slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $spef_stem.fast.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_stem.$corner.spef
-}
+extract_corners $spef_stem
+read_corners $spef_stem
 set hold_after [hold_misses 0.0]
 set capacitance_after [capacitance_misses]
 

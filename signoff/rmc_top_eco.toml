@@ -145,7 +145,7 @@ reason = "the register reset pin is asynchronous and enters a two-stage synchron
 # Its two new registers take the first two spare flops, which join clock
 # leaves of the drain, so the clock tree gains exactly those sinks.
 [frozen]
-start  = "build/rmc_top/7_repair2.odb"
+start  = "build/rmc_top/7_fix.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_sg13g2_sdfrbpq_1_0", "spare_sg13g2_sdfrbpq_1_1"]
 reason = "the ECO's two new registers are spare flops hung on existing clock leaves of the drain, each leaf under the fanout limit of 8, with no clock buffer added or moved"
