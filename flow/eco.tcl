@@ -7,78 +7,15 @@ source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/../scripts/clock_report.tcl
+source $::env(FLOW_DIR)/edit.tcl
 
 set block      [ord::get_db_block]
 set db         [ord::get_db]
 set report_dir $::env(BUILD_DIR)/reports
 set diff_dir   $::env(BUILD_DIR)/eco_diff
 set spef_stem  [file rootname $::env(OUTPUT)]
+set stage      eco
 file mkdir $report_dir
-
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-
-# The kit's rules are nominal, so the slow corner takes their capacitance
-# times 1.12 and the fast corner times 0.88, as sign-off does.
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-
-# Extraction rewrites every routed wire in driver-to-load order, and the
-# detailed router then misreads a turn into an extended end point as one
-# slanted segment (DRT-1010). Copies of the wires are extracted instead,
-# and the router's own wires are put back. The factor of adjust_rc is set
-# back to 1 at the end, because a later extraction in the session would
-# otherwise come out divided by it.
-proc extract_corners {stem} {
-  set routed_wires {}
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $wire detach
-    [odb::dbWire_create $net] append $wire
-    lappend routed_wires $net $wire
-  }
-  extract_parasitics -ext_model_file $::extraction_rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $stem.slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $stem.fast.spef
-  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
-  foreach {net wire} $routed_wires {
-    $wire attach $net
-    $net setWireOrdered 0
-  }
-}
-
-# Placement estimates come first, so that every net without a wire in the
-# extraction (the graft's own) keeps an estimate.
-proc read_corners {stem} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stem.$corner.spef
-  }
-}
-
-# Setup is read with scan_en low, as in the functional mode, and hold with
-# it free, so that the shift paths count. The electrical report has to come
-# before the counts, because the fanout count crashes in a session that has
-# not yet checked fanout.
-proc record_figures {label} {
-  set_case_analysis 0 [get_ports scan_en]
-  foreach corner {slow fast} {
-    lappend figures [worst_corner_slack $corner max] [total_corner_slack $corner max]
-  }
-  unset_case_analysis [get_ports scan_en]
-  foreach corner {slow fast} {
-    lappend figures [worst_corner_slack $corner min] [total_corner_slack $corner min]
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::report_dir/eco_${label}_electrical.rpt
-  lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]
-  return $figures
-}
 
 extract_corners ${spef_stem}_base
 read_corners ${spef_stem}_base
@@ -88,17 +25,21 @@ set base_figures [record_figures base]
 # Changed registers
 # ----------------------------------------------------------------------------
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # nets of the database that have a driver, as candidates for cut points
 file mkdir $diff_dir $::env(BUILD_DIR)/logs
 set file [open $diff_dir/database_nets.txt w]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      puts $file [string map {"\\" ""} [$net getName]]
-      break
-    }
-  }
+  if {[$net getSigType] ne "SIGNAL" || [driver_of $net] eq "NULL"} continue
+  puts $file [string map {"\\" ""} [$net getName]]
 }
 close $file
 set ::env(ECO_DIFF_DIR) $diff_dir
@@ -204,26 +145,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # The net that a buffer or hold delay chain copies, back to its first
 # driver. Leaves tap that net, because the delay cells serve the base's
 # own short paths, and a changed net hands over the whole chain.
@@ -239,24 +160,9 @@ proc source_net {net} {
 }
 
 # state before the change, to count what moved and find the nets to route
-set cell_state [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set net_state [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set net_state [$net getName] [net_pins $net]
-}
-
-# The global router follows every edit from here on, so that only the
-# nets that change are routed again.
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
+set cell_state [cell_states]
+set net_state [net_states]
+start_incremental_route
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -639,53 +545,60 @@ puts "eco: $split_buffers buffers split the new loads of tapped nets"
 # Placement
 # ----------------------------------------------------------------------------
 
-# Only the cells given may move. Spares in use stay where they were placed
-# unless the repair resizes them.
-proc legalize {free} {
-  set free_names [dict create]
-  foreach inst $free {
-    dict set free_names [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free_names [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  check_placement
-}
-
 # Each new cell goes to the mean place of the pins that it connects to, a
 # few rounds over, so that the graft lies between its leaves and its loads
 # rather than in one heap beside the spares. Nets of more than 16 pins
 # (reset, scan enable) are left out.
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $added {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        lassign [[$other getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
+proc pins_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [[$other getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
     }
-    if {$count} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc place_at_pins {insts} {
+  for {set round 0} {$round < 8} {incr round} {
+    foreach inst $insts {
+      set centre [pins_centre $inst]
+      if {[llength $centre]} {
+        $inst setLocation {*}$centre
+      }
     }
   }
 }
-legalize $added
+
+place_at_pins $added
+
+# A spare more than 60 um from the centre of its pins leaves a long wire,
+# on which the repair strung up to 20 sg13g2_buf_1 in a row. Such a spare
+# is moved to its pins like a new cell, and counts as moved.
+set spare_reach [ord::microns_to_dbu 60.0]
+set spares_moved {}
+foreach inst $spares_used {
+  set centre [pins_centre $inst]
+  if {![llength $centre]} continue
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs([lindex $centre 0] - $inst_x) + abs([lindex $centre 1] - $inst_y) > $spare_reach} {
+    lappend spares_moved $inst
+  }
+}
+place_at_pins [concat $added $spares_moved]
+legalize [concat $added $spares_moved]
+puts "eco: [llength $spares_moved] spares moved to their pins"
 
 # ----------------------------------------------------------------------------
 # Timing repair of the graft
@@ -739,10 +652,12 @@ proc attempt {args} {
 }
 
 # On estimates, sizing goes first, because each buffer counts against the
-# limit of 400 cells and a resized gate of the graft does not. On routed
-# nets the buffering pass goes first, because after a sizing pass it stops
-# on global routes that no longer reach every pin (RSZ-0074).
-proc repair_graft {passes} {
+# limit of 400 cells and a resized gate of the graft does not. The margin
+# on estimates is 0.5 ns, since with 0.3 ns the routed graft still missed
+# setup by 0.035 ns. On routed nets only sizing runs, because
+# buffering there stops on global routes that no longer reach every pin
+# (RSZ-0074).
+proc repair_graft {passes margin} {
   set marks [mark_base]
   set before [llength [$::block getInsts]]
   unset_case_analysis [get_ports test_mode]
@@ -755,7 +670,7 @@ proc repair_graft {passes} {
     if {$pass eq "sizing"} {
       set options -skip_buffering
     }
-    attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 {*}$options \
+    attempt repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$options \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
   unset_case_analysis [get_ports scan_en]
@@ -767,57 +682,7 @@ proc repair_graft {passes} {
   return [expr {[llength [$::block getInsts]] - $before}]
 }
 
-# Cells that are new since the state given, and cells that the repair
-# resized since then, are legalized.
-proc legalize_changes {state} {
-  set free {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $state $name] || [[$inst getMaster] getName] ne [lindex [dict get $state $name] 0]} {
-      lappend free $inst
-    }
-  }
-  legalize $free
-}
-
-# Nets whose pins changed since the state given, or whose cells were
-# resized or moved
-proc changed_since {cells nets} {
-  set changed [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-      dict set changed $name 1
-    }
-  }
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} continue
-    if {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  return $changed
-}
-
-proc take_up_wires {nets} {
-  set count 0
-  foreach name [dict keys $nets] {
-    set wire [[$::block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
-set repair_added [repair_graft {sizing buffering}]
+set repair_added [repair_graft {sizing buffering} 0.5]
 legalize_changes $cell_state
 puts "eco: repair on estimates added $repair_added cells"
 
@@ -837,9 +702,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set drc_report $report_dir/eco_drc.rpt
-set route_args [list -droute_end_iter 30 -output_drc $drc_report -verbose 1]
-detailed_route {*}$route_args
+route_detail
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -850,33 +713,20 @@ detailed_route {*}$route_args
 extract_corners ${spef_stem}_routed
 read_corners ${spef_stem}_routed
 
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set routed_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set routed_nets [$net getName] [net_pins $net]
-}
+set routed_cells [cell_states]
+set routed_nets [net_states]
 
 global_route -start_incremental
-set repair_added_routed [repair_graft {buffering sizing}]
+set repair_added_routed [repair_graft sizing 0.1]
 legalize_changes $routed_cells
 set rerouted [changed_since $routed_cells $routed_nets]
 set taken_up_routed [take_up_wires $rerouted]
 puts "eco: repair on extracted wires added $repair_added_routed cells, [dict size $rerouted] nets changed"
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route {*}$route_args
+route_detail
 
 set changed_nets [changed_since $cell_state $net_state]
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cell_state $name] && [[$inst getMaster] getName] ne [lindex [dict get $cell_state $name] 0]} {
-    incr resized
-  }
-}
+set resized [resized_cells $cell_state]
 
 # Violating pins from the antenna report, by net
 proc antenna_pins {report} {
@@ -931,16 +781,14 @@ while {$antenna_round < 3} {
     }
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 5
-  detailed_route {*}$route_args
+  route_detail
   incr antenna_round
 }
 set antenna_all [antenna_pins $report_dir/eco_antenna.rpt]
 set antenna_own [dict size [dict filter $antenna_all script {net pins} {dict exists $changed_nets $net}]]
 set antenna_base [expr {[dict size $antenna_all] - $antenna_own}]
 
-set file [open $drc_report]
-set route_violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set route_violations [router_violations]
 
 # ----------------------------------------------------------------------------
 # Counts
@@ -968,17 +816,10 @@ foreach name [dict keys $cell_state] {
   }
 }
 
-# A cell of the base may move only if the repair resized it. Macros, clock
-# buffers and every other cell stay where the base put them.
-set frozen_moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cell_state $name]} continue
-  lassign [dict get $cell_state $name] master location
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] ne $location} {
-    incr frozen_moved
-  }
-}
+# A cell of the base may move only if the repair resized it, and a spare
+# only to its pins. Macros, clock buffers and every other cell stay where
+# the base put them.
+set frozen_moved [moved_cells [dict remove $cell_state {*}[lmap inst $spares_moved {$inst getName}]]]
 
 if {$route_violations == 0 && $frozen_moved == 0 && $cells_added + $cells_moved <= 400} {
   write_db $::env(OUTPUT)
@@ -1007,6 +848,7 @@ puts $report [format "%-36s %10d" "cells moved" $cells_moved]
 puts $report [format "%-36s %10d" "cells added and moved (limit 400)" [expr {$cells_added + $cells_moved}]]
 puts $report [format "%-36s %10d" "cells removed" $cells_removed]
 puts $report [format "%-36s %10d" "spare cells used" [llength $spares_used]]
+puts $report [format "%-36s %10d" "spare cells moved to their pins" [llength $spares_moved]]
 puts $report [format "%-36s %10d" "buffers splitting tapped nets" $split_buffers]
 puts $report [format "%-36s %10d" "cells added by the repair" $repair_added]
 puts $report [format "%-36s %10d" "cells added by the routed repair" $repair_added_routed]
@@ -1020,24 +862,7 @@ puts $report [format "%-36s %10d" "antenna nets, left by the base" $antenna_base
 puts $report [format "%-36s %10d" "router violations" $route_violations]
 puts $report [format "%-36s %10d" "base cells moved" $frozen_moved]
 puts $report [format "\n%-36s %10s %10s" "extracted, setup with scan_en low" base eco]
-set index 0
-foreach label {
-  "worst setup slack, slow (ns)"
-  "total negative setup, slow (ns)"
-  "worst setup slack, fast (ns)"
-  "total negative setup, fast (ns)"
-  "worst hold slack, slow (ns)"
-  "total negative hold, slow (ns)"
-  "worst hold slack, fast (ns)"
-  "total negative hold, fast (ns)"
-} {
-  puts $report [format "%-36s %10.3f %10.3f" $label [lindex $base_figures $index] [lindex $figures $index]]
-  incr index
-}
-foreach label {"max slew violations" "max capacitance violations" "max fanout violations"} {
-  puts $report [format "%-36s %10d %10d" $label [lindex $base_figures $index] [lindex $figures $index]]
-  incr index
-}
+write_figures $report $base_figures $figures
 puts $report "\nrepairs that stopped on an error"
 foreach entry $repair_errors {
   puts $report "  $entry"
