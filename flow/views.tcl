@@ -12,9 +12,6 @@ file mkdir $views_dir
 
 set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set cell_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set spef_suffix  [dict get {slow slow.spef typ spef fast fast.spef} $corner]
 
 # The shift mode's constraints come from a session of their own, with the
 # slow Liberty, since the timer reads one mode at a time.
@@ -30,13 +27,30 @@ if {$corner eq "shift"} {
   exit
 }
 
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set spef_suffix [dict get {slow slow.spef typ spef fast fast.spef} $corner]
+
 read_db $::env(INPUT)
 read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $kit_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
 
-# The timing model is written in the functional mode.
+# The timing model is written in the functional mode. write_timing_model
+# counts a clock port's driving cell into every arc (about 25 ps), which the
+# top would read as hold margin, so the clock ports are left without one
+# here, in the model and in the SDC view alike.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set data_ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni {clk_core clk_reg}} {
+      lappend data_ports $port
+    }
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC)] func.sdc]
 read_spef $final.$spef_suffix
