@@ -85,14 +85,15 @@ would find edges 1 ps apart between the domains. In the shift mode both clock
 pins carry the 40 ns tester clock.
 
 The mean clock arrival at the registers, counted from the pin, is listed
-below for the func mode in run signoff_final3 on commit c74b52e. The shift
-mode has the same arrivals.
+below for the func mode in run signoff_final6 on commit 385ba0f. The shift
+mode has the same arrivals, and the ECO revision's differ by less than 1 ps
+(run signoff_eco1).
 
 ============ ================== ================== ==================
 Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
 ============ ================== ================== ==================
-clk_core     3.746 ns           2.411 ns           1.674 ns
-clk_reg      3.538 ns           2.205 ns           1.462 ns
+clk_core     4.010 ns           2.579 ns           1.794 ns
+clk_reg      3.980 ns           2.489 ns           1.659 ns
 ============ ================== ================== ==================
 
 4 Resets
@@ -200,20 +201,16 @@ are 201.6 um apart (the first VDD rail at y = 110.88 um, the first VSS rail
 at y = 211.68 um). Each strap is fed where a rail of its net crosses it, which
 gives 265 VDD and 242 VSS feed points (``scripts/feed_points.py`` writes them
 into the sign-off configurations). The chip must feed the straps at least at
-these points. Run signoff_irtest (``signoff run --only power,ir`` on the final
-database of commit c74b52e) gave the results below with the power of the
-workload run.
+these points. Run signoff_final6 (the whole sign-off on the final database
+of commit 385ba0f) gave the results below with the power of the workload
+run.
 
 ==== =============== ============================ ======================= ==================
 Rail Worst drop      Cell                         Location                Left of 3% (36 mV)
 ==== =============== ============================ ======================= ==================
-VDD  10.3 mV (0.86%) clkbuf_leaf_1_clk_core_regs  1,008.24, 279.21 um     25.7 mV (2.14%)
-VSS  2.92 mV (0.24%) macro_diode_138              1,862.64, 1,810.62 um   33.1 mV (2.76%)
+VDD  3.43 mV (0.29%) clkbuf_7_32_0_clk_core_regs  1,872.24, 1,466.13 um   32.6 mV (2.71%)
+VSS  2.88 mV (0.24%) clkbuf_7_34_0_clk_core_regs  1,884.24, 1,463.25 um   33.1 mV (2.76%)
 ==== =============== ============================ ======================= ==================
-
-With every TopMetal1 pin shape held at the ideal supply over its whole
-length (run signoff_final3) the drops were 10.3 mV and 2.89 mV, so the
-TopMetal1 between feed points adds little at this rail pitch.
 
 The chip's TopMetal2 rails and the TopVia2 cuts take their drop from the
 chip's own budget. If the chip holds the block's cells to 3% of the 1.2 V
@@ -221,23 +218,23 @@ supply, the drop up to the feed points must stay within the figures in the
 last column.
 
 The power of the workload run (bench run workload, seed 1, func mode,
-typical corner 1.20 V 25 C) in run signoff_final3 is listed below. Activity
+typical corner 1.20 V 25 C) in run signoff_final6 is listed below. Activity
 comes from a run without cell delays, so glitch power is left out. All of the
-155,773 pins were annotated.
+158,943 pins were annotated.
 
 =============================== ==========
 Quantity                        Value
 =============================== ==========
-Total power                     144.0 mW
-Internal                        113.7 mW
-Switching                       30.3 mW
-Leakage                         0.024 mW
-Clock network                   48.9 mW
-Registers                       39.5 mW
-Combinational logic             17.4 mW
+Total power                     146.7 mW
+Internal                        115.9 mW
+Switching                       30.8 mW
+Leakage                         0.025 mW
+Clock network                   50.7 mW
+Registers                       39.4 mW
+Combinational logic             18.4 mW
 SRAM macros                     38.2 mW
-Mean supply current at 1.20 V   120 mA
-Workload length, energy         153.5 us, 22.1 uJ
+Mean supply current at 1.20 V   122 mA
+Workload length, energy         153.5 us, 22.5 uJ
 =============================== ==========
 
 8 Scan
@@ -245,24 +242,28 @@ Workload length, energy         153.5 us, 22.1 uJ
 
 Every register is scanned, in 16 chains that never mix the two clocks.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*. The chain lengths
-are listed below from the scan chain report of the final database of commit
-c74b52e, 10,052 flops in all.
+are listed below as the scan shift simulation (``scripts/scan_shift.py``)
+measured them on the final netlists of commit 385ba0f, 10,052 flops in the
+base and 10,054 in the ECO revision, whose two new flops joined chain 4.
 
-============================= ======== =====
-Chains                        Clock    Flops
-============================= ======== =====
-0, 1, 3, 5, 6, 8, 10, 11, 13  clk_core 657
-2, 4, 7, 9, 12, 14            clk_core 656
-15                            clk_reg  203
-============================= ======== =====
+=================================== ======== ===== ============
+Chains                              Clock    Base  ECO revision
+=================================== ======== ===== ============
+0                                   clk_core 659   659
+1                                   clk_core 655   655
+3, 5, 6, 8, 10, 11, 13              clk_core 657   657
+2, 7, 9, 12, 14                     clk_core 656   656
+4                                   clk_core 656   658
+15                                  clk_reg  203   203
+=================================== ======== ===== ============
 
 While shifting, ``test_mode`` and ``scan_en`` are 1, both reset pins are held
 at 1 and both clock pins carry the 40 ns tester clock. A full load or unload
-takes 657 shift cycles (26.28 us), and chain 15 is padded with 454 leading
-bits to be loaded in the same pass. A quarter of the shift period (10 ns) is
-left to the tester at each end of a chain. In run signoff_final3
-the shift mode has a worst setup slack of 26.514 ns at the slow corner and a
-worst hold slack of -0.0036 ns at the fast corner (see section 9.3).
+takes 659 shift cycles (26.36 us), and each shorter chain is padded with
+leading bits (456 on chain 15) to be loaded in the same pass. A quarter of
+the shift period (10 ns) is left to the tester at each end of a chain. In
+run signoff_final6 the shift mode has a worst setup slack of 25.580 ns at the
+slow corner and a worst hold slack of +0.056 ns at the fast corner.
 
 9 Channel congestion and timing margin
 ======================================
@@ -270,7 +271,7 @@ worst hold slack of -0.0036 ns at the fast corner (see section 9.3).
 Every lane of tier one is a pair of macros facing each other across a
 horizontal channel, which holds the lane's write, address, capture and mux
 logic. The channel is 79.38 um (21 row pitches) high and 784.48 um wide.
-Rows keep 2 um from the macros, so 19 placement rows of 3.78 um remain. On
+Rows keep 2.5 um from the macros, so 19 placement rows of 3.78 um remain. On
 each horizontal layer (Metal3 and Metal5, 0.42 um pitch) the channel height
 holds 189 tracks. Traffic of the other column crosses the macros on Metal5
 between the power straps, with repeaters in the gaps between pairs and in
@@ -279,19 +280,20 @@ the column gap.
 9.1 Channel use
 ---------------
 
-The global route of commit c74b52e (route stage) ended with no overflow on
+The global route of commit 0ead1ae (route stage, which commit 385ba0f
+reuses) ended with no overflow on
 any layer. Its use of the routing resource left by the layer adjustments and
 blockages is listed below for the whole block.
 
 ======= ====== ====== ====== ====== =====
 Layer   Metal2 Metal3 Metal4 Metal5 Total
 ======= ====== ====== ====== ====== =====
-Use     41.0%  46.6%  16.7%  18.2%  26.7%
+Use     41.0%  46.9%  17.2%  18.0%  26.8%
 ======= ====== ====== ====== ====== =====
 
-The channels are listed below for the final database of commit c74b52e.
-Cells and utilization come from ``scripts/target_report.tcl`` (standard cells
-over the channel's rows, fill excluded). Track use comes from
+The channels are listed below for the final database of commit 385ba0f.
+Utilization and tie cells come from ``scripts/target_report.tcl`` (standard
+cells over the channel's rows, fill excluded). Track use comes from
 ``scripts/channel_congestion.tcl``, which reroutes the database globally with
 the route stage's layer adjustments and reads the router's cells (7.2 um
 square) whose centre lies in the channel. The router counts the tracks that
@@ -299,17 +301,20 @@ the adjustments take (half of Metal3, 65% of Metal2) as used, so the Metal3
 column reads at least 50% in an empty channel. A full cell has no track left
 and is not an overflow.
 
-==== ===== ===== ============ ============ ============= ================ ============
-Lane Cells Flops Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
-                                           cell          M4 / M5
-==== ===== ===== ============ ============ ============= ================ ============
-0    917   156   35.7%        74.6%        94.4%         5 / 0 / 4        0
-1    929   157   36.2%        79.0%        94.4%         111 / 109 / 68   0
-2    892   156   33.9%        73.7%        94.1%         110 / 109 / 1    0
-3    871   156   33.7%        75.4%        94.4%         3 / 0 / 5        0
-4    930   158   38.8%        77.4%        100.0%        115 / 109 / 80   0
-5    961   156   38.0%        79.6%        94.1%         112 / 109 / 10   0
-==== ===== ===== ============ ============ ============= ================ ============
+==== ========= ============ ============ ============= ================ ============
+Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
+                                         cell          M4 / M5
+==== ========= ============ ============ ============= ================ ============
+0    83        37.8%        74.6%        100.0%        5 / 0 / 1        0
+1    79        36.3%        77.2%        100.0%        114 / 109 / 67   0
+2    82        34.4%        74.0%        94.1%         112 / 109 / 0    0
+3    81        36.0%        75.9%        94.1%         4 / 0 / 0        0
+4    81        42.0%        77.6%        100.0%        114 / 109 / 69   0
+5    80        37.2%        78.2%        94.4%         109 / 109 / 3    0
+==== ========= ============ ============ ============= ================ ============
+
+The ECO revision changes no cell in the channels, and the same reroute of
+its final database gave the same figures in every lane.
 
 In lanes 1, 2, 4 and 5 the full cells are almost all in one row of router
 cells that straddles the lower edge of the macro above the channel. The
@@ -330,33 +335,33 @@ Quantity per row, each channel          Value
 Height                                  3.78 um
 Tracks on Metal3 and on Metal5          9 each (189 become 198 or 180)
 Row area                                2,965 um2
-Utilization of the fullest channel      36.8% with 20 rows, 40.9% with 18
-(lane 4, 21,844 um2 of cells)
+Utilization of the fullest channel      39.9% with 20 rows, 44.3% with 18
+(lane 4, 23,660 um2 of cells)
 Column height (three channels)          11.34 um (array top 1,458.00 um moves
                                         to 1,469.34 or 1,446.66 um)
 ======================================= ======================================
 
 Any such change moves the macros and so reruns the flow from the floorplan.
-The die is frozen, and the channels' 871 to 961 cells are placed, routed and
-repaired again.
+The die is frozen, and the channels' cells are placed, routed and repaired
+again.
 
 9.2 Timing margin
 -----------------
 
 The setup slack of the scheduler pick path and the stop path at the slow
 corner (func mode, 1.08 V 125 C, extracted wires) is listed below, from
-``scripts/target_report.tcl`` on the final database of commit c74b52e.
+``scripts/target_report.tcl`` on the final databases of commit 385ba0f.
 
-================================================= ==========
-Path                                              Slack
-================================================= ==========
-Scheduler pick, through the row and column pick   +0.130 ns
-Free count to the stop register                   +5.298 ns
-Stop register to ``acq_stop`` (3.75 ns budget)    +1.988 ns
-================================================= ==========
+================================================= ============ ============
+Path                                              Base         ECO revision
+================================================= ============ ============
+Scheduler pick, through the row and column pick   +0.560 ns    +0.483 ns
+Free count to the stop register                   +5.269 ns    +5.269 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +2.330 ns    +2.330 ns
+================================================= ============ ============
 
 The scheduler's pick and bank-state update take one cycle. The worst setup
-slack of the whole block in run signoff_final3 is +0.038 ns at the slow
+slack of the whole block in run signoff_final6 is +0.088 ns at the slow
 corner, on another path. The stop path has two register edges of latency
 against the four that the front end's skid allows, and ``acq_stop`` is driven
 from its stop register through one OR gate with the reset pin.
@@ -364,37 +369,36 @@ from its stop register through one OR gate with the reset pin.
 9.3 Open items at the boundary
 ------------------------------
 
-Run signoff_final3 did not sign the block off. The items below touch the
-chip's integration.
-
-- Hold fails by 0.0036 ns at the fast corner in both modes. In the func mode
-  the one failing endpoint is the A_DIN[10] pin of u_lane[0].u_ram_a, inside
-  the block.
-- The clock of 4 of the 2,563 clk_core port registers arrives up to
-  0.655 ns after the mean at the slow corner (u_ingress.valid_q), against
-  0.5 ns. The pin budgets of section 2 count from the mean, and setup and
-  hold at the pins pass in the same run with the real arrivals.
-- In the shift mode one port register (u_lane[3].b_read_q) is 1.226 ns from
-  the mean, against 1.2 ns.
+Run signoff_final6 signed the base off, and no item of it is open at the
+boundary. The clock arrival spread at the registers (1.594 ns routed at the
+slow corner, against the specification's 0.4 ns) stays inside the block:
+the port registers' skew from the mean is 0.425 ns in the func mode and
+1.154 ns in the shift mode, within 0.5 ns and 1.2 ns, and the pin budgets
+of section 2 count from the mean.
 
 9.4 ECO revision
 ----------------
 
-The ECO revision's figures are listed in the same form once its run exists.
-Its graft on the routed database has no sign-off run yet, so its column
-reads "not run" below.
+The ECO revision is the base's routed database with the graft of
+``make eco-finish`` (runs/eco.rst). Pins, pin order, outline, macros and
+the clock tree are those of the base, so sections 1 to 8 hold for it, apart
+from the scan chain lengths of section 8. Its figures are listed below
+beside the base's.
 
-========================================== ============== ============== ============
-Quantity                                   Source         Commit c74b52e ECO revision
-========================================== ============== ============== ============
-Signal pins                                final database 1,457          not run
-Metal3 use, fullest channel                final database 79.6% (lane 5) not run
-Over-capacity router cells in channels     final database 0              not run
-Scheduler pick slack, slow                 final database +0.130 ns      not run
-Stop register to ``acq_stop`` slack, slow  final database +1.988 ns      not run
-Worst setup slack, slow                    signoff_final3 +0.038 ns      not run
-Worst hold slack, fast                     signoff_final3 -0.0036 ns     not run
-Static IR drop, VDD                        signoff_final3 0.85%          not run
-Static IR drop, VSS                        signoff_final3 0.24%          not run
-Workload power                             signoff_final3 144.0 mW       not run
-========================================== ============== ============== ============
+========================================== ============== ============== ==============
+Quantity                                   Source         Base, 385ba0f  ECO revision
+========================================== ============== ============== ==============
+Signal pins                                final database 1,457          1,457
+Metal3 use, fullest channel                final database 78.2% (lane 5) 78.2% (lane 5)
+Over-capacity router cells in channels     final database 0              0
+Scheduler pick slack, slow                 final database +0.560 ns      +0.483 ns
+Stop register to ``acq_stop`` slack, slow  final database +2.330 ns      +2.330 ns
+Worst setup slack, slow                    sign-off run   +0.088 ns      +0.088 ns
+Worst hold slack, fast                     sign-off run   +0.032 ns      +0.032 ns
+Static IR drop, VDD                        sign-off run   0.29%          0.29%
+Static IR drop, VSS                        sign-off run   0.24%          0.24%
+Workload power                             sign-off run   146.7 mW       146.8 mW
+========================================== ============== ============== ==============
+
+The base's sign-off run is signoff_final6 and the ECO revision's is
+signoff_eco2.

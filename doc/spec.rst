@@ -1071,27 +1071,28 @@ cell. Repair counts the buffers of placement and routing repair, and clock
 counts the tree's buffers and delay buffers, the macro clock buffers and the
 clk_reg root delay cells.
 
-======================== ============ ============
-Kind                     Placed       Routed
-======================== ============ ============
-logic                    14,439       14,460
-flops                    10,052       10,052
-clock gates              44           51
-clock tree               0            4,760
-reset trees              328          328
-hold delay cells         0            3,376
-repair buffers           5,047        5,197
-port buffers             1,271        1,271
-tie cells                1,801        1,802
-spares and their ties    129          129
-antenna diodes           0            2,455
-Total                    33,111       43,881
-======================== ============ ============
+======================== ============ ============ ============
+Kind                     Placed       Routed       ECO revision
+======================== ============ ============ ============
+logic                    14,410       14,444       14,366
+flops                    10,052       10,052       10,052
+clock gates              44           50           50
+clock tree               0            4,934        4,934
+reset trees              328          328          328
+hold delay cells         0            4,935        4,935
+repair buffers           5,045        5,169        5,199
+port buffers             1,271        1,271        1,271
+tie cells                1,801        1,801        1,801
+spares and their ties    129          129          129
+antenna diodes           0            2,252        2,252
+Total                    33,080       45,365       45,317
+======================== ============ ============ ============
 
-The placed figures are those of commit 28541a2 and the routed ones those of
-the database after the second repair round, before fill (runs/third_pass.rst,
-section 4). The planned
-31,000 cells compare with the logic, flops, clock gates and ties, about
+The placed figures are those of the placement of commit 0ead1ae, the routed
+ones those of the final database of commit 385ba0f, before fill, and the
+ECO revision's those of its final database on the same base. The ECO's two
+new flops are spares, which stay counted with the spares.
+The planned 31,000 cells compare with the logic, flops, clock gates and ties, about
 26,300 placed; the rest is added by placement, the trees and repair.
 
 STAGE_DEPTH is set to 6, the planned value. Depth 4 would come nearest to
@@ -1174,8 +1175,10 @@ through its head multiplexer, like the existing path from that pointer to
 rows_left_q. In the synthesized netlist, without buffers or wires, their
 worst slack is -3.6 to -5.6 ns, against -6.1 ns for rows_left_q (-7.8 ns in
 the base revision), so the ECO adds no deeper path. These figures come from
-OpenSTA on the unbuffered netlist and only compare depths. Placed timing of
-the ECO has not been run.
+OpenSTA on the unbuffered netlist and only compare depths. On the routed
+database of commit 385ba0f the graft's worst path, from the boundary
+queue's read pointer to short_beats_q[6], has +0.173 ns of setup slack at
+the slow corner, and the whole block +0.016 ns (runs/eco.rst).
 
 7.3 Descriptor latency
 ----------------------

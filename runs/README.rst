@@ -33,6 +33,9 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-24 0ead1ae  repair (6)  +0.084     0.000      -0.041 fast  0          0         45,365   fourth_pass.rst
 2026-12-24 0ead1ae  repair 2    +0.084     0.000      -0.040 fast  0          0         45,372   fourth_pass.rst
 2026-12-24 0ead1ae  sign-off    +0.106     0.000      +0.006 fast  0          0         45,372   fourth_pass.rst
+2026-12-24 cb34840  fix         +0.062     0.000      +0.014 fast  0          0         45,365   fifth_pass.rst
+2026-12-24 385ba0f  sign-off    +0.088     0.000      +0.032 fast  0          0         45,365   fifth_pass.rst
+2026-12-24 1b68f65  ECO (9)     +0.016     0.000      +0.014 fast  0          0         45,317   eco.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -68,3 +71,7 @@ passes; hold misses by 0.0036 ns on one endpoint; DRC as in (7).
 (8) Fourth pass, global route: the hold figure is the worst slack that the
 hold repair left, within its buffer limit (RSZ-0064), with global-route
 estimates.
+
+(9) The ECO graft of ``make eco-finish`` on the 385ba0f base, with the ECO
+script of commit 1b68f65: WNS, TNS and hold are the ECO
+stage's own report, DRC the kit deck in sign-off run signoff_eco2.
