@@ -8,63 +8,82 @@ through a DFI 4:1 PHY. Segments get descriptors (start, length, timestamp) in
 a 256x64 SRAM. The host reads data back over a valid/ready link and reads
 descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 
-![rmc_top after routing and repair, commit 0ead1ae](runs/rmc_top_routed.png)
+![rmc_top after routing, commit 385ba0f](runs/rmc_top_routed.png)
 
-The design is **not signed off**. The fourth pass rebuilt it from the
-floorplan with a wider row halo under the macros and a buffer for each group
-of clock sinks that the tree builder left far from their driver. The whole
-sign-off run on its final database (`signoff run signoff/rmc_top.toml
---record`, run signoff_final4 on commit 0ead1ae, with the IR feed points of
-b497e49) passed 25 checks: setup, hold and recovery in both modes at every
-corner, clock-pin slew and port skew, DRC, antenna, equivalence, LVS, IR drop
-and power among them. Open: capacitance on 4 pins at the slow corner (worst
-656.6 fF of 600), listed in [signoff/pending](signoff/pending), and the
-specification's clock spread target. A last-miss stage on the routed
-database (`make fix`) clears those pins, and a sign-off subset on its
-finished output (run signoff_fixcheck: slack, electrical, clocks, antenna,
-routing, equivalence) found no miss, but it does not feed the finishing
-stage until a whole sign-off run has judged it.
-[runs/fourth_pass.rst](runs/fourth_pass.rst) records the pass. The ECO revision's graft now proves equivalent to the
-patched RTL, but misses setup by 0.528 ns and has not been grafted on this
-database, so release 1.0 is not tagged.
+The base revision is **signed off**: the whole sign-off run on its final
+database (`signoff run signoff/rmc_top.toml --record`, run signoff_final6 on
+commit 385ba0f) ended with SIGNOFF PASS, and the project's own checks
+(`make checks`: scan shift, four-state reset, target and clock reports)
+passed on the same database. The ECO revision, which issues a short DRAM
+burst at an end-of-segment marker, is grafted onto that routed database by
+`make eco-finish` with 367 cells added and moved of 400; its sign-off run is
+SIGNOFF PASS as well (run signoff_eco2). One target of the project's own specification
+is open and listed in [signoff/pending](signoff/pending): the clk_core
+register arrival spread is 1.594 ns routed against 0.4 ns (doc/spec.rst,
+section 2.1), while setup, hold, clock-pin slew and port skew pass with it.
+Release 1.0 is tagged, and `signoff run --release` passed on both
+configurations (runs signoff_release and signoff_eco_release). Runs are recorded in
+[runs/fifth_pass.rst](runs/fifth_pass.rst) and [runs/eco.rst](runs/eco.rst).
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). The routed figures come from the database
-that `make finish` builds at commit 8ad04d9.
+[runs/README.rst](runs/README.rst). Base figures come from the final database
+that `make finish` builds at commit 385ba0f, and ECO figures from the one that
+`make eco-finish` builds on it.
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; coverage pass; mutants 29 of 30 and 19 of 20 | 0ead1ae, signoff_final4 |
-| Sustained write efficiency | >= 85% | 91.6% | 0ead1ae, signoff_final4, bench run `workload` |
-| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 0ead1ae, signoff_final4 |
-| Beats per cycle inside a block | >= 1.0 | 1.000 | 0ead1ae, signoff_final4 |
-| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | 33fcd35, `make model` |
-| Cells (planned 31,000) | ceiling 62,000 | 24,872 in the sign-off count of the synthesized netlist; 45,372 routed without fill | 0ead1ae, signoff_final4 and finishing report; by kind in doc/spec.rst section 6 (c74b52e) |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.106 ns slow) | 0ead1ae, signoff_final4 |
-| Hold, every mode and corner | >= 0 | pass (+0.0058 ns fast, SRAM A_DIN) | 0ead1ae, signoff_final4 |
-| Port budgets | limits file | pass | 0ead1ae, signoff_final4 |
-| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.434 ns func, 1.178 ns shift | 0ead1ae, signoff_final4 |
-| Clock-pin slew at typical | <= 150 ps | 83.0 ps | 0ead1ae, signoff_final4 |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.666 ns at the clock tree, 1.622 ns routed | 0ead1ae, clock-tree and finishing reports |
-| Slew, capacitance, fanout | Liberty and SDC | slew and fanout pass; capacitance over on 4 pins (worst 656.6 fF of 600) | 0ead1ae, signoff_final4 |
-| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.421 mean (0.177 to 0.616) / 0.19 ns | 0ead1ae, finishing report |
-| Stop path, pick path, slow corner | >= 0 | stop +5.298 and +1.988 ns, pick +0.130 ns (extracted wires) | c74b52e final database, `scripts/target_report.tcl`; not run on 0ead1ae |
-| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.2% routed | 28541a2, repair 2 database, `scripts/target_report.tcl`; not run on 0ead1ae |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0ead1ae, `make route`; each repair round |
-| Antenna | clean | pass | 0ead1ae, signoff_final4 |
-| Routing, LVS, grid | clean | pass | 0ead1ae, signoff_final4 |
-| DRC (kit deck, main rules) | clean | pass | 0ead1ae, signoff_final4 |
-| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.29% VDD, 0.24% VSS | 0ead1ae, signoff_final4 |
-| Power (workload) | figure | 146.7 mW | 0ead1ae, signoff_final4 |
-| Equivalence, rtl, gate simulation, crossings, structure | pass | pass | 0ead1ae, signoff_final4 |
-| Scan shift, 16 chains | pass | pass on the placed netlist | CI, `scripts/scan_shift.py` |
-| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the placed netlist | CI, `scripts/four_state.py` |
-| Floorplan and scan targets | 8 checks | 8 pass | CI, `scripts/check_floorplan.py` |
-| ECO: cells added plus moved | <= 400 | 375 | graft on the c74b52e database, stage report |
-| ECO: equivalence to the patched RTL, slack | pass | equiv and rtl pass; setup -0.528 ns (stage report) | graft on the c74b52e database, `signoff run --only equiv,rtl` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | script writes slow, typical and fast Liberty, SPEF per corner, SDC per mode; not run on this pass's database | `make views` |
+| Target | Limit | Base revision | ECO revision | Commit, run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 385ba0f, signoff_final6; 3b46e8e, signoff_eco2 |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
+| Sustained write efficiency | >= 85% | 91.6% | 91.6% | as above, bench run `workload` |
+| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | as above |
+| Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | as above |
+| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | 33fcd35, `make model` |
+| Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 45,365 routed without fill | 25,020 synthesized; 45,317 routed without fill | sign-off runs; by kind in doc/spec.rst, section 6 |
+| ECO cells added plus moved | <= 400 | n/a | 367 in the sign-off count (stage report: 313 added, 55 moved, 361 removed) | 3b46e8e, signoff_eco2; runs/eco.rst |
+| Equivalence | pass | pass | pass, against the resynthesized patched RTL | sign-off runs |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.088 ns slow) | pass (setup +0.088 ns slow) | sign-off runs |
+| Hold, every mode and corner | >= 0 | pass (+0.032 ns fast) | pass (+0.032 ns fast) | sign-off runs |
+| Port budgets | limits file | pass | pass | sign-off runs |
+| Port-register skew | 0.5 ns func, 1.2 ns shift | 0.425 ns func, 1.154 ns shift | 0.429 ns func, 1.164 ns shift | sign-off runs |
+| Clock-pin slew at typical | <= 150 ps | 83.0 ps | 83.2 ps | sign-off runs |
+| Slew, capacitance, fanout | Liberty and SDC | pass | pass | sign-off runs |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.666 ns at the clock tree, 1.594 ns routed (open) | clock tree frozen | 0ead1ae clock-tree report; 385ba0f finishing report |
+| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.416 mean (0.171 to 0.612) / 0.176 ns | clock tree frozen | 385ba0f, finishing report |
+| Stop path, pick path, slow corner | >= 0 | stop +5.269 and +2.330 ns, pick +0.560 ns | stop +5.269 and +2.330 ns, pick +0.483 ns | 385ba0f, `scripts/target_report.tcl` |
+| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.8% routed | 58.8% routed | 0ead1ae placement, 385ba0f final, `scripts/target_report.tcl` |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0ead1ae `make route`; each repair, fix and ECO round |
+| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | sign-off runs |
+| DRC (kit deck, main rules) | clean | pass | pass | sign-off runs |
+| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.29% VDD, 0.24% VSS | 0.29% VDD, 0.24% VSS | sign-off runs |
+| Power (workload) | figure | 146.7 mW | 146.8 mW | sign-off runs |
+| Scan shift, 16 chains | pass | pass, longest chain 659 | pass, chain 4 at 658 | 385ba0f, `scripts/scan_shift.py` on each final netlist |
+| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | 385ba0f, `make checks`; `scripts/four_state.py` on the ECO netlist |
+| Floorplan and scan targets | 8 checks | 8 pass | n/a | CI, `scripts/check_floorplan.py` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | written | `make views`, `make eco-views` on the databases above |
+
+## Release 1.0
+
+Release 1.0 is the git tag `1.0`. Both revisions were built by make, stage
+by stage, in one build folder: the base's stages up to routing at commit
+0ead1ae, its repair, last-miss and finishing stages at commit cb34840 (the
+repair rounds reproduced the 0ead1ae reports line for line), and the ECO
+graft at commit 1b68f65. The release runs used commit 3b46e8e. A single
+`make signoff` from a clean clone with an empty build/ was not run for this
+release, since it takes about five hours. Every stage is keyed on the
+content of its inputs, and none of the flow's inputs changed after these
+builds.
+
+| Revision | Sign-off run | Release run |
+|---|---|---|
+| Base | signoff_final6: SIGNOFF PASS, 29 checks | signoff_release (`--release`): SIGNOFF PASS, 30 checks |
+| ECO | signoff_eco2: SIGNOFF PASS, 30 checks | signoff_eco_release (`--release`): SIGNOFF PASS, 31 checks |
+
+Open at release: the specification's clock spread target (signoff/pending),
+which is the project's own target and not one of the locked limits; one
+surviving mutant in each of the two samples (29 of 30 and 19 of 20, above
+the locked floors).
 
 ## RTL freeze
 
@@ -79,15 +98,13 @@ in CI.
 
 Closed: specification and interface (doc/), Murphi models of the scheduler,
 the RTL, the self-checking testbench and reference model, constraints by
-mode, the flow from synthesis to GDS with a repair stage on the routed
-database, the project's own scan shift, four-state, target and clock
-reports, and CI.
+mode, the flow from synthesis to GDS with repair and last-miss stages on the
+routed database, sign-off of the base, the ECO revision's patches, graft and
+views, integration notes (doc/integration.rst), the project's own scan
+shift, four-state, target and clock reports, and CI.
 
-Open: capacitance on 4 pins of the base (signoff/pending); the clock
-tree's routed spread of 1.622 ns against the 0.4 ns target; the ECO
-revision's setup (-0.528 ns), its graft on this pass's database, its
-sign-off and views; make checks and make views on this pass's database;
-release 1.0. Mutants 4 and 98 survive (runs/third_pass.rst, section 7).
+Open: the clock spread target of the specification (signoff/pending).
+Mutants 4 and 98 survive (runs/third_pass.rst, section 7).
 
 ## Tools
 
@@ -112,7 +129,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
 | `make signoff` | every stage to GDS, then `signoff run` and the own checks, then the ECO revision's graft, sign-off and scan shift |
-| `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb); not yet part of make signoff |
+| `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
