@@ -321,18 +321,20 @@ FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fi
                  $(if $(wildcard $(FLOW_DIR)/$(name).tcl),$(name)))
 
 # The own checks run even when the command fails, and either failing
-# fails the target. The ECO revision follows the base: its graft on the
-# base's routed database, its sign-off and its scan shift simulation. Both
-# revisions' views are written at the end.
+# fails the target. Both sign-off runs add their figures to
+# runs/signoff.csv. The ECO revision follows the base: its graft on the
+# base's routed database, its sign-off, its scan shift and four-state
+# simulations. Both revisions' views are written at the end.
 signoff:
 	$(MAKE) $(lastword $(FLOW_STAGES))
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --record || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) eco-finish || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --record --out build/signoff/$(DESIGN)_eco || status=1; \
 	python3 scripts/scan_shift.py $(ECO_BUILD)/8_final.v || status=1; \
+	python3 scripts/four_state.py $(ECO_BUILD)/8_final.v || status=1; \
 	$(MAKE) eco-views || status=1; \
 	exit $$status
 
