@@ -36,6 +36,8 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-24 cb34840  fix         +0.062     0.000      +0.014 fast  0          0         45,365   fifth_pass.rst
 2026-12-24 385ba0f  sign-off    +0.088     0.000      +0.032 fast  0          0         45,365   fifth_pass.rst
 2026-12-24 1b68f65  ECO (9)     +0.016     0.000      +0.014 fast  0          0         45,317   eco.rst
+2026-12-25 648b782  sign-off 10 +0.088     0.000      +0.032 fast  0          0         45,365   release.rst
+2026-12-25 648b782  ECO s-o. 10 +0.088     0.000      +0.032 fast  0          0         45,317   release.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -75,3 +77,7 @@ estimates.
 (9) The ECO graft of ``make eco-finish`` on the 385ba0f base, with the ECO
 script of commit 1b68f65: WNS, TNS and hold are the ECO
 stage's own report, DRC the kit deck in sign-off run signoff_eco2.
+
+(10) ``make signoff`` from a fresh clone with an empty build folder: the
+sign-off runs of the base and of the ECO revision, each SIGNOFF PASS, on
+databases bit-identical to those of the rows above.

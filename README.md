@@ -17,24 +17,31 @@ commit 385ba0f) ended with SIGNOFF PASS, and the project's own checks
 passed on the same database. The ECO revision, which issues a short DRAM
 burst at an end-of-segment marker, is grafted onto that routed database by
 `make eco-finish` with 367 cells added and moved of 400; its sign-off run is
-SIGNOFF PASS as well (run signoff_eco2). One target of the project's own specification
-is open and listed in [signoff/pending](signoff/pending): the clk_core
-register arrival spread is 1.594 ns routed against 0.4 ns (doc/spec.rst,
-section 2.1), while setup, hold, clock-pin slew and port skew pass with it.
-Release 1.0 is tagged, and `signoff run --release` passed on both
-configurations (runs signoff_release and signoff_eco_release). Runs are recorded in
-[runs/fifth_pass.rst](runs/fifth_pass.rst) and [runs/eco.rst](runs/eco.rst).
+SIGNOFF PASS as well (run signoff_eco2). A single `make signoff` from a
+fresh clone with an empty build folder (commit 648b782) rebuilt both
+revisions bit for bit, ended with SIGNOFF PASS for both, and its own checks
+passed ([runs/release.rst](runs/release.rst)). Two clock targets of the
+project's own specification are missed and listed in
+[signoff/pending](signoff/pending): the clk_core register arrival spread is
+1.594 ns routed against 0.4 ns, and the macro clock advance is 0.171 to
+0.612 ns against 0.4 to 0.6 ns (doc/spec.rst, section 2.1). Setup, hold,
+clock-pin slew and port skew pass with them. Release 1.0 is tagged, and
+`signoff run --release` passed on both configurations. Runs are recorded in
+[runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/eco.rst](runs/eco.rst)
+and [runs/release.rst](runs/release.rst).
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
 [runs/README.rst](runs/README.rst). Base figures come from the final database
 that `make finish` builds at commit 385ba0f, and ECO figures from the one that
-`make eco-finish` builds on it.
+`make eco-finish` builds on it. The `make signoff` run of commit 648b782
+rebuilt both databases bit for bit and gave every sign-off figure below
+again.
 
 | Target | Limit | Base revision | ECO revision | Commit, run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 385ba0f, signoff_final6; 3b46e8e, signoff_eco2 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 385ba0f, signoff_final6; 3b46e8e, signoff_eco2; 648b782, `make signoff` from a fresh clone |
 | Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
 | Sustained write efficiency | >= 85% | 91.6% | 91.6% | as above, bench run `workload` |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | as above |
@@ -50,7 +57,7 @@ that `make finish` builds at commit 385ba0f, and ECO figures from the one that
 | Clock-pin slew at typical | <= 150 ps | 83.0 ps | 83.2 ps | sign-off runs |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | sign-off runs |
 | clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.666 ns at the clock tree, 1.594 ns routed (open) | clock tree frozen | 0ead1ae clock-tree report; 385ba0f finishing report |
-| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow | 0.416 mean (0.171 to 0.612) / 0.176 ns | clock tree frozen | 385ba0f, finishing report |
+| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow, every macro | 0.416 mean, 0.171 to 0.612 (open) / 0.176 ns mean | clock tree frozen | 385ba0f, finishing report |
 | Stop path, pick path, slow corner | >= 0 | stop +5.269 and +2.330 ns, pick +0.560 ns | stop +5.269 and +2.330 ns, pick +0.483 ns | 385ba0f, `scripts/target_report.tcl` |
 | Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.8% routed | 58.8% routed | 0ead1ae placement, 385ba0f final, `scripts/target_report.tcl` |
 | Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0ead1ae `make route`; each repair, fix and ECO round |
@@ -65,25 +72,26 @@ that `make finish` builds at commit 385ba0f, and ECO figures from the one that
 
 ## Release 1.0
 
-Release 1.0 is the git tag `1.0`. Both revisions were built by make, stage
-by stage, in one build folder: the base's stages up to routing at commit
-0ead1ae, its repair, last-miss and finishing stages at commit cb34840 (the
-repair rounds reproduced the 0ead1ae reports line for line), and the ECO
-graft at commit 1b68f65. The release runs used commit 3b46e8e. A single
-`make signoff` from a clean clone with an empty build/ was not run for this
-release, since it takes about five hours. Every stage is keyed on the
-content of its inputs, and none of the flow's inputs changed after these
-builds.
+Release 1.0 is the git tag `1.0` on commit 648b782. From a fresh clone of
+that commit with an empty build folder, `make signoff THREADS=4
+ROUTE_THREADS=8` built the base from synthesis to GDS, signed it off, ran the
+own checks and views, then grafted, signed off and checked the ECO revision,
+in 3 h 34 min and without an error. Every database it built is bit-identical
+to the one of the earlier stage-by-stage builds (the base up to routing at
+0ead1ae, repair to finish at cb34840, the ECO graft at 1b68f65). The GDS and
+SPEF files differ only in their dates. The release runs used the databases of that
+build. Later commits change documents only.
 
 | Revision | Sign-off run | Release run |
 |---|---|---|
-| Base | signoff_final6: SIGNOFF PASS, 29 checks | signoff_release (`--release`): SIGNOFF PASS, 30 checks |
-| ECO | signoff_eco2: SIGNOFF PASS, 30 checks | signoff_eco_release (`--release`): SIGNOFF PASS, 31 checks |
+| Base | `make signoff` of 648b782: SIGNOFF PASS, 29 checks (as signoff_final6) | `--release` on the same build: SIGNOFF PASS, 30 checks |
+| ECO | `make signoff` of 648b782: SIGNOFF PASS, 30 checks (as signoff_eco2) | `--release` on the same build: SIGNOFF PASS, 31 checks |
 
-Open at release: the specification's clock spread target (signoff/pending),
-which is the project's own target and not one of the locked limits; one
-surviving mutant in each of the two samples (29 of 30 and 19 of 20, above
-the locked floors).
+Open at release: the specification's clock spread and macro clock advance
+targets (signoff/pending, [runs/release.rst](runs/release.rst), section 3),
+which are the project's own targets and not locked limits; one surviving
+mutant in each of the two samples (29 of 30 and 19 of 20, above the locked
+floors).
 
 ## RTL freeze
 
@@ -103,8 +111,9 @@ routed database, sign-off of the base, the ECO revision's patches, graft and
 views, integration notes (doc/integration.rst), the project's own scan
 shift, four-state, target and clock reports, and CI.
 
-Open: the clock spread target of the specification (signoff/pending).
-Mutants 4 and 98 survive (runs/third_pass.rst, section 7).
+Open: the clock spread and macro clock advance targets of the
+specification (signoff/pending). Mutants 4 and 98 survive
+(runs/third_pass.rst, section 7).
 
 ## Tools
 
@@ -128,7 +137,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make ci` | the test command of CI: bench, coverage and mutants; the flow through placement with its checks and the early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
-| `make signoff` | every stage to GDS, then `signoff run` and the own checks, then the ECO revision's graft, sign-off and scan shift |
+| `make signoff` | every stage to GDS, then `signoff run --record` and the own checks, then the ECO revision's graft, sign-off, scan shift and four-state simulation, then the views of both |
 | `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
