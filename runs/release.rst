@@ -154,7 +154,7 @@ the standalone settings of the clock report, so its range (0.368 to
 The macros u_lane[5].u_ram_a and u_desc.u_ram share the feed net
 delaynet_16_clk_core, whose two buffers stand 545 um apart in the gap.
 
-Both misses have one cause, the unbuffered vertical wires of the tree along
+Both misses point to one cause, the long unbuffered wires of the tree along
 the column gaps. The fix that follows from it is a trunk of placed buffers
 down each column gap with a tap at each channel mouth, the builder run only
 below the taps (``clock_tree_synthesis -clk_nets``), and the macro feed nets
