@@ -124,8 +124,8 @@ above already took 0.674 ns on placement estimates. The far-register buffers
 of the fourth pass shortened the wires from leaves to registers but not
 these.
 
-The macro clock buffers are fed from the tree's delay nets, two macros to a
-net, and those nets run along the same gaps. The advance of each macro at
+The macro clock buffers are fed from the tree's delay nets, one or two
+macros to a net, and some of those nets run along the same gaps. The advance of each macro at
 the slow corner is listed below (register mean minus the macro's clock pin
 arrival, each the mean of the early and late arrival, as in the clock
 report).
