@@ -92,7 +92,8 @@ comes from a bench run without cell delays, so glitch power is left out.
 Both clock targets of the specification (section 2.1) that the sign-off run
 does not judge are missed on the final database of the base: the clk_core
 register arrival spread (1.594 ns against 0.4 ns) and the macro clock
-advance (0.171 to 0.612 ns against 0.4 to 0.6 ns for every macro). Setup,
+advance (0.171 to 0.612 ns against 0.4 to 0.6 ns for every macro), in the
+clock report of the final database of 385ba0f, which this build reproduced. Setup,
 hold, port skew and clock-pin slew pass with them. The figures below were
 read in OpenROAD sessions on ``6_cts.odb`` (placement estimates) and on
 ``8_final.odb`` with its slow and fast SPEF, with the procedures of
