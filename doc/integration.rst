@@ -371,8 +371,9 @@ from its stop register through one OR gate with the reset pin.
 
 Run signoff_final6 signed the base off, and the ``make signoff`` run of
 commit 648b782 from a fresh clone gave the same figures. No item of either
-is open at the boundary. The clock arrival spread at the registers (1.594 ns routed at the
-slow corner, against the specification's 0.4 ns) stays inside the block:
+is open at the boundary. The clock arrival spread at the registers
+(1.594 ns routed at the slow corner, against the specification's 0.4 ns)
+stays inside the block:
 the port registers' skew from the mean is 0.425 ns in the func mode and
 1.154 ns in the shift mode, within 0.5 ns and 1.2 ns, and the pin budgets
 of section 2 count from the mean. The macro clock advance (0.171 to

@@ -93,8 +93,8 @@ Both clock targets of the specification (section 2.1) that the sign-off run
 does not judge are missed on the final database of the base: the clk_core
 register arrival spread (1.594 ns against 0.4 ns) and the macro clock
 advance (0.171 to 0.612 ns against 0.4 to 0.6 ns for every macro), in the
-clock report of the final database of 385ba0f, which this build reproduced. Setup,
-hold, port skew and clock-pin slew pass with them. The figures below were
+clock report of the final database of 385ba0f, which this build
+reproduced. Setup, hold, port skew and clock-pin slew pass with them. The figures below were
 read in OpenROAD sessions on ``6_cts.odb`` (placement estimates) and on
 ``8_final.odb`` with its slow and fast SPEF, with the procedures of
 ``scripts/clock_report.tcl``, ``report_checks -format full_clock_expanded``
@@ -126,8 +126,8 @@ of the fourth pass shortened the wires from leaves to registers but not
 these.
 
 The macro clock buffers are fed from the tree's delay nets, one or two
-macros to a net, and some of those nets run along the same gaps. The advance of each macro at
-the slow corner is listed below (register mean minus the macro's clock pin
+macros to a net, and some of those nets run along the same gaps. The
+advance of each macro at the slow corner is listed below (register mean minus the macro's clock pin
 arrival, each the mean of the early and late arrival, as in the clock
 report).
 

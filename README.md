@@ -79,8 +79,8 @@ own checks and views, then grafted, signed off and checked the ECO revision,
 in 3 h 34 min and without an error. Every database it built is bit-identical
 to the one of the earlier stage-by-stage builds (the base up to routing at
 0ead1ae, repair to finish at cb34840, the ECO graft at 1b68f65). The GDS and
-SPEF files differ only in their dates. The release runs used the databases of that
-build. Later commits change documents only.
+SPEF files differ only in their dates. The release runs used the databases
+of that build. Later commits change documents only.
 
 | Revision | Sign-off run | Release run |
 |---|---|---|
