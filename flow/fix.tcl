@@ -80,11 +80,7 @@ dict for {pin slack} [hold_misses 0.01] {
     -buffer_name hold_fix_$delay_cells -net_name hold_fix_net_$delay_cells
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lassign [$iterm getAvgXY] found x y
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set cell [$other getInst]
-    }
-  }
+  set cell [[driver_of [$iterm getNet]] getInst]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   incr delay_cells
