@@ -170,7 +170,10 @@ latest net of the ungated register tree within 250 um that still arrives
 0.5 ns ahead of the register mean, and delay cells (``sg13g2_dlygate4sd*``
 or ``sg13g2_buf_2``) ahead of it make up the rest to within 0.06 ns. These
 arrivals are taken on global-route parasitics, since estimates from the
-placement miss the detours round the macros. The clk_reg root gets delay
+placement miss the detours round the macros. Detailed routing still moves
+some macros up to 0.16 ns further ahead, so the first repair round on the
+extracted design gives each macro more than 0.58 ns ahead one more delay cell
+in front of its buffer, before hold repair. The clk_reg root gets delay
 cells until its mean register arrival at the slow corner is within 30 ps of
 the core clock's. The targets of the tree are
 listed below. ``scripts/clock_report.tcl`` measures them on the extracted
