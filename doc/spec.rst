@@ -167,8 +167,10 @@ the root of the register tree. The SRAM clock pins are then taken off the
 builder's macro tree, whose leaf nets run along the column gaps, and each
 gets its own ``sg13g2_buf_8`` beside the pin. That buffer is fed from the
 latest net of the ungated register tree within 250 um that still arrives
-0.5 ns ahead of the register mean, and delay cells (``sg13g2_dlygate4sd*``
-or ``sg13g2_buf_2``) ahead of it make up the rest to within 0.06 ns. These
+0.5 ns ahead of the register mean, through an ``sg13g2_buf_4`` tap beside
+that net's driver, so that the wire to the macro does not load the registers
+below it. Delay cells (``sg13g2_dlygate4sd*`` or ``sg13g2_buf_2``) ahead of
+the buffer make up the rest to within 0.06 ns. These
 arrivals are taken on global-route parasitics, since estimates from the
 placement miss the detours round the macros. Detailed routing still moves
 some macros up to 0.16 ns further ahead, so the first repair round on the

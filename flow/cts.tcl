@@ -267,7 +267,10 @@ while {[llength $pending] > 0} {
   }
 }
 
-# macro buffers
+# Macro buffers, each behind a tap. The tap stands beside the driver of the
+# feed net, so that the wire to the macro loads the tap and not the register
+# tree, whose registers below that net would otherwise arrive late.
+set tap_master [$db findMaster sg13g2_buf_4]
 set macro_feeds {}
 set macro_count 0
 foreach clock_pin $macro_clock_pins {
@@ -280,15 +283,22 @@ foreach clock_pin $macro_clock_pins {
   lassign [$clock_pin getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend macro_feeds $inst $buffer
+  set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$macro_count"]
+  set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$macro_count"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend macro_feeds $inst $buffer $tap
   incr macro_count
 }
 detailed_placement
 
 # free tree nets within reach, with room under the fanout limit of 8
-proc feed_candidates {buffer reach} {
+proc feed_candidates {buffer tap reach} {
   lassign [[$buffer findITerm A] getAvgXY] found x y
-  set current [[$buffer findITerm A] getNet]
+  set current [[$tap findITerm A] getNet]
   set candidates {}
   foreach {net driver} $::free_nets {
     lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
@@ -307,15 +317,15 @@ proc route_clock_estimate {} {
   estimate_parasitics -global_routing
 }
 
-# Feeds. The first round assumes 0.15 ns from the feed net to the clock
-# pin, the second the figure measured on the routed feed.
+# Feeds. The first round assumes 0.3 ns from the feed net to the clock pin,
+# the second the figure measured on the routed feed.
 foreach round {1 2} {
   route_clock_estimate
   set goal [macro_goal]
-  foreach {inst buffer} $macro_feeds {
-    set feed [[$buffer findITerm A] getNet]
+  foreach {inst buffer tap} $macro_feeds {
+    set feed [[$tap findITerm A] getNet]
     if {$feed eq "NULL"} {
-      set insertion 0.15
+      set insertion 0.3
     } else {
       set feed_driver [lindex $free_nets [expr {[lsearch -exact $free_nets $feed] + 1}]]
       set insertion [expr {[clock_mid [get_pins [$inst getName]/A_CLK]] - [clock_mid [get_pins [$feed_driver getName]/X]]}]
@@ -323,7 +333,7 @@ foreach round {1 2} {
     set best_net NULL
     for {set reach $feed_reach} {$best_net eq "NULL" && $reach <= 4 * $feed_reach} {set reach [expr {2 * $reach}]} {
       set best_margin 1e9
-      foreach {net driver} [feed_candidates $buffer $reach] {
+      foreach {net driver} [feed_candidates $buffer $tap $reach] {
         set margin [expr {$goal - [clock_mid [get_pins [$driver getName]/X]] - $insertion}]
         if {$margin >= 0.0 && $margin < $best_margin} {
           set best_net $net
@@ -336,13 +346,17 @@ foreach round {1 2} {
     }
     if {$best_net ne $feed} {
       if {$feed ne "NULL"} {
-        [$buffer findITerm A] disconnect
+        [$tap findITerm A] disconnect
       }
-      [$buffer findITerm A] connect $best_net
+      [$tap findITerm A] connect $best_net
+      set best_driver [lindex $free_nets [expr {[lsearch -exact $free_nets $best_net] + 1}]]
+      lassign [[$best_driver findITerm X] getAvgXY] found x y
+      $tap setLocation $x $y
     }
     puts [format "macro clock, feed round $round: %s fed from %s, %.3f ns ahead of the goal" \
       [$inst getName] [$best_net getName] $best_margin]
   }
+  detailed_placement
 }
 
 # Delay cells by the time they add at the slow corner, largest first. A
@@ -353,7 +367,7 @@ foreach round {1 2 3 4} {
   route_clock_estimate
   set goal [macro_goal]
   set added 0
-  foreach {inst buffer} $macro_feeds {
+  foreach {inst buffer tap} $macro_feeds {
     set ahead [expr {$goal - [clock_mid [get_pins [$inst getName]/A_CLK]]}]
     set choice ""
     foreach {name delay} $delay_cells {
