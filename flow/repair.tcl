@@ -78,61 +78,9 @@ foreach {inst_name pin_name} $slew_pins {
 }
 puts "repair: $split_ties tie cells added for slew"
 
-# ----------------------------------------------------------------------------
-# Macro clock advance
-# ----------------------------------------------------------------------------
-
-# The macro feeds are chosen on global routes, and some macros come out of
-# detailed routing up to 0.16 ns further ahead. A macro more than 0.58 ns
-# ahead of the register mean gets a delay cell in front of its clock
-# buffer, here where hold repair still sees its inputs.
-proc clock_mid {pin} {
-  return [expr {([pin_clock_arrival $pin slow min] + [pin_clock_arrival $pin slow max]) / 2e-9}]
-}
-
-sta::worst_slack_cmd max
-set register_pins [register_clock_pins clk_core]
-set register_mean 0.0
-foreach pin $register_pins {
-  set register_mean [expr {$register_mean + [clock_mid $pin]}]
-}
-set register_mean [expr {$register_mean / [llength $register_pins]}]
-
-set trim_cells {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
-set macro_trims 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set advance [expr {$register_mean - [clock_mid [get_pins [$inst getName]/A_CLK]]}]
-  set choice ""
-  if {$advance > 0.58} {
-    foreach {name delay} $trim_cells {
-      if {$advance - $delay >= 0.44} {
-        set choice $name
-        break
-      }
-    }
-  }
-  puts [format "repair: %s macro clock advance %.3f ns%s" \
-    [$inst getName] $advance [expr {$choice eq "" ? "" : ", $choice added"}]]
-  if {$choice eq ""} continue
-  set buffer [[driver_of [[$inst findITerm A_CLK] getNet]] getInst]
-  set feed [[$buffer findITerm A] getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] "macro_clock_trim_$macro_trims"]
-  set net [odb::dbNet_create $block "macro_clock_trim_net_$macro_trims"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] disconnect
-  [$cell findITerm A] connect $feed
-  [$cell findITerm X] connect $net
-  [$buffer findITerm A] connect $net
-  lassign [$buffer getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  incr macro_trims
-}
-
-# New nets leave the estimator's state behind (EST-0104), so the estimates
-# and the extracted values are loaded again.
-if {$split_ties > 0 || $macro_trims > 0} {
+# The new tie nets leave the estimator's state behind (EST-0104), so the
+# estimates and the extracted values are loaded again.
+if {$split_ties > 0} {
   estimate_parasitics -placement
   read_corners ${spef_stem}_before
 }
@@ -200,7 +148,6 @@ foreach inst [$block getInsts] {
 puts $report [format "%-36s %10d %10d" "cells" $cells_before [llength [$block getInsts]]]
 puts $report [format "%-36s %10s %10d" "cells added" "" $added]
 puts $report [format "%-36s %10s %10d" "cells resized" "" $resized]
-puts $report [format "%-36s %10s %10d" "macro clock delay cells" "" $macro_trims]
 puts $report [format "%-36s %10s %10d" "wires taken up" "" $taken_up]
 puts $report [format "%-36s %10s %10d" "new nets routed" "" $new_nets]
 puts $report [format "%-36s %10s %10d" "antenna rounds" "" $antenna_round]
