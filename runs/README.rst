@@ -38,6 +38,8 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-24 1b68f65  ECO (9)     +0.016     0.000      +0.014 fast  0          0         45,317   eco.rst
 2026-12-25 648b782  sign-off 10 +0.088     0.000      +0.032 fast  0          0         45,365   release.rst
 2026-12-25 648b782  ECO s-o. 10 +0.088     0.000      +0.032 fast  0          0         45,317   release.rst
+2026-12-25 76e2a00  sign-off 11 +0.159     0.000      +0.011       0          0         45,352   sixth_pass.rst
+2026-12-25 98c41c0  global rt.  n/a        n/a        -0.358 (12)  GRT-0116   n/a       44,525   sixth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -81,3 +83,11 @@ stage's own report, DRC the kit deck in sign-off run signoff_eco2.
 (10) ``make signoff`` from a fresh clone with an empty build folder: the
 sign-off runs of the base and of the ECO revision, each SIGNOFF PASS, on
 databases bit-identical to those of the rows above.
+
+(11) First build of the macro feeds chosen on global routes: sign-off FAIL
+on clock port skew (0.606 ns func, 1.241 ns shift) and one capacitance pin
+(64.04 of 64 fF). The flow was reverted at 95f8eb3.
+
+(12) Second build, with taps on the macro feeds: the routing stage stopped
+on congestion in the incremental global route after its repair. The hold
+figure is what that repair left, on global-route estimates.
