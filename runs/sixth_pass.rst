@@ -152,8 +152,10 @@ cells cause stops the stage. Where the overflow lay was not read.
 
 Neither build could be brought to a signed-off base and ECO in the time
 that was left, so the flow was reverted to the release's (commit 95f8eb3).
-``make signoff`` at that commit rebuilds the release 1.0 databases, since
-its flow files are those of 648b782. The first build counts as the first attempt at the macro
+Its flow files are those of 648b782, and on a copy of the release build's
+folder ``make finish`` and ``make eco-finish`` at commit 3a43002 reported
+every stage up to date, so ``make signoff`` there rebuilds the release 1.0
+databases. The first build counts as the first attempt at the macro
 advance: it met the target, and the port skew miss that it caused has a
 known cause and a fix (the taps) that has not yet been routed. The
 capacitance margin of the fix stage is independent of the clock tree and
