@@ -147,6 +147,21 @@ incremental route after the hold repair is called without
 ``-allow_congestion`` in ``flow/route.tcl``, so any overflow that the new
 cells cause stops the stage. Where the overflow lay was not read.
 
+The same build was run again from its routing stage in a scratch folder,
+with ``-allow_congestion`` on both incremental routes of that stage (not
+committed). Its repair at global route left setup +0.031 ns and hold
+-0.358 ns at the fast corner, and the detailed router then refused the
+guides.
+
+::
+
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: route.tcl, 131 DRT-0352
+
+The first build, without taps, routed with no overflow at the same step, so
+the taps or the hold cells that followed them crowd some region. That
+region was not found.
+
 5 Revert and what follows
 =========================
 
@@ -161,6 +176,6 @@ known cause and a fix (the taps) that has not yet been routed. The
 capacitance margin of the fix stage is independent of the clock tree and
 was reverted with the rest.
 
-Not done: the tap build was not routed to the end, its port skew was not
-measured, and the capacitance margin was not run. No clean-clone
+Not done: the tap build did not reach detailed routing, so its port skew
+was not measured, and the capacitance margin was not run. No clean-clone
 ``make signoff`` ran on either build.
