@@ -35,8 +35,9 @@ from the latest net of the ungated register tree within 250 um that still
 arrived ahead of the goal (the register mean less 0.5 ns). Delay cells
 ahead of the buffer (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` or
 ``sg13g2_buf_2``) made up the rest to within 0.06 ns. Every choice was made
-on the parasitics of a fresh global route of the whole design, two rounds
-for the feeds and up to four for the delay cells.
+on global-route parasitics, with ``global_route`` run on the whole design
+before each round, two rounds for the feeds and up to four for the delay
+cells.
 
 Detailed routing then moved four macros 0.12 to 0.16 ns further ahead than
 the global routes had shown. In commit 76e2a00 the first repair round
