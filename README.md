@@ -27,7 +27,8 @@ project's own specification are missed and listed in
 0.612 ns against 0.4 to 0.6 ns (doc/spec.rst, section 2.1). Setup, hold,
 clock-pin slew and port skew pass with them. A rebuild with the macro
 clock feeds chosen on global routes met the advance (0.427 to 0.568 ns) but
-broke the clock port skew limit, so the flow stays that of release 1.0
+broke the clock port skew limit and one capacitance limit, so the flow stays
+that of release 1.0
 ([runs/sixth_pass.rst](runs/sixth_pass.rst)). Release 1.0 is tagged, and
 `signoff run --release` passed on both configurations. Runs are recorded in
 [runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/eco.rst](runs/eco.rst)
