@@ -37,12 +37,15 @@ proc hold_misses {margin} {
   return $misses
 }
 
+# A pin within 3% of its limit counts too, because the sign-off extraction of
+# the finished layout can read about 1 fF more on a 60 fF net than this one.
 proc capacitance_misses {} {
-  report_check_types -max_capacitance -violators > $::report_dir/${::stage}_capacitance.rpt
+  report_check_types -max_capacitance -max_count 200 -digits 5 > $::report_dir/${::stage}_capacitance.rpt
   set file [open $::report_dir/${::stage}_capacitance.rpt]
   set pins {}
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> pin limit capacitance]
+        && $capacitance > 0.97 * $limit} {
       lappend pins $pin
     }
   }
@@ -60,14 +63,18 @@ start_incremental_route
 set locked [lock_placed]
 
 # ----------------------------------------------------------------------------
-# Hold
+# Choices, on the extraction
 # ----------------------------------------------------------------------------
+
+# Every choice is made before the first edit, while the timer still reads
+# the extraction: a new net leaves the estimator's state behind, and a
+# resize after it stops with EST-0104.
 
 # repair_timing leaves a few hold endpoints that it cannot mend (the SRAM
 # data pins among them), so each endpoint that misses hold by less than
 # 0.1 ns gets a delay cell in front of it, if its setup slack at the slow
 # corner is at least 0.5 ns.
-set delay_cells 0
+set hold_pins {}
 set hold_skipped {}
 dict for {pin slack} [hold_misses 0.01] {
   set setup [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
@@ -75,30 +82,14 @@ dict for {pin slack} [hold_misses 0.01] {
     lappend hold_skipped $pin
     continue
   }
-  set net [get_nets -of_objects [get_pins $pin]]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [get_pins $pin] \
-    -buffer_name hold_fix_$delay_cells -net_name hold_fix_net_$delay_cells
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$iterm getAvgXY] found x y
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set cell [$other getInst]
-    }
-  }
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  incr delay_cells
+  lappend hold_pins $pin
 }
-
-# ----------------------------------------------------------------------------
-# Capacitance
-# ----------------------------------------------------------------------------
 
 # A driver over its capacitance limit takes the next drive strength of its
 # own function. One that has none gets an sg13g2_buf_8 beside it for all of
 # its loads, where the paths through it have 0.3 ns of setup slack.
-set resized 0
-set split 0
+set resizes {}
+set split_pins {}
 set capacitance_skipped {}
 foreach pin $capacitance_before {
   set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
@@ -112,28 +103,60 @@ foreach pin $capacitance_before {
       }
     }
   }
-  if {$bigger eq ""} {
-    set through [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]]
-    if {[llength $through] == 0 || [get_property [lindex $through 0] slack] < 0.3} {
-      lappend capacitance_skipped $pin
-      continue
-    }
-    set driver [sta::sta_to_db_pin [get_pins $pin]]
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin]] \
-      -buffer_name capacitance_fix_$split -net_name capacitance_fix_net_$split
-    foreach other [[$driver getNet] getITerms] {
-      if {[$other isInputSignal]} {
-        set cell [$other getInst]
-      }
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr split
+  if {$bigger ne ""} {
+    lappend resizes [$inst getName] $bigger
     continue
   }
-  replace_cell [$inst getName] $bigger
+  set through [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]]
+  if {[llength $through] == 0 || [get_property [lindex $through 0] slack] < 0.3} {
+    lappend capacitance_skipped $pin
+    continue
+  }
+  lappend split_pins $pin
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# resizes first, while every net is still the extraction's
+set resized 0
+foreach {name bigger} $resizes {
+  replace_cell $name $bigger
   incr resized
+}
+
+# The inserts below make new nets, which the estimator follows only with
+# its own state loaded; the choices are all made by now.
+estimate_parasitics -placement
+
+set delay_cells 0
+foreach pin $hold_pins {
+  set net [get_nets -of_objects [get_pins $pin]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [get_pins $pin] \
+    -buffer_name hold_fix_$delay_cells -net_name hold_fix_net_$delay_cells
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set cell [[driver_of [$iterm getNet]] getInst]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr delay_cells
+}
+
+set split 0
+foreach pin $split_pins {
+  set driver [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin]] \
+    -buffer_name capacitance_fix_$split -net_name capacitance_fix_net_$split
+  foreach other [[$driver getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      set cell [$other getInst]
+    }
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr split
 }
 
 unlock $locked
@@ -169,7 +192,7 @@ set capacitance_after [capacitance_misses]
 set report [open $report_dir/$stage.rpt w]
 puts $report [format "%-40s %10s %10s" "" before after]
 puts $report [format "%-40s %10d %10d" "hold endpoints below 0 ns" [dict size $hold_before] [dict size $hold_after]]
-puts $report [format "%-40s %10d %10d" "capacitance pins over" [llength $capacitance_before] [llength $capacitance_after]]
+puts $report [format "%-40s %10d %10d" "capacitance pins over 97%" [llength $capacitance_before] [llength $capacitance_after]]
 puts $report [format "%-40s %10s %10d" "delay cells added" "" $delay_cells]
 puts $report [format "%-40s %10s %10d" "drivers resized" "" $resized]
 puts $report [format "%-40s %10s %10d" "drivers given a buffer" "" $split]
