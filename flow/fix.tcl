@@ -63,6 +63,81 @@ start_incremental_route
 set locked [lock_placed]
 
 # ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+
+# The sign-off holds every register on a port path within 0.5 ns of its
+# clock's mean arrival at the slow corner. The register tree's northeast
+# branch arrives up to 0.6 ns after the clk_core mean (doc/spec.rst, 2.1),
+# and a port register there more than 0.45 ns after the mean moves to the
+# register-tree net within 150 um, with fewer than 8 loads, whose registers
+# arrive closest to the mean. It is done before the hold choices below, so
+# that they see the new arrivals.
+proc port_clock_pins {} {
+  set ports [get_ports {acq_valid acq_trigger acq_data[*] acq_stop dfi_* host_* axi_* irq}]
+  set pins {}
+  foreach end [find_timing_paths -to $ports -path_delay max -scenes slow \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [launch_clock_pin $end]
+  }
+  foreach end [find_timing_paths -from $ports -path_delay max -scenes slow \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end endpoint_clock_pin]
+  }
+  return [lsort -unique $pins]
+}
+
+sta::worst_slack_cmd max
+set clock_mean [register_clock_mean clk_core slow max]
+set tree_offsets [dict create]
+foreach pin [register_clock_pins clk_core] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![string match *_clk_core_regs [$net getName]]} continue
+  dict lappend tree_offsets [$net getName] [expr {([pin_clock_arrival $pin slow max] - $clock_mean) * 1e9}]
+}
+set reach [ord::microns_to_dbu 150.0]
+set moves {}
+foreach pin [port_clock_pins] {
+  if {$pin eq "" || [get_property $pin is_register_clock] != 1} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![dict exists $tree_offsets [$net getName]]} continue
+  set offset [expr {([pin_clock_arrival $pin slow max] - $clock_mean) * 1e9}]
+  if {$offset <= 0.45} continue
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_offset $offset
+  dict for {name offsets} $tree_offsets {
+    set candidate [$block findNet $name]
+    if {[llength [$candidate getITerms]] > 8} continue
+    lassign [[driver_of $candidate] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+    set mean_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {abs($mean_offset) < abs($best_offset)} {
+      set best $candidate
+      set best_offset $mean_offset
+    }
+  }
+  if {$best eq ""} {
+    puts [format "fix: port register %s %.3f ns after the mean, no net within reach" [get_full_name $pin] $offset]
+    continue
+  }
+  puts [format "fix: port register %s %.3f ns after the mean, moved from %s to %s (%.3f ns)" \
+    [get_full_name $pin] $offset [$net getName] [$best getName] $best_offset]
+  lappend moves $iterm $best
+}
+set moved_registers 0
+foreach {iterm net} $moves {
+  $iterm disconnect
+  $iterm connect $net
+  incr moved_registers
+}
+if {$moved_registers > 0} {
+  estimate_parasitics -placement
+  read_corners $input_stem
+}
+
+# ----------------------------------------------------------------------------
 # Choices, on the extraction
 # ----------------------------------------------------------------------------
 
@@ -193,6 +268,7 @@ set report [open $report_dir/$stage.rpt w]
 puts $report [format "%-40s %10s %10s" "" before after]
 puts $report [format "%-40s %10d %10d" "hold endpoints below 0 ns" [dict size $hold_before] [dict size $hold_after]]
 puts $report [format "%-40s %10d %10d" "capacitance pins over 97%" [llength $capacitance_before] [llength $capacitance_after]]
+puts $report [format "%-40s %10s %10d" "port registers moved to another clock net" "" $moved_registers]
 puts $report [format "%-40s %10s %10d" "delay cells added" "" $delay_cells]
 puts $report [format "%-40s %10s %10d" "drivers resized" "" $resized]
 puts $report [format "%-40s %10s %10d" "drivers given a buffer" "" $split]
