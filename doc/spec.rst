@@ -163,23 +163,11 @@ builder leaves more than 150 um from its driver is moved, with up to 7 others
 within 40 um of it, onto a new ``sg13g2_buf_8`` at their centre, fed from the
 net above that driver where it has room. The builder balances
 the trees behind the clock gates against the free ones with delay buffers at
-the root of the register tree. The SRAM clock pins are then taken off the
-builder's macro tree, whose leaf nets run along the column gaps, and each
-gets its own ``sg13g2_buf_8`` beside the pin. That buffer is fed from the
-latest net of the ungated register tree within 250 um that still arrives
-0.5 ns ahead of the register mean, through an ``sg13g2_buf_4`` tap beside
-that net's driver, so that the wire to the macro does not load the registers
-below it. Delay cells (``sg13g2_dlygate4sd*`` or ``sg13g2_buf_2``) ahead of
-the buffer make up the rest to within 0.06 ns. These
-arrivals are taken on global-route parasitics, since estimates from the
-placement miss the detours round the macros. Detailed routing still moves
-some macros up to 0.16 ns further ahead or behind, so the first repair round
-on the extracted design, before hold repair, gives each macro more than
-0.58 ns ahead one more delay cell in front of its buffer, and changes the
-delay cell in front of the buffer of each macro less than 0.42 ns ahead for
-a shorter one, where that brings it within 0.44 to 0.58 ns. The clk_reg
-root gets delay cells until its mean register arrival at the slow corner is
-within 30 ps of the core clock's. The targets of the tree are listed below. ``scripts/clock_report.tcl`` measures them on the extracted
+the root of the register tree. Each SRAM clock pin then gets its own
+``sg13g2_buf_8``, fed from the tree net that gives the advance, and the
+clk_reg root gets delay cells until its mean register arrival at the slow
+corner is within 30 ps of the core clock's. The targets of the tree are
+listed below. ``scripts/clock_report.tcl`` measures them on the extracted
 design, and the sign-off run measures the clock-pin slew.
 
 ========================================= =================== ==============

@@ -63,8 +63,14 @@ check_placement
 # Global route
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/routing.tcl
-set_routing_capacity
+# Metal2 carries the SRAM pins and the cells' pin access, so it keeps most
+# of its tracks free for the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+# Clock wires stay off Metal2, as the tree builder assumed.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 global_route \
   -congestion_iterations 30 \
@@ -102,16 +108,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
+global_route -start_incremental
 detailed_placement
-
-# Hold repair adds about 1,800 cells. Routing only their nets again,
-# around the routes already there, left overflow (GRT-0115) on a placement
-# that a whole global route takes with none, so the design is routed again
-# from the start. An overflow left after that stops the stage here.
-global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $report_dir/congestion_hold.rpt \
-  -verbose
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
