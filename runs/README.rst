@@ -40,6 +40,12 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-25 648b782  ECO s-o. 10 +0.088     0.000      +0.032 fast  0          0         45,317   release.rst
 2026-12-25 76e2a00  sign-off 11 +0.159     0.000      +0.011       0          0         45,352   sixth_pass.rst
 2026-12-25 98c41c0  global rt.  n/a        n/a        -0.358 (12)  GRT-0116   n/a       44,525   sixth_pass.rst
+2026-12-25 420393a  global rt.  -0.080     -0.253     -0.392 fast  0          n/a       n/a      seventh_pass.rst
+2026-12-25 420393a  repair (6)  +0.079     0.000      -0.011 fast  0          0         45,128   seventh_pass.rst
+2026-12-25 420393a  repair 2    +0.070     0.000      +0.027 fast  0          0         45,154   seventh_pass.rst
+2026-12-25 420393a  sign-off 13 pass       0.000      pass         0          n/a       n/a      seventh_pass.rst
+2026-12-25 a8b7121  sign-off 14 +0.096     0.000      +0.010 fast  0          0         45,146   seventh_pass.rst
+2026-12-25 a8b7121  ECO s-o. 14 +0.094     0.000      +0.009 fast  0          0         45,090   seventh_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -91,3 +97,15 @@ on clock port skew (0.606 ns func, 1.241 ns shift) and one capacitance pin
 (12) Second build, with taps on the macro feeds: the routing stage stopped
 on congestion in the incremental global route after its repair. The hold
 figure is what that repair left, on global-route estimates.
+
+(13) Seventh pass, taps on the macro feeds and a whole global route after
+hold repair: sign-off FAIL on clock port skew in the func mode (0.585 ns at
+u_ingress.trigger_q); the run was stopped in its DRC deck, with the other
+26 checks that had ended passed. Global-route row: the routing stage's
+report after its repair.
+
+(14) Run signoff_a8b7121, SIGNOFF PASS, on the finished database of the
+build above with the fix stage of a8b7121, which moved the two late port
+registers. The ECO row is the ECO revision grafted on it, run
+signoff_eco_a8b7121: SIGNOFF FAIL on clock port skew in the shift mode
+(1.2102 ns of 1.2 at u_lane[3].b_read_q). The flow was reverted at 488676d.
