@@ -256,10 +256,28 @@ the routing stage: the whole global route after hold repair routes the
 clock nets again among some 1,800 hold cells, and on the one path traced
 (to ``u_ingress.trigger_q``) a trunk net with a single load took 64 fF more
 wire than in the release. The next step is a route that keeps the clock
-nets' first routes while it routes the hold cells, or one that clears the
-overflow of the incremental route, and then the same feeds, trims and
-port-register move; at least 0.05 ns of shift-mode margin is needed so
-that the ECO's reroute of neighbouring clock wires leaves it passing.
+nets' first routes while it routes the hold cells, and then the same
+feeds, trims and port-register move; at least 0.05 ns of shift-mode margin
+is needed so that the ECO's reroute of neighbouring clock wires leaves it
+passing.
+
+After the revert, the routing stage of 98c41c0 was run once more in the
+scratch folder up to its hold repair, with the incremental route after it
+given 30 congestion iterations (``global_route -end_incremental
+-congestion_iterations 30 -allow_congestion``). It left an overflow of 2 on
+Metal4 and none on the other layers:
+
+::
+
+    Metal4          759798        133143           17.52%             0 /  1 /  2
+    Total          2493061        674053           27.04%             0 /  1 /  2
+
+So the incremental route, which keeps the clock nets' routes, comes within
+two router cells of a clean route. In the earlier scratch run with
+``-allow_congestion`` on the incremental routes, ``repair_antennas`` still
+ran its own routes without that flag, which is one possible source of the
+congested guides; that was not tested. Where the two overflows lie was not
+read.
 
 Not done: no ``make signoff`` from a fresh clone ran on the flow of
 a8b7121. Its databases were built stage by stage in one build folder,
