@@ -132,7 +132,8 @@ runs/signoff.csv kept the release's figures.
             fail port_skew/func/slow_1p08V_125C/clk_core: 0.58535 ns (at most 0.5), u_ingress.trigger_q$_DFF_PN0_/CLK at 4.559, mean 3.974; 2 of 2563 port registers over
 
 The shift mode's port skew, which the first build of the sixth pass had
-failed, passed: the taps had taken the feed wires off the trunk nets. The
+failed, passed, with the taps now between the feed wires and the trunk
+nets; whether the taps alone made that difference was not tested. The
 two late port registers, ``u_ingress.trigger_q`` (0.611 ns after the mean
 on the flow's extraction) and ``u_ingress.valid_q`` (0.592 ns), hang on
 leaves of the register tree's northeast branch, whose leaves near
@@ -228,8 +229,9 @@ power, workload (mW)                  146.8             144.8
 
 The frozen check found 0 changes to the clock tree's cells, but
 ``u_lane[3].b_read_q`` arrived 14 ps later than in the base (5.185 against
-5.171 ns): the graft's detailed routing also reroutes neighbouring clock
-wires. The base had left 2 ps of the 1.2 ns limit there. The fix stage's
+5.171 ns). The likely cause is that the graft's detailed routing also
+reroutes neighbouring clock wires ('signoff help closing' notes that the
+router moves neighbours and clock trunks); the wires were not compared. The base had left 2 ps of the 1.2 ns limit there. The fix stage's
 move cannot mend it: every register-tree net within 150 um of that
 register arrives 1.25 to 1.36 ns after the mean (flow timer on the base's
 final database), since the leaves of the lane 3 channel's south side are
@@ -251,11 +253,12 @@ keeps the release's figures, which the head's flow gives.
 
 This counts as the second attempt at the macro clock advance: the base met
 it at sign-off, and what broke is the clock spread that it made worse. The
-clock spread of this build (1.744 ns routed, release 1.594 ns) comes from
-the routing stage: the whole global route after hold repair routes the
-clock nets again among some 1,800 hold cells, and on the one path traced
-(to ``u_ingress.trigger_q``) a trunk net with a single load took 64 fF more
-wire than in the release. The next step is a route that keeps the clock
+clock spread of this build (1.744 ns routed, release 1.594 ns) most
+likely comes from the routing stage: the whole global route after hold
+repair routes the clock nets again among some 1,800 hold cells, and on the
+one path traced (to ``u_ingress.trigger_q``) a trunk net with a single load
+took 64 fF more wire than in the release. No other clock net was
+compared. The next step is a route that keeps the clock
 nets' first routes while it routes the hold cells, and then the same
 feeds, trims and port-register move; at least 0.05 ns of shift-mode margin
 is needed so that the ECO's reroute of neighbouring clock wires leaves it
