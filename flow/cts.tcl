@@ -188,6 +188,113 @@ estimate_parasitics -placement
 puts "long input wires: $rehung tree buffers moved up a level, [expr {[llength $emptied] / 2}] drivers removed"
 
 # ----------------------------------------------------------------------------
+# Late register leaves
+# ----------------------------------------------------------------------------
+
+# The control registers of the lane channels (addresses, enables, capture
+# and group select) arrive up to 1 ns after the mean register arrival,
+# because their leaf buffers hang on the longest branches of the tree. A
+# leaf buffer whose registers arrive more than 0.3 ns from the mean moves
+# to the tree net within 250 um (or twice, or four times that) that brings
+# them nearest the mean, where that net has room under the fanout limit.
+# Arrivals are taken on global-route parasitics, as for the macro feeds
+# below, and each round routes the whole design afresh, as the routing
+# stage will. Buffers left without a load are removed with those of the
+# macro tree.
+source $::env(FLOW_DIR)/../scripts/clock_report.tcl
+source $::env(FLOW_DIR)/routing.tcl
+set_routing_capacity
+
+proc route_clock_estimate {} {
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+proc clock_mid {pin} {
+  return [expr {([pin_clock_arrival $pin slow min] + [pin_clock_arrival $pin slow max]) / 2e-9}]
+}
+
+# tree buffers below a net, by breadth
+proc tree_buffers {net} {
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      lappend buffers $inst
+      lappend pending $output
+    }
+  }
+  return $buffers
+}
+
+set late_limit 0.3
+set leaf_reach [ord::microns_to_dbu 250.0]
+set leaves_moved 0
+foreach round {1 2} {
+  route_clock_estimate
+  sta::worst_slack_cmd max
+  set total 0.0
+  set arrivals [dict create]
+  set pins [register_clock_pins clk_core]
+  foreach pin $pins {
+    set mid [clock_mid $pin]
+    set total [expr {$total + $mid}]
+    dict lappend arrivals [get_full_name [get_nets -of_objects $pin]] $mid
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set tree [tree_buffers [[$block findBTerm clk_core] getNet]]
+  set outputs [dict create]
+  foreach driver $tree {
+    dict set outputs $driver [clock_mid [get_pins [$driver getName]/X]]
+  }
+
+  foreach leaf $tree {
+    set output [[$leaf findITerm X] getNet]
+    if {![dict exists $arrivals [$output getName]]} continue
+    set mids [dict get $arrivals [$output getName]]
+    set arrival [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    if {abs($arrival - $mean) <= $late_limit} continue
+    set feed [[$leaf findITerm A] getNet]
+    set feed_driver [net_driver $feed]
+    if {$feed_driver eq "NULL"} continue
+    set insertion [expr {$arrival - [clock_mid [get_pins [[$feed_driver getInst] getName]/X]]}]
+    set below [tree_buffers $output]
+    lappend below $leaf
+    lassign [[$leaf findITerm A] getAvgXY] found x y
+
+    set best_net NULL
+    for {set reach $leaf_reach} {$best_net eq "NULL" && $reach <= 4 * $leaf_reach} {set reach [expr {2 * $reach}]} {
+      set best_error [expr {abs($arrival - $mean) - 0.1}]
+      foreach driver $tree {
+        set net [[$driver findITerm X] getNet]
+        if {$net eq $feed || [llength [$net getITerms]] > 8 || $driver in $below} continue
+        lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} continue
+        set error [expr {abs([dict get $outputs $driver] + $insertion - $mean)}]
+        if {$error < $best_error} {
+          set best_net $net
+          set best_error $error
+        }
+      }
+    }
+    if {$best_net eq "NULL"} continue
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $best_net
+    incr leaves_moved
+    puts [format "late leaves, round $round: %s %+.3f ns from the mean, moved from %s to %s" \
+      [$leaf getName] [expr {$arrival - $mean}] [$feed getName] [$best_net getName]]
+  }
+}
+puts "late leaves: $leaves_moved moves"
+
+# ----------------------------------------------------------------------------
 # Register clock delay
 # ----------------------------------------------------------------------------
 
@@ -196,8 +303,6 @@ puts "long input wires: $rehung tree buffers moved up a level, [expr {[llength $
 # 2 ns earlier. Delay cells and buffers are chained at its root until its
 # mean register arrival at the slow corner is within 30 ps of the core
 # clock's.
-source $::env(FLOW_DIR)/../scripts/clock_report.tcl
-
 set core_mean [expr {[register_clock_mean clk_core slow max] * 1e9}]
 set reg_port [$block findBTerm clk_reg]
 set reg_root [$reg_port getNet]
@@ -261,10 +366,6 @@ detailed_placement
 set advance_target 0.5
 set feed_reach     [ord::microns_to_dbu 250.0]
 set macro_buffer   [$db findMaster sg13g2_buf_8]
-
-proc clock_mid {pin} {
-  return [expr {([pin_clock_arrival $pin slow min] + [pin_clock_arrival $pin slow max]) / 2e-9}]
-}
 
 proc macro_goal {} {
   sta::worst_slack_cmd max
@@ -357,14 +458,6 @@ proc feed_candidates {buffer tap reach} {
     lappend candidates $net $driver
   }
   return $candidates
-}
-
-# Each round routes the whole design afresh, as the routing stage will.
-source $::env(FLOW_DIR)/routing.tcl
-set_routing_capacity
-proc route_clock_estimate {} {
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
 }
 
 # Feeds. The first round assumes 0.3 ns from the feed net to the clock pin,
