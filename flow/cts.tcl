@@ -188,13 +188,14 @@ estimate_parasitics -placement
 puts "long input wires: $rehung tree buffers moved up a level, [expr {[llength $emptied] / 2}] drivers removed"
 
 # ----------------------------------------------------------------------------
-# Late register leaves
+# Late and early leaves
 # ----------------------------------------------------------------------------
 
 # The control registers of the lane channels (addresses, enables, capture
 # and group select) arrive up to 1 ns after the mean register arrival,
-# because their leaf buffers hang on the longest branches of the tree. A
-# leaf buffer whose registers arrive more than 0.3 ns from the mean moves
+# because their leaf buffers hang on the longest branches of the tree, and
+# some gated trees arrive 0.4 ns before it or 0.8 ns after. A leaf buffer
+# or clock gate whose registers arrive more than 0.3 ns from the mean moves
 # to the tree net within 250 um (or twice, or four times that) that brings
 # them nearest the mean, where that net has room under the fanout limit.
 # Arrivals are taken on global-route parasitics, as for the macro feeds
@@ -234,10 +235,10 @@ proc tree_buffers {net} {
   return $buffers
 }
 
-set late_limit 0.3
+set leaf_limit 0.3
 set leaf_reach [ord::microns_to_dbu 250.0]
 set leaves_moved 0
-foreach round {1 2} {
+foreach round {1 2 3} {
   route_clock_estimate
   sta::worst_slack_cmd max
   set total 0.0
@@ -246,28 +247,50 @@ foreach round {1 2} {
   foreach pin $pins {
     set mid [clock_mid $pin]
     set total [expr {$total + $mid}]
-    dict lappend arrivals [get_full_name [get_nets -of_objects $pin]] $mid
+    dict lappend arrivals [sta::sta_to_db_net [get_nets -of_objects $pin]] $mid
   }
   set mean [expr {$total / [llength $pins]}]
-  set tree [tree_buffers [[$block findBTerm clk_core] getNet]]
+
+  # leaf buffers and clock gates of the free tree, each with the nets of
+  # its registers
+  set root [[$block findBTerm clk_core] getNet]
+  set tree [tree_buffers $root]
   set outputs [dict create]
+  set units {}
   foreach driver $tree {
     dict set outputs $driver [clock_mid [get_pins [$driver getName]/X]]
+    lappend units [$driver findITerm A] [list [[$driver findITerm X] getNet]]
+  }
+  foreach net [concat [list $root] [lmap driver $tree {[$driver findITerm X] getNet}]] {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1" || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated eq "NULL"} continue
+      set nets [list $gated]
+      foreach buffer [tree_buffers $gated] {
+        lappend nets [[$buffer findITerm X] getNet]
+      }
+      lappend units $iterm $nets
+    }
   }
 
-  foreach leaf $tree {
-    set output [[$leaf findITerm X] getNet]
-    if {![dict exists $arrivals [$output getName]]} continue
-    set mids [dict get $arrivals [$output getName]]
+  foreach {input nets} $units {
+    set mids {}
+    foreach net $nets {
+      if {[dict exists $arrivals $net]} {
+        lappend mids {*}[dict get $arrivals $net]
+      }
+    }
+    if {[llength $mids] == 0} continue
     set arrival [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-    if {abs($arrival - $mean) <= $late_limit} continue
-    set feed [[$leaf findITerm A] getNet]
-    set feed_driver [net_driver $feed]
-    if {$feed_driver eq "NULL"} continue
-    set insertion [expr {$arrival - [clock_mid [get_pins [[$feed_driver getInst] getName]/X]]}]
-    set below [tree_buffers $output]
-    lappend below $leaf
-    lassign [[$leaf findITerm A] getAvgXY] found x y
+    if {abs($arrival - $mean) <= $leaf_limit} continue
+    set unit [$input getInst]
+    set feed [$input getNet]
+    set input_pin [get_pins [$unit getName]/[[$input getMTerm] getName]]
+    set insertion [expr {$arrival - [clock_mid $input_pin]}]
+    set below [tree_buffers [lindex $nets 0]]
+    lappend below $unit
+    lassign [$input getAvgXY] found x y
 
     set best_net NULL
     for {set reach $leaf_reach} {$best_net eq "NULL" && $reach <= 4 * $leaf_reach} {set reach [expr {2 * $reach}]} {
@@ -285,14 +308,14 @@ foreach round {1 2} {
       }
     }
     if {$best_net eq "NULL"} continue
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $best_net
+    $input disconnect
+    $input connect $best_net
     incr leaves_moved
-    puts [format "late leaves, round $round: %s %+.3f ns from the mean, moved from %s to %s" \
-      [$leaf getName] [expr {$arrival - $mean}] [$feed getName] [$best_net getName]]
+    puts [format "leaves, round $round: %s %+.3f ns from the mean, moved from %s to %s" \
+      [$unit getName] [expr {$arrival - $mean}] [$feed getName] [$best_net getName]]
   }
 }
-puts "late leaves: $leaves_moved moves"
+puts "leaves: $leaves_moved moves"
 
 # ----------------------------------------------------------------------------
 # Register clock delay
