@@ -198,6 +198,7 @@ puts "long input wires: $rehung tree buffers moved up a level, [expr {[llength $
 # or clock gate whose registers arrive more than 0.3 ns from the mean moves
 # to the tree net within 250 um (or twice, or four times that) that brings
 # them nearest the mean, where that net has room under the fanout limit.
+# Leaf buffers behind a gate that stays move within the gate's own tree.
 # Arrivals are taken on global-route parasitics, as for the macro feeds
 # below, and each round routes the whole design afresh, as the routing
 # stage will. Buffers left without a load are removed with those of the
@@ -235,6 +236,68 @@ proc tree_buffers {net} {
   return $buffers
 }
 
+# tree nets of one tree, each with its driver, driver pin, arrival and place
+proc tree_feeds {root root_driver root_pin} {
+  set feeds {}
+  if {$root_driver ne "NULL"} {
+    lassign [[$root_driver findITerm $root_pin] getAvgXY] found x y
+    lappend feeds [list $root $root_driver [clock_mid [get_pins [$root_driver getName]/$root_pin]] $x $y]
+  }
+  foreach driver [tree_buffers $root] {
+    set output [$driver findITerm X]
+    lassign [$output getAvgXY] found x y
+    lappend feeds [list [$output getNet] $driver [clock_mid [get_pins [$driver getName]/X]] $x $y]
+  }
+  return $feeds
+}
+
+# Moves a unit, given by its clock input and the nets of its registers, to
+# the feed that brings its registers nearest the mean.
+proc move_unit {input nets feeds round} {
+  set mids {}
+  foreach net $nets {
+    if {[dict exists $::arrivals $net]} {
+      lappend mids {*}[dict get $::arrivals $net]
+    }
+  }
+  if {[llength $mids] == 0} {
+    return 0
+  }
+  set arrival [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  if {abs($arrival - $::mean) <= $::leaf_limit} {
+    return 0
+  }
+  set unit [$input getInst]
+  set feed [$input getNet]
+  set insertion [expr {$arrival - [clock_mid [get_pins [$unit getName]/[[$input getMTerm] getName]]]}]
+  set below [tree_buffers [lindex $nets 0]]
+  lappend below $unit
+  lassign [$input getAvgXY] found x y
+
+  set best_net NULL
+  for {set reach $::leaf_reach} {$best_net eq "NULL" && $reach <= 4 * $::leaf_reach} {set reach [expr {2 * $reach}]} {
+    set best_error [expr {abs($arrival - $::mean) - 0.1}]
+    foreach candidate $feeds {
+      lassign $candidate net driver mid driver_x driver_y
+      if {$net eq $feed || [llength [$net getITerms]] > 8 || $driver in $below} continue
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} continue
+      set error [expr {abs($mid + $insertion - $::mean)}]
+      if {$error < $best_error} {
+        set best_net $net
+        set best_error $error
+      }
+    }
+  }
+  if {$best_net eq "NULL"} {
+    return 0
+  }
+  $input disconnect
+  $input connect $best_net
+  puts [format "leaves, round $round: %s %+.3f ns from the mean, moved from %s to %s" \
+    [$unit getName] [expr {$arrival - $::mean}] [$feed getName] [$best_net getName]]
+  return 1
+}
+
 set leaf_limit 0.3
 set leaf_reach [ord::microns_to_dbu 250.0]
 set leaves_moved 0
@@ -251,70 +314,52 @@ foreach round {1 2 3} {
   }
   set mean [expr {$total / [llength $pins]}]
 
-  # leaf buffers and clock gates of the free tree, each with the nets of
-  # its registers
+  # free tree: leaf buffers and clock gates
   set root [[$block findBTerm clk_core] getNet]
-  set tree [tree_buffers $root]
-  set outputs [dict create]
-  set units {}
-  foreach driver $tree {
-    dict set outputs $driver [clock_mid [get_pins [$driver getName]/X]]
-    lappend units [$driver findITerm A] [list [[$driver findITerm X] getNet]]
-  }
-  foreach net [concat [list $root] [lmap driver $tree {[$driver findITerm X] getNet}]] {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1" || [[$iterm getMTerm] getName] ne "CLK"} continue
-      set gated [[[$iterm getInst] findITerm GCLK] getNet]
-      if {$gated eq "NULL"} continue
-      set nets [list $gated]
-      foreach buffer [tree_buffers $gated] {
-        lappend nets [[$buffer findITerm X] getNet]
+  set feeds [tree_feeds $root NULL {}]
+  set gates {}
+  foreach feed $feeds {
+    foreach iterm [[lindex $feed 0] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates [$iterm getInst]
       }
-      lappend units $iterm $nets
+    }
+  }
+  foreach iterm [$root getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  foreach feed $feeds {
+    set driver [lindex $feed 1]
+    incr leaves_moved [move_unit [$driver findITerm A] [list [lindex $feed 0]] $feeds $round]
+  }
+  set still {}
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set nets [list $gated]
+    foreach buffer [tree_buffers $gated] {
+      lappend nets [[$buffer findITerm X] getNet]
+    }
+    if {[move_unit [$gate findITerm CLK] $nets $feeds $round]} {
+      incr leaves_moved
+    } else {
+      lappend still $gate
     }
   }
 
-  foreach {input nets} $units {
-    set mids {}
-    foreach net $nets {
-      if {[dict exists $arrivals $net]} {
-        lappend mids {*}[dict get $arrivals $net]
-      }
+  # gated trees whose gate stayed: their leaf buffers
+  foreach gate $still {
+    set gated [[$gate findITerm GCLK] getNet]
+    set gated_feeds [tree_feeds $gated $gate GCLK]
+    foreach feed [lrange $gated_feeds 1 end] {
+      set driver [lindex $feed 1]
+      incr leaves_moved [move_unit [$driver findITerm A] [list [lindex $feed 0]] $gated_feeds $round]
     }
-    if {[llength $mids] == 0} continue
-    set arrival [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-    if {abs($arrival - $mean) <= $leaf_limit} continue
-    set unit [$input getInst]
-    set feed [$input getNet]
-    set input_pin [get_pins [$unit getName]/[[$input getMTerm] getName]]
-    set insertion [expr {$arrival - [clock_mid $input_pin]}]
-    set below [tree_buffers [lindex $nets 0]]
-    lappend below $unit
-    lassign [$input getAvgXY] found x y
-
-    set best_net NULL
-    for {set reach $leaf_reach} {$best_net eq "NULL" && $reach <= 4 * $leaf_reach} {set reach [expr {2 * $reach}]} {
-      set best_error [expr {abs($arrival - $mean) - 0.1}]
-      foreach driver $tree {
-        set net [[$driver findITerm X] getNet]
-        if {$net eq $feed || [llength [$net getITerms]] > 8 || $driver in $below} continue
-        lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} continue
-        set error [expr {abs([dict get $outputs $driver] + $insertion - $mean)}]
-        if {$error < $best_error} {
-          set best_net $net
-          set best_error $error
-        }
-      }
-    }
-    if {$best_net eq "NULL"} continue
-    $input disconnect
-    $input connect $best_net
-    incr leaves_moved
-    puts [format "leaves, round $round: %s %+.3f ns from the mean, moved from %s to %s" \
-      [$unit getName] [expr {$arrival - $mean}] [$feed getName] [$best_net getName]]
   }
 }
+estimate_parasitics -placement
 puts "leaves: $leaves_moved moves"
 
 # ----------------------------------------------------------------------------
