@@ -529,8 +529,9 @@ proc feed_candidates {buffer tap reach} {
 }
 
 # Feeds. The first round assumes 0.3 ns from the feed net to the clock pin,
-# the second the figure measured on the routed feed.
-foreach round {1 2} {
+# the later ones the figure measured on the routed feed, which changes when
+# the feed does.
+foreach round {1 2 3} {
   route_clock_estimate
   set goal [macro_goal]
   foreach {inst buffer tap} $macro_feeds {
