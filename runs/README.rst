@@ -60,6 +60,14 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-25 b9e76a0  repair 2    +0.075     0.000      +0.022 fast  0          0         44,928   eighth_pass.rst
 2026-12-25 b9e76a0  sign-off 17 +0.104     0.000      +0.036 fast  0          0         44,915   eighth_pass.rst
 2026-12-25 b9e76a0  ECO s-o. 17 +0.104     0.000      +0.036 fast  0          0         44,858   eighth_pass.rst
+2026-12-25 49af5f0  ECO s-o. 18 +0.104     0.000      +0.036 fast  0          0         44,858   ninth_pass.rst
+2026-12-25 49af5f0  sign-off 19 +0.104     0.000      +0.036 fast  0          0         44,915   ninth_pass.rst
+2026-12-25 49af5f0  ECO s-o. 19 +0.104     0.000      +0.036 fast  0          0         44,858   ninth_pass.rst
+2026-12-25 50148a7  global rt.  -0.386     n/a        -0.745 fast  n/a (16)   n/a       41,053   ninth_pass.rst
+2026-12-25 86e1fac  global rt.  -0.587     n/a        -0.562 fast  n/a (16)   n/a       41,001   ninth_pass.rst
+2026-12-25 a908636  global rt.  -0.332     n/a        -0.650 fast  n/a (16)   n/a       40,869   ninth_pass.rst
+2026-12-25 fae53fe  global rt.  -0.390     n/a        -0.481 fast  n/a (16)   n/a       40,908   ninth_pass.rst
+2026-12-25 fae53fe  route 20    +0.142     0.000      -0.479 fast  0          0         44,384   ninth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -145,3 +153,17 @@ release build (367 against 359), since renewed. The route row is the
 routing stage's own report, on global-route estimates of the routed
 database. Commit e2cbf2e adopted this flow; its tree stage gives the same
 database.
+
+(18) Run signoff_eco_49af5f0, in the project's own checkout, so that the
+lock check compared the limits file with the locked one: SIGNOFF PASS, 31
+checks, with the record check comparing the renewed figures.
+
+(19) ``make signoff`` from a fresh clone of 49af5f0 with an empty build
+folder: both sign-off runs SIGNOFF PASS (29 and 30 checks, the record checks
+writing the figures), on databases byte-identical to those of the b9e76a0
+rows (note 17).
+
+(20) The fifth attempt at the register arrival spread (fae53fe) built to
+GDS in a build of its own, from the tree stage judged in the row above. The
+route row is the routing stage's own report, on global-route estimates of
+the routed database.

@@ -10,31 +10,26 @@ descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 
 ![rmc_top after routing, commit e2cbf2e](runs/rmc_top_routed.png)
 
-The base revision is **signed off** on the flow of the head: the whole
-sign-off run on its final database at commit e2cbf2e (run signoff_b9e76a0)
-ended with SIGNOFF PASS, and the project's own checks (`make checks`: scan
-shift, four-state reset, target and clock reports) passed
-([runs/eighth_pass.rst](runs/eighth_pass.rst), section 4). The ECO
-revision, which issues a short DRAM burst at an end-of-segment marker, is
-grafted onto that routed database with 359 cells added and moved of 400.
-Its whole sign-off run (signoff_eco_b9e76a0) passed every check of the
-design but failed the record check, because runs/signoff.csv still held
-the release build's count of ECO cells (367, beyond the 2% band from 359).
-That figure was renewed (`signoff run --record --only frozen,goals`), and
-the full run that should confirm SIGNOFF PASS on the renewed record had not
-ended when this was committed, so the ECO revision is **not signed off** on
-this flow yet. Its scan shift and four-state simulations passed. No `make
-signoff` from a fresh clone has run on this flow yet. The specification's
-macro clock advance is met (0.439 to 0.589 ns at the slow corner). One
-clock target of the project's own specification is missed and listed in
-[signoff/pending](signoff/pending): the clk_core register arrival spread is
-1.442 ns routed against 0.4 ns (doc/spec.rst, section 2.1). Setup, hold,
-clock-pin slew and port skew pass with it. Release 1.0 (tag `1.0`, commit
-648b782) has the earlier flow, whose `make signoff` from a fresh clone
-rebuilt and signed off both revisions but missed the macro clock advance as
-well (0.171 to 0.612 ns; [runs/release.rst](runs/release.rst)); it stays
-the signed-off hand-off of the ECO revision. The rebuilds with SRAM clock
-feeds that led here are recorded in
+Both revisions are **signed off** on the flow of the head. From a fresh
+clone of commit 49af5f0 with an empty build folder, `make signoff` rebuilt
+the base from synthesis to GDS and the ECO revision on it, and both sign-off
+runs ended with SIGNOFF PASS (29 and 30 checks); the project's own checks
+(scan shift, four-state reset, target and clock reports) passed on both
+([runs/ninth_pass.rst](runs/ninth_pass.rst), section 2). A whole sign-off
+run of the ECO revision with its recorded figures compared (run
+signoff_eco_49af5f0) passed 31 checks (section 1). The ECO revision, which
+issues a short DRAM burst at an end-of-segment marker, touches 359 cells of
+the 400 allowed. The specification's macro clock advance is met (0.439 to
+0.589 ns at the slow corner). One clock target of the project's own
+specification is missed and listed in [signoff/pending](signoff/pending):
+the clk_core register arrival spread is 1.442 ns routed against 0.4 ns
+(doc/spec.rst, section 2.1); setup, hold, clock-pin slew and port skew pass
+with it. A fifth attempt at it, which moves leaf buffers and clock gates by
+their registers' arrival, gave 0.772 ns on global-route parasitics and is
+not part of the head's flow (runs/ninth_pass.rst, sections 3 and 4).
+Release 1.0 (tag `1.0`, commit 648b782) has the earlier flow, which missed
+the macro clock advance as well ([runs/release.rst](runs/release.rst)). The
+rebuilds with SRAM clock feeds that led here are recorded in
 [runs/sixth_pass.rst](runs/sixth_pass.rst),
 [runs/seventh_pass.rst](runs/seventh_pass.rst) and
 [runs/eighth_pass.rst](runs/eighth_pass.rst).
@@ -43,20 +38,21 @@ feeds that led here are recorded in
 
 Each figure names the commit and the run that produced it. Runs are listed in
 [runs/README.rst](runs/README.rst). Base figures come from the final database
-that `make finish` builds at commit e2cbf2e, and ECO figures from the one that
-`make eco-finish` builds on it; both were built at b9e76a0, whose tree stage
-gives the same database (runs/eighth_pass.rst, section 4).
+that `make signoff` built from a fresh clone of commit 49af5f0, and ECO
+figures from the ECO revision that it grafted on it. Those databases are
+byte-identical to the ones built stage by stage at b9e76a0 and e2cbf2e
+(runs/eighth_pass.rst, section 4; runs/ninth_pass.rst, section 2).
 
 | Target | Limit | Base revision | ECO revision | Commit, run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL on the record check alone, 29 checks passed; the recorded figure renewed since (see above) | b9e76a0, signoff_b9e76a0 and signoff_eco_b9e76a0 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks; 31 with the recorded figures compared | 49af5f0, `make signoff` from a fresh clone; signoff_eco_49af5f0 |
 | Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
 | Sustained write efficiency | >= 85% | 91.6% | 91.6% | as above, bench run `workload` |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | as above |
 | Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | 33fcd35, `make model` |
 | Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 44,915 routed without fill | 25,020 synthesized; 44,858 routed without fill | sign-off runs; by kind in doc/spec.rst, section 6 |
-| ECO cells added plus moved | <= 400 | n/a | 359 in the sign-off count (stage report: 304 added, 55 moved, 361 removed) | signoff_eco_b9e76a0; runs/eighth_pass.rst |
+| ECO cells added plus moved | <= 400 | n/a | 359 in the sign-off count (stage report: 304 added, 55 moved, 361 removed) | sign-off runs; runs/eighth_pass.rst |
 | Equivalence | pass | pass | pass, against the resynthesized patched RTL | sign-off runs |
 | Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.104 ns slow) | pass (setup +0.104 ns slow) | sign-off runs |
 | Hold, every mode and corner | >= 0 | pass (+0.036 ns fast) | pass (+0.036 ns fast) | sign-off runs |
@@ -64,8 +60,8 @@ gives the same database (runs/eighth_pass.rst, section 4).
 | Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.327 / 0.951 ns | 0.328 / 0.966 ns | sign-off runs |
 | Clock-pin slew at typical | <= 150 ps | 90.0 ps | 90.0 ps | sign-off runs |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | sign-off runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 1.442 ns routed (open) | 1.457 ns (sign-off); clock tree frozen | e2cbf2e, `make checks`; runs/eighth_pass.rst |
-| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow, every macro | 0.439 to 0.589 ns (mean 0.499) / 0.222 ns mean | clock tree frozen | e2cbf2e, `make checks` |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 1.442 ns routed (open) | 1.457 ns (sign-off); clock tree frozen | 49af5f0, `make checks` in `make signoff`; runs/ninth_pass.rst |
+| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow, every macro | 0.439 to 0.589 ns (mean 0.499) / 0.222 ns mean | clock tree frozen | 49af5f0, `make checks` in `make signoff` |
 | Stop path, pick path, slow corner | >= 0 | stop +5.350 and +2.288 ns, pick +0.450 ns | stop +5.350 and +2.288 ns, pick +0.385 ns | `scripts/target_report.tcl` on each final database |
 | Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.6% routed | 58.6% routed | 0ead1ae placement, `scripts/target_report.tcl` |
 | Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | b9e76a0 routing stage; each repair, fix and ECO round |
@@ -93,7 +89,9 @@ of that build. Later commits up to 6443d6d change documents, except
 changes 95f8eb3, 488676d and 4a93797 reverted, and the trials b9e76a0 and
 14c26df, which merge 6443d6d brought into the history while keeping the
 flow files of 648b782. Commit e2cbf2e then adopted the flow of b9e76a0, so
-the head's flow is no longer that of the release.
+the head's flow is no longer that of the release. Merge 6c864af brought the
+trials 50148a7 to 700a2dd into the history while keeping the flow files of
+49af5f0.
 
 | Revision | Sign-off run | Release run |
 |---|---|---|
@@ -120,17 +118,19 @@ in CI.
 Closed: specification and interface (doc/), Murphi models of the scheduler,
 the RTL, the self-checking testbench and reference model, constraints by
 mode, the flow from synthesis to GDS with repair and last-miss stages on the
-routed database, sign-off of the base with the macro clock advance met,
-the ECO revision's patches, graft and views, integration notes
-(doc/integration.rst), the project's own scan shift, four-state, target and
-clock reports, and CI.
+routed database, sign-off of both revisions by `make signoff` from a fresh
+clone with the macro clock advance met, the ECO revision's patches, graft
+and views, integration notes (doc/integration.rst), the project's own scan
+shift, four-state, target and clock reports, and CI.
 
-Open: the ECO revision's sign-off on the head's flow, whose run failed
-only the record check (signoff/pending); the clock spread target of the
-specification, missed by three attempts before and not met by the macro
-clock feeds and tree trials since, listed with its figure and cause in
-signoff/pending (runs/eighth_pass.rst). No `make signoff` from a fresh clone
-has run on the head's flow. Mutants 4 and 98 survive (runs/third_pass.rst,
+Open: the clock spread target of the specification, missed by three
+attempts before and not met by the macro clock feeds and tree trials since,
+listed with its figure and cause in signoff/pending (runs/ninth_pass.rst).
+The fifth attempt (section 3 of that record) is not part of the head's
+flow. Its build found that the repair stage names the cells of its second
+round as those of its first, which fails when both rounds add a macro clock
+trim or a tie cell; the head's builds never did, and the fix is in that
+attempt's commits only. Mutants 4 and 98 survive (runs/third_pass.rst,
 section 7).
 
 ## Tools
