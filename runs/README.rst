@@ -68,6 +68,9 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-25 a908636  global rt.  -0.332     n/a        -0.650 fast  n/a (16)   n/a       40,869   ninth_pass.rst
 2026-12-25 fae53fe  global rt.  -0.390     n/a        -0.481 fast  n/a (16)   n/a       40,908   ninth_pass.rst
 2026-12-25 fae53fe  route 20    +0.142     0.000      -0.479 fast  0          0         44,384   ninth_pass.rst
+2026-12-25 700a2dd  repair (6)  +0.050     0.000      -0.019 fast  0          0         44,644   ninth_pass.rst
+2026-12-25 700a2dd  repair 2    -0.238     -0.238     +0.021 fast  0          0         44,678   ninth_pass.rst
+2026-12-25 700a2dd  sign-off 20 -0.187     -0.201     +0.033 fast  0          0         44,668   ninth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -166,4 +169,8 @@ rows (note 17).
 (20) The fifth attempt at the register arrival spread (fae53fe) built to
 GDS in a build of its own, from the tree stage judged in the row above. The
 route row is the routing stage's own report, on global-route estimates of
-the routed database.
+the routed database. The later rows are at 700a2dd, whose repair stage
+names its cells by round (the first repair run of fae53fe stopped on a
+name). Sign-off run signoff_fae53fe: SIGNOFF FAIL on recovery (-0.187 ns at
+u_lane[4].a_addr_q[5]) and setup (-0.013 ns at a clock gate enable), and on
+the record check; TNS is the sum of the two misses.

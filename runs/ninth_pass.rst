@@ -10,9 +10,10 @@ from a fresh clone on that flow. This pass did both at commit 49af5f0
 In parallel it made a fifth attempt at the specification's register arrival
 spread, a tree-stage step that moves leaf buffers and clock gates by their
 registers' arrival. Four versions were judged at global route (section 3)
-and the last was taken on to routing in a build of its own (section 4); it
-is not part of the head's flow. Figures are at the slow corner in the func mode
-unless marked.
+and the last was built to GDS in a separate build (section 4): routed, its
+spread is 0.857 ns against the head's 1.442 ns, but its sign-off run failed
+on one recovery and one setup endpoint. It is not part of the head's flow.
+Figures are at the slow corner in the func mode unless marked.
 
 1 ECO revision on the renewed record
 ====================================
@@ -125,18 +126,104 @@ insertion was 0.48 ns more than the estimate taken on its old feed, and no
 later round checked the new feed. The macro feed step now has a third
 round, which measures it on the new feed. That fourth version gives a
 register arrival spread of 0.772 ns on global-route parasitics, with every
-SRAM within 0.388 to 0.614 ns of advance, so it was taken on to routing
-in a build of its own (section 4).
+SRAM within 0.388 to 0.614 ns of advance, so it was built to GDS (section 4).
 
-4 Not done
+4 The fifth attempt built
+=========================
+
+The tree stage of fae53fe was taken on through the routing, repair, fix
+and finishing stages of the head's flow in a build of its own, with 8
+threads. The first run of the repair stage stopped in its second round:
+
+::
+
+    repair: u_lane\[5\].u_ram_a.u_macro macro clock advance 0.587 ns, sg13g2_buf_2 added
+    Error: repair.tcl, 119 invalid command name "NULL"
+
+Both rounds name their macro clock trim cells (and their split tie cells)
+``macro_clock_trim_N`` from 0, so a trim in the second round after one in
+the first asks for a name that exists, and the database returns no cell.
+Commit 700a2dd names them by round, and the repair stage was run again
+with it. The head's builds added no such cell in their second round, so
+their databases are unaffected, but the head's repair stage has the same
+fault.
+
+The routing stage gave no overflow and 0 router violations. The clock
+report of the finished database (``make checks``, which passed, with scan
+shift through all 16 chains and the four-state reset) is compared with the
+head's below, at the slow corner in ns unless marked. The slack rows are the
+finishing stage's own report.
+
+======================================== ================= =================
+Figure                                   Head (49af5f0)    Fifth attempt
+                                                           (700a2dd)
+======================================== ================= =================
+clk_core register arrival spread         1.442             0.857
+clk_core register arrival spread, fast   0.803             0.389
+clk_core mean insertion delay            4.017             3.944
+macro clock advance, least to most       0.439 to 0.589    0.341 to 0.556
+scheduler pick path slack                +0.450            +0.535
+stop register to ``acq_stop`` slack      +2.288            +1.971
+worst setup or recovery slack (finish)   +0.077            -0.269
+worst hold slack, fast (finish)          +0.017            +0.021
+cells, fill and decap excluded           44,915            44,668
+clock cells                              4,864             4,734
+hold delay cells                         4,542             4,323
+======================================== ================= =================
+
+The spread falls by 0.59 ns routed, though not to the 0.4 ns target. Two
+misses come with it. ``u_lane[3].u_ram_a`` ends at 0.341 ns of clock
+advance against the specification's 0.4 to 0.6 ns: the repair stage saw
+0.351 ns and found no shorter delay cell to swap. And the finishing
+stage's worst slack is a recovery miss of 0.269 ns at
+``u_lane[4].a_addr_q[5]``, from the core reset synchronizer:
+
+::
+
+    4.249 ^ u_core_reset.stage[1]$_DFF_P_/CLK
+    6.526 ^ reset_tree_buffer_288/X (sg13g2_buf_8)
+    8.457 ^ fanout19921/X (sg13g2_buf_1)    slew 1.690
+    9.960 ^ fanout20136/X (sg13g2_buf_1)    slew 1.574
+    clock network delay at the endpoint 3.470
+    -0.238   slack (VIOLATED)      (second repair round's extraction)
+
+The whole sign-off run on the finished database (run signoff_fae53fe, in
+the build's own checkout, where the lock check was not applicable) failed
+on two slack items and on the record check:
+
+::
+
+    FAIL  slack        34 of 36 items passed, 140 s
+            fail recovery/func/slow_1p08V_125C: -0.1874 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to u_lane[4].a_addr_q[5]$_DFF_PN0_/RESET_B; 1 of 2187 endpoints miss, by 0.1874 ns in all
+            fail setup/func/slow_1p08V_125C: -0.013487 ns (at least 0), dfi_rddata_valid to u_readback.u_read_stage.g_entry[3].u_gate.u_cell/GATE; 1 of 21115 endpoints miss, by 0.01349 ns in all
+    FAIL  record       17 of 19 items passed, 0 s
+            fail power_mw: 142.59, recorded as 146.72 (within 2.93)
+    SIGNOFF FAIL rmc_top (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compared with the figures that the checkout held (those
+of the release's base) and would need them renewed for any new build.
+Every other check passed, among them clocks: port-register skew 0.286 ns
+in the func mode and 0.364 ns in the shift mode (0.327 and 0.951 ns on the
+head), clock-pin slew 130.6 ps at typical (90.0 ps on the head, limit
+150 ps), and a sign-off spread figure of 0.861 ns. Power is 142.6 mW and
+IR drop 0.23% on VDD. The setup miss is at the enable of a clock gate that
+the step did not move; it was not traced.
+
+The lane control registers that the step moved now arrive about 0.5 ns
+before the mean on the routed database (they arrived up to 1 ns after it
+on the head's), so the reset tree to the lane channels lost that margin.
+The two ``sg13g2_buf_1`` on the path were put there by the fanout repair of
+the repair stage, one in each round (they are not in the routed database).
+The next step for this attempt is a reset tree to the lane channels that
+fanout repair leaves alone, and a delay-cell choice in the repair stage
+that can shorten a macro's clock path below its present cell.
+
+5 Not done
 ==========
 
-The fifth attempt's build (section 3, fae53fe) had reached the repair stage
-when this record was written; its routed figures are not given here. No
-sign-off run has been made on it, and it is not part of the head's flow.
-The repair stage of the head names the cells of its second round as those
-of its first (``macro_clock_trim_N``, ``tie_split_N`` from 0 in each round),
-which fails when both rounds add such a cell; that build found it, and
-commit 700a2dd, which is not part of the head's flow either, names them by
-round. The head's builds added none in the second round, so their
-databases are unaffected.
+The fifth attempt was not grafted with the ECO revision, and its failed
+sign-off run was not followed by a repair. Its routed figures come from one
+build. The repair stage's naming fault is fixed only in that attempt's
+commit 700a2dd; the head keeps the flow whose build ``make signoff``
+signed off, in which the fault does not arise. The registers between 4.4
+and 4.8 ns in section 3 were not traced to their tree branches.

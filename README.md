@@ -25,8 +25,9 @@ specification is missed and listed in [signoff/pending](signoff/pending):
 the clk_core register arrival spread is 1.442 ns routed against 0.4 ns
 (doc/spec.rst, section 2.1); setup, hold, clock-pin slew and port skew pass
 with it. A fifth attempt at it, which moves leaf buffers and clock gates by
-their registers' arrival, gave 0.772 ns on global-route parasitics and is
-not part of the head's flow (runs/ninth_pass.rst, sections 3 and 4).
+their registers' arrival, gave 0.857 ns routed but missed recovery, setup
+and the macro clock advance at one point each in its build, and is not part
+of the head's flow (runs/ninth_pass.rst, sections 3 and 4).
 Release 1.0 (tag `1.0`, commit 648b782) has the earlier flow, which missed
 the macro clock advance as well ([runs/release.rst](runs/release.rst)). The
 rebuilds with SRAM clock feeds that led here are recorded in
