@@ -116,14 +116,15 @@ latest registers were then in gated trees: two leaves of the ingress stage 3
 tree at the west edge (5.05 ns) and far-sink buffers of the gearbox's
 left-unit tree (up to 5.43 ns). Its clk_reg chain compared a core mean on
 global-route parasitics with its own arrivals on placement estimates and
-ended 0.25 ns late. The second version also moves clock gates, and ends the
-step on placement estimates as before; the latest 32 registers were then the
-two ingress leaves, behind a gate whose tree as a whole arrived within 0.3
-ns of the mean. The third moves the leaf buffers of such a tree within the
-tree. In the first three versions ``u_lane[5].u_ram_a`` missed its clock
-advance: the second round of the macro feeds moved it to a net whose routed
-insertion was 0.48 ns more than the estimate taken on its old feed, and no
-later round checked the new feed. The macro feed step now has a third
+ended 0.25 ns late. The second version also moves clock gates; the latest
+32 registers were then the two ingress leaves, behind a gate whose tree as
+a whole arrived within 0.3 ns of the mean, and the clk_reg chain still ended
+0.31 ns late. The third moves the leaf buffers of such a tree within the
+tree, and ends the step on placement estimates, as the chain expects (it
+then ended within 0.06 ns). In the first three versions ``u_lane[5].u_ram_a`` missed its clock
+advance: the second round of the macro feeds moved it to a net whose
+insertion on global-route parasitics was 0.30 to 0.48 ns more than the
+estimate taken on its old feed, and no later round checked the new feed. The macro feed step now has a third
 round, which measures it on the new feed. That fourth version gives a
 register arrival spread of 0.772 ns on global-route parasitics, with every
 SRAM within 0.388 to 0.614 ns of advance, so it was built to GDS (section 4).
@@ -198,6 +199,7 @@ on two slack items and on the record check:
             fail setup/func/slow_1p08V_125C: -0.013487 ns (at least 0), dfi_rddata_valid to u_readback.u_read_stage.g_entry[3].u_gate.u_cell/GATE; 1 of 21115 endpoints miss, by 0.01349 ns in all
     FAIL  record       17 of 19 items passed, 0 s
             fail power_mw: 142.59, recorded as 146.72 (within 2.93)
+            fail setup_slack_ns: -0.1874, recorded as 0.088212 (within 0.167)
     SIGNOFF FAIL rmc_top (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 The record check compared with the figures that the checkout held (those
