@@ -171,6 +171,7 @@ GDS in a build of its own, from the tree stage judged in the row above. The
 route row is the routing stage's own report, on global-route estimates of
 the routed database. The later rows are at 700a2dd, whose repair stage
 names its cells by round (the first repair run of fae53fe stopped on a
-name). Sign-off run signoff_fae53fe: SIGNOFF FAIL on recovery (-0.187 ns at
+name). Sign-off run signoff_f2f5828, named before the trial commits were
+reworded (the files of 700a2dd): SIGNOFF FAIL on recovery (-0.187 ns at
 u_lane[4].a_addr_q[5]) and setup (-0.013 ns at a clock gate enable), and on
 the record check; TNS is the sum of the two misses.

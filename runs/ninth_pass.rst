@@ -188,9 +188,10 @@ stage's worst slack is a recovery miss of 0.269 ns at
     clock network delay at the endpoint 3.470
     -0.238   slack (VIOLATED)      (second repair round's extraction)
 
-The whole sign-off run on the finished database (run signoff_fae53fe, in
-the build's own checkout, where the lock check was not applicable) failed
-on two slack items and on the record check:
+The whole sign-off run on the finished database (run signoff_f2f5828,
+named before the trial commits were reworded, in the build's own checkout,
+where the lock check was not applicable) failed on two slack items and on
+the record check:
 
 ::
 
