@@ -68,20 +68,31 @@ proc driver_of {net} {
   return NULL
 }
 
-# Once the clock tree is matched, its nets are held from repair_design,
-# whose buffers on a long clock net would undo the matching.
-proc repair_design_data {args} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
+# Runs a command with the dont_touch mark of the given nets set to a value,
+# then puts back the mark of each net that it changed.
+proc with_dont_touch {value nets command} {
+  set changed {}
+  foreach net $nets {
+    if {[$net isDoNotTouch] != $value} {
+      $net setDoNotTouch $value
+      lappend changed $net
     }
   }
-  repair_design {*}$args
-  foreach net $held {
-    $net setDoNotTouch 0
+  set status [catch {uplevel 1 $command} result options]
+  foreach net $changed {
+    $net setDoNotTouch [expr {!$value}]
   }
+  return -options $options $result
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # ----------------------------------------------------------------------------

@@ -577,7 +577,6 @@ estimate_parasitics -placement
 # on global-route parasitics, since placement estimates miss the detours
 # round the macros.
 set advance_target 0.5
-set trim_cells [concat $clock_delay_cells {sg13g2_buf_1 0.08}]
 set trim_tolerance 0.03
 set reg_early 0.1
 
@@ -651,8 +650,8 @@ proc insert_trim {iterm master_name} {
 # drives a larger buffer than its own kind, so the rounds close in from
 # below.
 proc trim_choice {need} {
-  global trim_cells trim_tolerance
-  foreach {name delay} $trim_cells {
+  global clock_trim_cells trim_tolerance
+  foreach {name delay} $clock_trim_cells {
     if {$delay <= $need + $trim_tolerance} {
       return [list $name $delay]
     }

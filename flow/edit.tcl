@@ -296,13 +296,15 @@ proc router_violations {} {
 }
 
 # Detailed route, then up to five rounds of antenna diodes, each routed
-# again. Returns the rounds, the antenna nets left and the router's
+# again. The dont_touch reset trees take diodes too. Returns the rounds, the antenna nets left and the router's
 # violations.
 proc route_with_antennas {} {
   route_detail
   set rounds 0
   while {[check_antennas] && $rounds < 5} {
-    repair_antennas_everywhere sg13g2_antennanp -ratio_margin 20
+    with_dont_touch 0 [$::block getNets] {
+      repair_antennas sg13g2_antennanp -ratio_margin 20
+    }
     global_connect
     route_detail
     incr rounds

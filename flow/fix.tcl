@@ -124,118 +124,150 @@ if {$moved_registers > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Choices, on the extraction
+# Rounds
 # ----------------------------------------------------------------------------
 
-# Every choice is made before the first edit, while the timer still reads
-# the extraction: a new net leaves the estimator's state behind, and a
-# resize after it stops with EST-0104.
-
-# repair_timing leaves a few hold endpoints that it cannot mend (the SRAM
-# data pins among them), so each endpoint that misses hold by less than
-# 0.1 ns gets a delay cell in front of it, if its setup slack at the slow
-# corner is at least 0.5 ns.
-set hold_pins {}
+# A second round takes what the first round's extraction still shows: a
+# pin can pass before the edits and go over after them, when the nets
+# routed again beside it change its coupling.
+set delay_cells 0
+set resized 0
+set split 0
+set taken_up 0
+set antenna_round 0
+set route_violations 0
+set moved 0
 set hold_skipped {}
-dict for {pin slack} [hold_misses 0.01] {
-  set setup [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
-  if {$slack < -0.1 || [llength $setup] == 0 || [get_property [lindex $setup 0] slack] < 0.5} {
-    lappend hold_skipped $pin
-    continue
-  }
-  lappend hold_pins $pin
-}
-
-# A driver over its capacitance limit takes the next drive strength of its
-# own function. One that has none gets an sg13g2_buf_8 beside it for all of
-# its loads, where the paths through it have 0.3 ns of setup slack.
-set resizes {}
-set split_pins {}
 set capacitance_skipped {}
-foreach pin $capacitance_before {
-  set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
-  set name [[$inst getMaster] getName]
-  set bigger ""
-  if {[regexp {^(sg13g2_.*_)([0-9]+)$} $name -> family strength]} {
-    foreach next {2 4 8 16} {
-      if {$next > $strength && [$db findMaster $family$next] ne "NULL"} {
-        set bigger $family$next
-        break
+set capacitance_now $capacitance_before
+set rounds 0
+
+foreach round {1 2} {
+
+  # --------------------------------------------------------------------------
+  # Choices, on the extraction
+  # --------------------------------------------------------------------------
+
+  # Every choice is made before the first edit, while the timer still reads
+  # the extraction: a new net leaves the estimator's state behind, and a
+  # resize after it stops with EST-0104.
+
+  # repair_timing leaves a few hold endpoints that it cannot mend (the SRAM
+  # data pins among them), so each endpoint that misses hold by less than
+  # 0.1 ns gets a delay cell in front of it, if its setup slack at the slow
+  # corner is at least 0.5 ns.
+  set hold_pins {}
+  dict for {pin slack} [hold_misses 0.01] {
+    set setup [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
+    if {$slack < -0.1 || [llength $setup] == 0 || [get_property [lindex $setup 0] slack] < 0.5} {
+      lappend hold_skipped $pin
+      continue
+    }
+    lappend hold_pins $pin
+  }
+
+  # A driver over its capacitance limit takes the next drive strength of its
+  # own function. One that has none gets an sg13g2_buf_8 beside it for all of
+  # its loads, where the paths through it have 0.3 ns of setup slack.
+  set resizes {}
+  set split_pins {}
+  foreach pin $capacitance_now {
+    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set name [[$inst getMaster] getName]
+    set bigger ""
+    if {[regexp {^(sg13g2_.*_)([0-9]+)$} $name -> family strength]} {
+      foreach next {2 4 8 16} {
+        if {$next > $strength && [$db findMaster $family$next] ne "NULL"} {
+          set bigger $family$next
+          break
+        }
       }
     }
-  }
-  if {$bigger ne ""} {
-    lappend resizes [$inst getName] $bigger
-    continue
-  }
-  set through [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]]
-  if {[llength $through] == 0 || [get_property [lindex $through 0] slack] < 0.3} {
-    lappend capacitance_skipped $pin
-    continue
-  }
-  lappend split_pins $pin
-}
-
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-
-# resizes first, while every net is still the extraction's
-set resized 0
-foreach {name bigger} $resizes {
-  replace_cell $name $bigger
-  incr resized
-}
-
-# The inserts below make new nets, which the estimator follows only with
-# its own state loaded; the choices are all made by now.
-estimate_parasitics -placement
-
-set delay_cells 0
-foreach pin $hold_pins {
-  set net [get_nets -of_objects [get_pins $pin]]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [get_pins $pin] \
-    -buffer_name hold_fix_$delay_cells -net_name hold_fix_net_$delay_cells
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$iterm getAvgXY] found x y
-  set cell [[driver_of [$iterm getNet]] getInst]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  incr delay_cells
-}
-
-set split 0
-foreach pin $split_pins {
-  set driver [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$driver getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin]] \
-    -buffer_name capacitance_fix_$split -net_name capacitance_fix_net_$split
-  foreach other [[$driver getNet] getITerms] {
-    if {[$other isInputSignal]} {
-      set cell [$other getInst]
+    if {$bigger ne ""} {
+      lappend resizes [$inst getName] $bigger
+      continue
     }
+    set through [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]]
+    if {[llength $through] == 0 || [get_property [lindex $through 0] slack] < 0.3} {
+      lappend capacitance_skipped $pin
+      continue
+    }
+    lappend split_pins $pin
   }
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  incr split
+
+  if {$round > 1} {
+    if {[llength $hold_pins] + [llength $resizes] + [llength $split_pins] == 0} break
+    set cell_state [cell_states]
+    set net_state [net_states]
+    start_incremental_route
+    set locked [lock_placed]
+  }
+  set rounds $round
+
+  # --------------------------------------------------------------------------
+  # Edits
+  # --------------------------------------------------------------------------
+
+  # resizes first, while every net is still the extraction's
+  foreach {name bigger} $resizes {
+    replace_cell $name $bigger
+    incr resized
+  }
+
+  # The inserts below make new nets, which the estimator follows only with
+  # its own state loaded; the choices are all made by now.
+  estimate_parasitics -placement
+
+  foreach pin $hold_pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [get_pins $pin] \
+      -buffer_name hold_fix_$delay_cells -net_name hold_fix_net_$delay_cells
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set cell [[driver_of [$iterm getNet]] getInst]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr delay_cells
+  }
+
+  foreach pin $split_pins {
+    set driver [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin]] \
+      -buffer_name capacitance_fix_$split -net_name capacitance_fix_net_$split
+    foreach other [[$driver getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        set cell [$other getInst]
+      }
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr split
+  }
+
+  unlock $locked
+  legalize_changes $cell_state
+
+  # --------------------------------------------------------------------------
+  # Wires of the changed nets, and the detailed route
+  # --------------------------------------------------------------------------
+
+  incr taken_up [take_up_wires [changed_since $cell_state $net_state]]
+  global_route -end_incremental
+
+  lassign [route_with_antennas] round_antenna antenna_nets round_violations
+  incr antenna_round $round_antenna
+  incr route_violations $round_violations
+  incr moved [moved_cells $cell_state]
+  set extracted 0
+  if {$route_violations > 0 || $moved > 0} break
+
+  extract_corners $spef_stem
+  read_corners $spef_stem
+  set extracted 1
+  set capacitance_now [capacitance_misses]
+  if {[llength $capacitance_now] == 0 && [dict size [hold_misses 0.0]] == 0} break
 }
-
-unlock $locked
-legalize_changes $cell_state
-
-# ----------------------------------------------------------------------------
-# Wires of the changed nets
-# ----------------------------------------------------------------------------
-
-set taken_up [take_up_wires [changed_since $cell_state $net_state]]
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-lassign [route_with_antennas] antenna_round antenna_nets route_violations
-set moved [moved_cells $cell_state]
 
 if {$route_violations == 0 && $moved == 0} {
   write_db $::env(OUTPUT)
@@ -245,16 +277,22 @@ if {$route_violations == 0 && $moved == 0} {
 # Report
 # ----------------------------------------------------------------------------
 
-extract_corners $spef_stem
-read_corners $spef_stem
-set hold_after [hold_misses 0.0]
-set capacitance_after [capacitance_misses]
+# A failed round leaves no extraction, and its figures after are not
+# measured.
+if {$extracted} {
+  set hold_after [hold_misses 0.0]
+  set capacitance_after $capacitance_now
+} else {
+  set hold_after {}
+  set capacitance_after {}
+}
 
 set report [open $report_dir/$stage.rpt w]
 puts $report [format "%-40s %10s %10s" "" before after]
 puts $report [format "%-40s %10d %10d" "hold endpoints below 0 ns" [dict size $hold_before] [dict size $hold_after]]
 puts $report [format "%-40s %10d %10d" "capacitance pins over 97%" [llength $capacitance_before] [llength $capacitance_after]]
 puts $report [format "%-40s %10s %10d" "port registers moved to another clock net" "" $moved_registers]
+puts $report [format "%-40s %10s %10d" "rounds" "" $rounds]
 puts $report [format "%-40s %10s %10d" "delay cells added" "" $delay_cells]
 puts $report [format "%-40s %10s %10d" "drivers resized" "" $resized]
 puts $report [format "%-40s %10s %10d" "drivers given a buffer" "" $split]
@@ -265,8 +303,13 @@ puts $report [format "%-40s %10s %10d" "router violations" "" $route_violations]
 puts $report [format "%-40s %10s %10d" "unchanged cells moved" "" $moved]
 puts $report [format "%-40s %10.3f %10.3f" "worst hold slack, fast (ns)" \
   $hold_worst_before [worst_corner_slack fast min]]
-foreach pin [concat $hold_skipped $capacitance_skipped] {
-  puts $report "left as it was: $pin"
+if {!$extracted} {
+  puts $report "not extracted after the last round, so the figures after are not measured"
+}
+foreach pin [lsort -unique [concat $hold_skipped $capacitance_skipped]] {
+  if {[dict exists $hold_after $pin] || $pin in $capacitance_after} {
+    puts $report "left as it was: $pin"
+  }
 }
 dict for {pin slack} $hold_after {
   puts $report [format "hold miss after: %s %.4f ns" $pin $slack]

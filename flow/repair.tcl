@@ -32,6 +32,284 @@ start_incremental_route
 set locked [lock_placed]
 
 # ----------------------------------------------------------------------------
+# Register clock arrivals
+# ----------------------------------------------------------------------------
+
+# Detailed routing moves the taps that the tree stage matched on global
+# routes by up to 0.3 ns, most of it on the long branch nets. Here the taps,
+# and then the groups under each tap (its free registers and each gate),
+# are matched again on the extraction. The target is the register mean, or
+# the latest tap that its own trims cannot bring forward. Each tap and
+# group takes the one step nearest its need: a trim ahead of its input
+# taken out or changed for another cell of the table, or a new trim at its
+# input. A change is timed on the extraction and kept at once, since a
+# resize keeps every net. A removal is taken at the trim's own delay, and a
+# new trim at its table figure, so the second round corrects what these
+# two miss.
+set match_tolerance 0.03
+
+# trim cells ahead of a pin, nearest first
+proc trim_chain {iterm} {
+  set chain {}
+  set driver [driver_of [$iterm getNet]]
+  while {$driver ne "NULL" && [string match clock_trim_* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $chain
+}
+
+proc trim_delay {cell} {
+  return [expr {[clock_mid [get_pins [$cell getName]/X]] - [clock_mid [get_pins [$cell getName]/A]]}]
+}
+
+proc iterm_mid {iterm} {
+  return [clock_mid [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+# The step nearest a need in ns at an input pin, as {kind cell master
+# change}, where kind is remove, change, add or none. A step must gain
+# 0.01 ns on the one before it. Each change is timed and undone.
+proc trim_step {input need} {
+  global clock_trim_cells
+  set best [list none "" "" 0.0]
+  set best_error [expr {abs($need)}]
+  set options {}
+  set chain [trim_chain $input]
+  if {[llength $chain] > 0} {
+    sta::worst_slack_cmd max
+    set base [iterm_mid $input]
+  }
+  foreach cell $chain {
+    set own [[$cell getMaster] getName]
+    if {![dict exists $clock_trim_cells $own]} continue
+    lappend options remove $cell "" [expr {-[trim_delay $cell]}]
+    foreach name [dict keys $clock_trim_cells] {
+      if {$name eq $own} continue
+      replace_cell [$cell getName] $name
+      sta::worst_slack_cmd max
+      lappend options change $cell $name [expr {[iterm_mid $input] - $base}]
+      replace_cell [$cell getName] $own
+    }
+  }
+  dict for {name figure} $clock_trim_cells {
+    lappend options add "" $name $figure
+  }
+  foreach {kind cell master change} $options {
+    if {abs($need - $change) < $best_error - 0.01} {
+      set best [list $kind $cell $master $change]
+      set best_error [expr {abs($need - $change)}]
+    }
+  }
+  return $best
+}
+
+proc step_text {step} {
+  lassign $step kind cell master change
+  set text [expr {$cell eq "" ? $kind : "$kind [$cell getName]"}]
+  if {$master ne ""} {
+    append text " $master"
+  }
+  return [format "%s (%+.3f ns)" $text $change]
+}
+
+# Each register's group input (the CLK pin of its gate or the A pin of its
+# tap's register driver) and tap, found by walking up its clock path, and
+# the arrivals by group and by tap
+proc register_groups {pins} {
+  sta::worst_slack_cmd max
+  set all {}
+  set inputs [dict create]
+  set taps [dict create]
+  set groups [dict create]
+  set tap_arrivals [dict create]
+  foreach pin $pins {
+    set arrival [clock_mid $pin]
+    lappend all $arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set input ""
+    set tap ""
+    while {[set driver [driver_of [$iterm getNet]]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {$input eq "" && ([[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+                           || [string match clock_tap_*_registers [$inst getName]])} {
+        set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      }
+      if {[regexp {^clock_tap_([a-z]+[0-9]+)$} [$inst getName] -> tap]} break
+      set iterm [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      if {$iterm eq "NULL"} break
+    }
+    if {$input eq "" || $tap eq ""} continue
+    set key [[$input getInst] getName]
+    dict set inputs $key $input
+    dict set taps $key $tap
+    dict lappend groups $key $arrival
+    dict lappend tap_arrivals $tap $arrival
+  }
+  return [dict create all $all input $inputs tap $taps group $groups tap_arrivals $tap_arrivals]
+}
+
+set register_pins [register_clock_pins clk_core]
+set groups [register_groups $register_pins]
+set register_mean [mean [dict get $groups all]]
+set spread_before [expr {[tcl::mathfunc::max {*}[dict get $groups all]] - [tcl::mathfunc::min {*}[dict get $groups all]]}]
+
+set match_target $register_mean
+dict for {tap arrivals} [dict get $groups tap_arrivals] {
+  set removable 0.0
+  foreach cell [trim_chain [[$block findInst clock_tap_$tap] findITerm A]] {
+    set removable [expr {$removable + [trim_delay $cell]}]
+  }
+  set match_target [expr {max($match_target, [mean $arrivals] - $removable)}]
+}
+puts [format "repair: register mean %.3f ns, matching target %.3f ns" $register_mean $match_target]
+
+# Taps first. Their removals and new trims are taken into the needs of
+# their groups, and the groups are measured again after the changes.
+set match_steps {}
+set trims_changed 0
+set tap_shifts [dict create]
+foreach tap [lsort [dict keys [dict get $groups tap_arrivals]]] {
+  set tap_mean [mean [dict get $groups tap_arrivals $tap]]
+  set need [expr {$match_target - $tap_mean}]
+  set step [list none "" "" 0.0]
+  set input [[$block findInst clock_tap_$tap] findITerm A]
+  if {abs($need) > $match_tolerance} {
+    set step [trim_step $input $need]
+  }
+  lassign $step kind cell master change
+  dict set tap_shifts $tap [expr {$kind eq "change" ? 0.0 : $change}]
+  if {$kind eq "change"} {
+    replace_cell [$cell getName] $master
+    incr trims_changed
+  } elseif {$kind ne "none"} {
+    lappend match_steps $input {*}$step
+  }
+  puts [format "repair: tap %-8s mean %.3f ns, need %+.3f ns, %s" $tap $tap_mean $need [step_text $step]]
+}
+if {$trims_changed > 0} {
+  set groups [register_groups $register_pins]
+}
+
+set shift_sum 0.0
+dict for {key arrivals} [dict get $groups group] {
+  set tap_shift [dict get $tap_shifts [dict get $groups tap $key]]
+  set group_mean [expr {[mean $arrivals] + $tap_shift}]
+  set need [expr {$match_target - $group_mean}]
+  set step [list none "" "" 0.0]
+  set input [dict get $groups input $key]
+  if {abs($need) > $match_tolerance} {
+    set step [trim_step $input $need]
+  }
+  lassign $step kind cell master change
+  if {$kind eq "change"} {
+    replace_cell [$cell getName] $master
+    incr trims_changed
+  } elseif {$kind ne "none"} {
+    lappend match_steps $input {*}$step
+  }
+  set shift_sum [expr {$shift_sum + ($tap_shift + $change) * [llength $arrivals]}]
+  puts [format "repair: group %-50s %5d registers, mean %.3f ns, need %+.3f ns, %s" $key [llength $arrivals] \
+    $group_mean $need [step_text $step]]
+}
+
+# Registers outside the groups keep their arrivals. The macro advance and
+# clk_reg below are set against the mean that the steps lead to.
+set register_mean [expr {[mean [dict get $groups all]] + $shift_sum / [llength $register_pins]}]
+puts [format "repair: register mean %.3f ns after the matching" $register_mean]
+
+# ----------------------------------------------------------------------------
+# Register clock
+# ----------------------------------------------------------------------------
+
+# clk_reg's mean is brought within 0.03 ns of clk_core's on its root
+# chain, the cells from its pin to its first branching net. Each chain cell
+# is tried at every trim and buffer size, and the closest is kept, up to
+# three cells in turn. A resize keeps every net, so the timer reads the
+# extraction throughout. The trim table's delays are not used, because a
+# trim at the pin sees the port's slow edge. Only cells with one load are
+# changed, so the tree's root buffer keeps its size. A trim longer than the
+# lag left is taken out. A chain still 0.04 ns early gets an sg13g2_buf_1
+# at its head in the first run only (repair), so that the second run
+# (repair2) can size it on the extraction.
+set reg_pins [register_clock_pins clk_reg]
+
+proc reg_offset {} {
+  sta::worst_slack_cmd max
+  return [expr {[mean [lmap pin $::reg_pins {clock_mid $pin}]] - $::register_mean}]
+}
+
+# loads of a net, antenna diodes aside
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set reg_root [[$block findBTerm clk_reg] getNet]
+set reg_chain {}
+set net $reg_root
+while {[llength [set loads [chain_loads $net]]] == 1} {
+  set cell [[lindex $loads 0] getInst]
+  set output [$cell findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [chain_loads [$output getNet]]] != 1} break
+  lappend reg_chain $cell
+  set net [$output getNet]
+}
+
+set reg_sizes [concat [dict keys $clock_trim_cells] {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+set reg_offset_before [reg_offset]
+set reg_offset_now $reg_offset_before
+set reg_actions {}
+set reg_trims 0
+for {set step 0} {$step < 3 && abs($reg_offset_now) > 0.01} {incr step} {
+  set best ""
+  set best_offset $reg_offset_now
+  foreach cell $reg_chain {
+    set name [$cell getName]
+    set own [[$cell getMaster] getName]
+    if {$own ni $reg_sizes} continue
+    foreach size $reg_sizes {
+      if {$size eq $own} continue
+      replace_cell $name $size
+      set offset [reg_offset]
+      if {abs($offset) < abs($best_offset) - 0.005} {
+        set best [list $name $size $own]
+        set best_offset $offset
+      }
+      replace_cell $name $own
+    }
+  }
+  if {$best eq ""} break
+  lassign $best name size own
+  replace_cell $name $size
+  set reg_offset_now [reg_offset]
+  lappend reg_actions "$name $own to $size"
+  incr reg_trims
+}
+
+set reg_removal ""
+set reg_insert 0
+if {$reg_offset_now > 0.03} {
+  foreach cell $reg_chain {
+    if {![dict exists $clock_trim_cells [[$cell getMaster] getName]]} continue
+    set delay [expr {[clock_mid [get_pins [$cell getName]/X]] - [clock_mid [get_pins [$cell getName]/A]]}]
+    if {abs($reg_offset_now - $delay) < abs($reg_offset_now)
+        && ($reg_removal eq "" || abs($reg_offset_now - $delay) < abs($reg_offset_now - [lindex $reg_removal 1]))} {
+      set reg_removal [list $cell $delay]
+    }
+  }
+} elseif {$reg_offset_now < -0.04 && $stage ne "repair2"} {
+  set reg_insert 1
+}
+puts [format "repair: clk_reg mean %.3f ns from clk_core's, %.3f ns after resizing %s" \
+  $reg_offset_before $reg_offset_now [expr {[llength $reg_actions] ? [join $reg_actions ", "] : "nothing"}]]
+
+# ----------------------------------------------------------------------------
 # Macro clock advance
 # ----------------------------------------------------------------------------
 
@@ -44,17 +322,10 @@ set locked [lock_placed]
 # without passing 0.58 ns. Every macro is measured before the first change, and the
 # shorter cells are swapped before any new net is made. clock_mid and the
 # table of delay cells, clock_delay_cells, come from clock_report.tcl.
-sta::worst_slack_cmd max
-set register_pins [register_clock_pins clk_core]
-set register_mean 0.0
-foreach pin $register_pins {
-  set register_mean [expr {$register_mean + [clock_mid $pin]}]
-}
-set register_mean [expr {$register_mean / [llength $register_pins]}]
 
 # the two shortest cells of the table trim a macro that is too far ahead
 set trim_cells [lrange $clock_delay_cells end-3 end]
-set swap_cells [dict create {*}$clock_delay_cells sg13g2_buf_1 0.08]
+set swap_cells [dict create {*}$clock_trim_cells]
 set macro_trims 0
 set macro_swaps 0
 set trims {}
@@ -139,72 +410,71 @@ foreach {buffer choice} $trims {
   incr macro_trims
 }
 
-# ----------------------------------------------------------------------------
-# Register clock
-# ----------------------------------------------------------------------------
-
-# The tree stage leaves clk_reg's mean about 0.1 ns ahead of clk_core's on
-# global-route estimates. On the extracted design it gets the delay cell at
-# its root that brings it nearest clk_core's mean, or, when it arrives late,
-# its root cell is changed for a shorter one.
-set reg_cells [concat $clock_delay_cells {sg13g2_buf_1 0.08}]
-set reg_gap [expr {$register_mean - [mean [lmap pin [register_clock_pins clk_reg] {clock_mid $pin}]]}]
-set reg_root [[$block findBTerm clk_reg] getNet]
-set reg_loads {}
-foreach iterm [$reg_root getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend reg_loads $iterm
-  }
-}
-set reg_action ""
-set reg_trims 0
-if {$reg_gap > 0.03} {
-  set best ""
-  set best_error [expr {abs($reg_gap)}]
-  foreach {name delay} $reg_cells {
-    if {abs($reg_gap - $delay) < $best_error} {
-      set best $name
-      set best_error [expr {abs($reg_gap - $delay)}]
-    }
-  }
-  if {$best ne ""} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $best] "clock_reg_trim_${stage}"]
-    set net [odb::dbNet_create $block "clock_reg_trim_net_${stage}"]
-    $net setSigType CLOCK
-    foreach iterm $reg_loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$cell findITerm A] connect $reg_root
-    [$cell findITerm X] connect $net
-    lassign [[lindex $reg_loads 0] getAvgXY] found x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr reg_trims
-    set reg_action ", $best added"
-  }
-} elseif {$reg_gap < -0.03} {
-  set root_cell [[lindex $reg_loads 0] getInst]
-  set index [lsearch -exact $reg_cells [[$root_cell getMaster] getName]]
-  if {$index >= 0} {
-    set delay [lindex $reg_cells [expr {$index + 1}]]
-    set best ""
-    set best_error [expr {abs($reg_gap)}]
-    foreach {name shorter} [lrange $reg_cells [expr {$index + 2}] end] {
-      set after [expr {$reg_gap + $delay - $shorter}]
-      if {abs($after) < $best_error} {
-        set best $name
-        set best_error [expr {abs($after)}]
+# trims of the register groups taken out or added
+set trims_removed 0
+set trims_added 0
+foreach {input kind cell master change} $match_steps {
+  if {$kind eq "remove"} {
+    set feed [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $feed
       }
     }
-    if {$best ne ""} {
-      replace_cell [$root_cell getName] $best
-      incr reg_trims
-      set reg_action ", [$root_cell getName] changed to $best"
-    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr trims_removed
+  } elseif {$kind eq "add"} {
+    set feed [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_trim_${stage}_$trims_added"]
+    set net [odb::dbNet_create $block "clock_trim_${stage}_${trims_added}_net"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    $input connect $net
+    lassign [$input getAvgXY] found x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr trims_added
   }
 }
-puts [format "repair: clk_reg mean %.3f ns from clk_core's%s" [expr {-$reg_gap}] $reg_action]
+
+# the register clock's removal or head cell, among the other net edits
+if {$reg_removal ne ""} {
+  lassign $reg_removal cell delay
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  puts [format "repair: clk_reg root cell %s (%s, %.3f ns) taken out" [$cell getName] [[$cell getMaster] getName] $delay]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  incr reg_trims
+}
+if {$reg_insert} {
+  set heads [chain_loads $reg_root]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "clock_reg_trim_${stage}"]
+  set net [odb::dbNet_create $block "clock_reg_trim_net_${stage}"]
+  $net setSigType CLOCK
+  foreach head $heads {
+    $head disconnect
+    $head connect $net
+  }
+  [$cell findITerm A] connect $reg_root
+  [$cell findITerm X] connect $net
+  lassign [[lindex $heads 0] getAvgXY] found x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  puts "repair: clk_reg still early, sg13g2_buf_1 added at the head of its chain"
+  incr reg_trims
+}
 
 # repair_design leaves constant nets alone, so a shared tie cell whose net
 # misses a pin's slew limit gets a second tie cell beside that pin, which
@@ -255,13 +525,16 @@ puts "repair: $split_ties tie cells added for slew"
 
 # New nets leave the estimator's state behind (EST-0104), so the estimates
 # and the extracted values are loaded again.
-if {$split_ties > 0 || $macro_trims > 0 || $macro_swaps > 0 || $reg_trims > 0} {
+if {$split_ties > 0 || $macro_trims > 0 || $macro_swaps > 0 || $reg_trims > 0
+    || $trims_changed > 0 || $trims_removed > 0 || $trims_added > 0} {
   estimate_parasitics -placement
   read_corners ${spef_stem}_before
 }
 
 unset_case_analysis [get_ports test_mode]
-repair_design_data -slew_margin 10 -cap_margin 10
+with_dont_touch 1 [clock_nets] {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 set_case_analysis 0 [get_ports test_mode]
 
 set_case_analysis 0 [get_ports scan_en]
@@ -310,10 +583,16 @@ if {$route_violations == 0 && $moved == 0} {
 extract_corners $spef_stem
 read_corners $spef_stem
 set after [record_figures after]
+sta::worst_slack_cmd max
+set arrivals_after [lmap pin [register_clock_pins clk_core] {clock_mid $pin}]
+set spread_after [expr {[tcl::mathfunc::max {*}$arrivals_after] - [tcl::mathfunc::min {*}$arrivals_after]}]
+set reg_offset_after [expr {[mean [lmap pin [register_clock_pins clk_reg] {clock_mid $pin}]] - [mean $arrivals_after]}]
 
 set report [open $report_dir/$stage.rpt w]
 puts $report [format "%-36s %10s %10s" "" before after]
 write_figures $report $before $after
+puts $report [format "%-36s %10.3f %10.3f" "clk_core register spread (ns)" $spread_before $spread_after]
+puts $report [format "%-36s %10.3f %10.3f" "clk_reg mean from clk_core's (ns)" $reg_offset_before $reg_offset_after]
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $cell_state [$inst getName]]} {
@@ -325,7 +604,10 @@ puts $report [format "%-36s %10s %10d" "cells added" "" $added]
 puts $report [format "%-36s %10s %10d" "cells resized" "" $resized]
 puts $report [format "%-36s %10s %10d" "macro clock delay cells" "" $macro_trims]
 puts $report [format "%-36s %10s %10d" "macro clock delay cells shortened" "" $macro_swaps]
-puts $report [format "%-36s %10s %10d" "clk_reg root cells added or shortened" "" $reg_trims]
+puts $report [format "%-36s %10s %10d" "register clock trims changed" "" $trims_changed]
+puts $report [format "%-36s %10s %10d" "register clock trims taken out" "" $trims_removed]
+puts $report [format "%-36s %10s %10d" "register clock trims added" "" $trims_added]
+puts $report [format "%-36s %10s %10d" "clk_reg root cells changed" "" $reg_trims]
 puts $report [format "%-36s %10s %10d" "wires taken up" "" $taken_up]
 puts $report [format "%-36s %10s %10d" "new nets routed" "" $new_nets]
 puts $report [format "%-36s %10s %10d" "antenna rounds" "" $antenna_round]

@@ -92,8 +92,12 @@ foreach corner {slow fast} {
 # Extraction after detailed routing read 62 slew and 51 capacitance misses
 # that global-route parasitics had passed, on nets that detour round the
 # macro columns, so slew and capacitance keep a 20 % margin here.
+# The matched clock nets are held, since a repair buffer on one would undo
+# the matching.
 unset_case_analysis [get_ports test_mode]
-repair_design_data -slew_margin 20 -cap_margin 20
+with_dont_touch 1 [clock_nets] {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
@@ -131,7 +135,11 @@ close $report
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas_everywhere sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
+# Every net takes diodes, the dont_touch reset trees too, since odb refuses
+# a new pin on a dont_touch net.
+with_dont_touch 0 [$block getNets] {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
+}
 global_connect
 check_placement
 
@@ -146,7 +154,9 @@ detailed_route {*}$route_args
 # and the router again on what they touched.
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
-  repair_antennas_everywhere sg13g2_antennanp -ratio_margin 20 -allow_congestion
+  with_dont_touch 0 [$block getNets] {
+    repair_antennas sg13g2_antennanp -ratio_margin 20 -allow_congestion
+  }
   global_connect
   detailed_route {*}$route_args
   incr antenna_round

@@ -13,19 +13,3 @@ proc set_routing_capacity {} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 }
-
-# Antenna diodes on every net, the dont_touch reset trees too, since odb
-# refuses a new pin on a dont_touch net.
-proc repair_antennas_everywhere {args} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      lappend held $net
-    }
-  }
-  repair_antennas {*}$args
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-}

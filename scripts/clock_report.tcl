@@ -141,6 +141,9 @@ proc total_corner_slack {corner side} {
 # adds at the slow corner (ns), longest first
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
 
+# the same with sg13g2_buf_1, the shortest trim of the tree
+set clock_trim_cells [concat $clock_delay_cells {sg13g2_buf_1 0.08}]
+
 # port patterns by die edge
 set port_edges {
   west  {acq_valid acq_trigger acq_data[*] acq_stop}
