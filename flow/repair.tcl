@@ -32,6 +32,33 @@ start_incremental_route
 set locked [lock_placed]
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# The builder sizes its leaf drivers on placement estimates, and a few
+# leaves over long wires reach 0.16 to 0.18 ns of slew at the slow corner.
+# A buffer that drives a register clock pin over 0.14 ns is changed for the
+# next larger one here, before the matching times the groups.
+sta::worst_slack_cmd max
+set slew_drivers {}
+foreach pin [concat [register_clock_pins clk_core] [register_clock_pins clk_reg]] {
+  if {[worst_pin_slew [list $pin] slow] <= 0.14} continue
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "NULL" && [lsearch -exact $slew_drivers [$driver getInst]] < 0} {
+    lappend slew_drivers [$driver getInst]
+  }
+}
+set slew_resized 0
+foreach inst $slew_drivers {
+  set master [[$inst getMaster] getName]
+  set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  if {![dict exists $larger $master]} continue
+  replace_cell [$inst getName] [dict get $larger $master]
+  incr slew_resized
+}
+puts "repair: $slew_resized clock drivers changed for a larger buffer for slew"
+
+# ----------------------------------------------------------------------------
 # Register clock arrivals
 # ----------------------------------------------------------------------------
 
@@ -44,9 +71,19 @@ set locked [lock_placed]
 # taken out or changed for another cell of the table, or a new trim at its
 # input. A change is timed on the extraction and kept at once, since a
 # resize keeps every net. A removal is taken at the trim's own delay, and a
-# new trim at its table figure, so the second round corrects what these
-# two miss.
+# new trim as below, so the second round corrects what these two miss.
 set match_tolerance 0.03
+
+# loads of a net, antenna diodes aside
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 
 # trim cells ahead of a pin, nearest first
 proc trim_chain {iterm} {
@@ -65,6 +102,11 @@ proc trim_delay {cell} {
 
 proc iterm_mid {iterm} {
   return [clock_mid [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 # The step nearest a need in ns at an input pin, as {kind cell master
@@ -92,7 +134,11 @@ proc trim_step {input need} {
       replace_cell [$cell getName] $own
     }
   }
+  set load [[[$input getInst] getMaster] getName]
   dict for {name figure} $clock_trim_cells {
+    if {[dict exists $::trim_delays "$name $load"]} {
+      set figure [median [dict get $::trim_delays "$name $load"]]
+    }
     lappend options add "" $name $figure
   }
   foreach {kind cell master change} $options {
@@ -151,6 +197,20 @@ proc register_groups {pins} {
 
 set register_pins [register_clock_pins clk_core]
 set groups [register_groups $register_pins]
+
+# A new trim counts at the median delay of the trims of its kind that drive
+# the same kind of cell on this extraction, since the table's figures are
+# for a light load: an sg13g2_buf_1 ahead of a tap's sg13g2_buf_16 adds
+# about twice its figure.
+set trim_delays [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clock_trim_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $clock_trim_cells $master]} continue
+  set loads [chain_loads [[$inst findITerm X] getNet]]
+  if {[llength $loads] != 1} continue
+  dict lappend trim_delays "$master [[[[lindex $loads 0] getInst] getMaster] getName]" [trim_delay $inst]
+}
 set register_mean [mean [dict get $groups all]]
 set spread_before [expr {[tcl::mathfunc::max {*}[dict get $groups all]] - [tcl::mathfunc::min {*}[dict get $groups all]]}]
 
@@ -239,16 +299,6 @@ proc reg_offset {} {
   return [expr {[mean [lmap pin $::reg_pins {clock_mid $pin}]] - $::register_mean}]
 }
 
-# loads of a net, antenna diodes aside
-proc chain_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
 
 set reg_root [[$block findBTerm clk_reg] getNet]
 set reg_chain {}
@@ -525,7 +575,7 @@ puts "repair: $split_ties tie cells added for slew"
 
 # New nets leave the estimator's state behind (EST-0104), so the estimates
 # and the extracted values are loaded again.
-if {$split_ties > 0 || $macro_trims > 0 || $macro_swaps > 0 || $reg_trims > 0
+if {$split_ties > 0 || $macro_trims > 0 || $macro_swaps > 0 || $reg_trims > 0 || $slew_resized > 0
     || $trims_changed > 0 || $trims_removed > 0 || $trims_added > 0} {
   estimate_parasitics -placement
   read_corners ${spef_stem}_before
@@ -604,6 +654,7 @@ puts $report [format "%-36s %10s %10d" "cells added" "" $added]
 puts $report [format "%-36s %10s %10d" "cells resized" "" $resized]
 puts $report [format "%-36s %10s %10d" "macro clock delay cells" "" $macro_trims]
 puts $report [format "%-36s %10s %10d" "macro clock delay cells shortened" "" $macro_swaps]
+puts $report [format "%-36s %10s %10d" "clock drivers enlarged for slew" "" $slew_resized]
 puts $report [format "%-36s %10s %10d" "register clock trims changed" "" $trims_changed]
 puts $report [format "%-36s %10s %10d" "register clock trims taken out" "" $trims_removed]
 puts $report [format "%-36s %10s %10d" "register clock trims added" "" $trims_added]
