@@ -10,7 +10,10 @@ registers have a reset (specification 2.2) and the structure of the clock and
 reset trees (2.1 and the placement and clock-tree scripts), were reviewed the
 same way against the requirements and the change alone, and added R3-1 to
 R3-5. The clock distribution of release 1.1 (2.1 and 5.8) was reviewed in the
-same way before its first build, and added R4-1 to R4-9. The table below gives
+same way before its first build, and added R4-1 to R4-9. Its matching on the
+extracted design in the repair stage (2.1) was reviewed in the same way
+against the requirements and the change, and added R5-1 to R5-5. The table
+below gives
 each failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification.
@@ -107,11 +110,11 @@ R2-6   The reset rule omits the sending toggles,  high     Sending toggles are c
        toggle that the core takes as a new                 reset completes with SLVERR.                   answered with SLVERR), bench run registers
        command after release.                                                                             (descriptor read in a core reset gives SLVERR,
                                                                                                           flush dropped), bench run reset_cycles
-R3-1   The band that was to hold the host input medium   The 147 cells that host inputs reach through   placement log (147 cells held under the north
-       registers under the north pins is a                 three gates are set under their pins and held  pins), signoff timing (setup at host_req_*
-       placement region that the global placer             while the rest is placed. check_place.tcl      inputs), flow/check_place.tcl (cells of every
-       ignores, so 140 of 147 cells end up to              fails a cell outside its region.               region inside it)
-       400 um away.
+R3-1   The band that was to hold the host         medium   The 147 cells that host inputs reach through   placement log (147 cells held under the north
+       input registers under the north pins is             three gates are set under their pins and held  pins), signoff timing (setup at host_req_*
+       a placement region that the global                  while the rest is placed. check_place.tcl      inputs), flow/check_place.tcl (cells of every
+       placer ignores, so 140 of 147 cells end             fails a cell outside its region.               region inside it)
+       up to 400 um away.
 R3-2   The tree builder estimates clock wires on  medium   The builder estimates clock wires on Metal3 to scripts/clock_report.tcl on the extracted
        Metal4 and Metal5 while the router may use          Metal5, the layers the router is given for     design (macro clock advance at the slow and fast
        Metal3, whose resistance is 2.35 times              clocks. The macro clock feeds are chosen on    corners)
@@ -119,8 +122,8 @@ R3-2   The tree builder estimates clock wires on  medium   The builder estimates
        picked on optimistic delays.                        advance is measured again on the extracted
                                                            design.
 R3-3   Eight of the 16 chains end on a data       low      interface specification 3.5: scan_out is       scripts/four_state.py (reports scan_out bits
-       register without reset, so those scan_out          undefined in functional operation.             apart from the control outputs)
-       bits are unknown after reset.
+       register without reset, so those                    undefined in functional operation.             apart from the control outputs)
+       scan_out bits are unknown after reset.
 R3-4   Tie cells shared by 30 um squares average  low      Tied pins are split by location into groups of placement log (1,801 tie cells for 10,590
        4.1 pins a cell, about twice the cells              at most 8, as the reset trees are.             pins), scripts/target_report.tcl (cells by kind)
        that the fanout limit allows.
@@ -134,11 +137,11 @@ R4-1   A west band corner 534 um from its tap, a  high     The tree builder no l
        stages, over 2.5 ns of insertion.                   insertion of about 2.2 ns on global routes
                                                            before routing (5.8).
 R4-2   The matching stops up to 0.09 ns short and high     The tree stage leaves clk_reg 0.1 ns ahead,    scripts/clock_report.tcl on the final database
-       its smallest step is 0.12 ns, so clk_reg            and the first repair round adds the delay cell (clk_reg mean from clk_core's, target 0.03 ns),
-       can miss the 0.03 ns target, and routing            at its root, down to sg13g2_buf_1 (about 0.08  repair stage log
-       moves it afterwards.                                ns), that brings it nearest clk_core's mean on
-                                                           the extracted design, or shortens its root
-                                                           cell when it is late.
+       its smallest step is 0.12 ns, so clk_reg            and both repair rounds size the single-load    (clk_reg mean from clk_core's, target 0.03 ns),
+       can miss the 0.03 ns target, and routing            cells of its root chain on the extracted       repair stage reports
+       moves it afterwards.                                design, each size timed, with an
+                                                           sg13g2_buf_1 at its head in the first round
+                                                           where it is still 0.04 ns early (2.1).
 R4-3   An SRAM 0.31 ns ahead after routing, with  medium   None in the flow beyond the repair round of    scripts/clock_report.tcl on the final database
        sd2_1 in front, reaches only 0.42 ns with           2.1. The clock report gives every SRAM's       (macro clock advance, least and most)
        sd1_1, outside the 0.44 to 0.58 ns window,          advance beside its limit, so such a miss is
@@ -168,6 +171,27 @@ R4-8   A clone that drives 1 to 3 registers needs low      A gate is cloned unde
 R4-9   Channels of 784 um get one tap each,       low      A channel's tap sits at its centre, 392 um     text of 2.1 and 5.8, tree stage matching report
        against the 500 um band rule, and the SRAM          from either end. The SRAM lead is measured by
        lead of about 0.9 ns is three stages.               the matching report.
+R5-1   The clk_reg chain walk takes the cell      medium   Only cells whose output net has one load       repair stage log (clk_reg line), signoff
+       that drives the tree's first branching              (antenna diodes aside) are resized or taken    electrical on both revisions,
+       net, so a trial can make the tree root a            out, so the tree root keeps its size.          scripts/clock_report.tcl (clk_reg mean, slew)
+       delay cell or take it out, and clock
+       nets are held from repair_design.
+R5-2   The second repair round adds clk_reg's     medium   The head cell is added in the first round      repair2 report (clk_reg mean before and after),
+       head cell at its table figure, and no               only, and only where clk_reg is still 0.04 ns  scripts/clock_report.tcl on the final database
+       later stage measures it.                            early, so the second round sizes it on the
+                                                           extraction.
+R5-3   Each step re-routes the net ahead of the   medium   None in the choice of steps, since every step  repair and repair2 reports (clk_core register
+       tap or group input, which other taps,               changes that net. The second round measures    spread before and after), scripts/clock_report.tcl
+       groups or SRAM buffers share, after they            again after the first round's routes, and the  on the final database
+       were measured.                                      repair reports give the spread before and
+                                                           after each round.
+R5-4   clk_reg and the SRAM advance are set       low      Changes are timed, so only removals and new    scripts/clock_report.tcl on the final database
+       against a predicted register mean that              cells are estimated, and the second round      (macro advance, clk_reg mean)
+       reads early when a new cell adds more               measures the mean again.
+       than its table figure.
+R5-5   A failed round of the fix stage leaves     low      The report says that the last round was not    fix stage report
+       its figures after on stale parasitics,              extracted, and lists as left only the pins
+       and lists pins that round two mended.               that still miss.
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary

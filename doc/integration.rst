@@ -10,7 +10,7 @@ DDR3 memory through an external DFI 4:1 PHY. It is one level with 13 SRAM
 macros. The die is 2,910.24 x 1,942.92 um, with a keep-out of
 582.24 x 487.62 um at its northwest corner (x 0 to 582.24 um, y 1,455.30 to
 1,942.92 um) for the chip's process and temperature monitor. In the final
-database of commit c74b52e the keep-out is a placement blockage and carries
+database of release 1.1 the keep-out is a placement blockage and carries
 routing obstructions on Metal1 to TopMetal2.
 
 The ports, registers and their behaviour are specified in the Ipiales-RMC
@@ -25,7 +25,7 @@ the part of the cycle left to the logic outside the block, counted from the
 mean clock arrival at the block's registers. For an input it is the latest
 arrival after the clock edge, and for an output the time needed before the
 next edge. Hold is met with 0 ns outside. The counts and edges are those of
-the pins in the final database of commit c74b52e, which holds 1,457 signal
+the pins in the final database of release 1.1, which holds 1,457 signal
 pins and the two supply pins.
 
 ======================= ================== ==== ============================== ======== =======
@@ -85,15 +85,15 @@ would find edges 1 ps apart between the domains. In the shift mode both clock
 pins carry the 40 ns tester clock.
 
 The mean clock arrival at the registers, counted from the pin, is listed
-below for the func mode in run signoff_final6 on commit 385ba0f. The shift
-mode has the same arrivals, and the ECO revision's differ by less than 1 ps
-(run signoff_eco1).
+below for the func mode in run signoff_release11, the release run of
+release 1.1. The shift mode has the same arrivals, and the ECO revision's
+differ by at most 2 ps (run signoff_eco_release11).
 
 ============ ================== ================== ==================
 Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
 ============ ================== ================== ==================
-clk_core     4.010 ns           2.579 ns           1.794 ns
-clk_reg      3.980 ns           2.489 ns           1.659 ns
+clk_core     2.180 ns           1.398 ns           0.947 ns
+clk_reg      2.183 ns           1.377 ns           0.918 ns
 ============ ================== ================== ==================
 
 4 Resets
@@ -180,7 +180,7 @@ block is held while acquisition is idle, until a flush commits it.
 
 The block's supply pins (VDD, VSS) are its TopMetal1 straps, 2.20 um wide at
 a pitch of 100.8 um. Each net has 28 straps, listed below from the final
-database of commit c74b52e. The grid carries no supply wiring inside the
+database of release 1.1. The grid carries no supply wiring inside the
 keep-out. TopMetal2 is left empty for the chip, whose TopMetal2 rails must
 run across the straps and feed them through TopVia2 at the crossings.
 
@@ -201,16 +201,16 @@ are 201.6 um apart (the first VDD rail at y = 110.88 um, the first VSS rail
 at y = 211.68 um). Each strap is fed where a rail of its net crosses it, which
 gives 265 VDD and 242 VSS feed points (``scripts/feed_points.py`` writes them
 into the sign-off configurations). The chip must feed the straps at least at
-these points. Run signoff_final6 (the whole sign-off on the final database
-of commit 385ba0f) gave the results below with the power of the workload
+these points. Run signoff_release11 (the release run on the final database
+of release 1.1) gave the results below with the power of the workload
 run.
 
-==== =============== ============================ ======================= ==================
-Rail Worst drop      Cell                         Location                Left of 3% (36 mV)
-==== =============== ============================ ======================= ==================
-VDD  3.43 mV (0.29%) clkbuf_7_32_0_clk_core_regs  1,872.24, 1,466.13 um   32.6 mV (2.71%)
-VSS  2.88 mV (0.24%) clkbuf_7_34_0_clk_core_regs  1,884.24, 1,463.25 um   33.1 mV (2.76%)
-==== =============== ============================ ======================= ==================
+==== =============== ================================ ======================= ==================
+Rail Worst drop      Cell                             Location                Left of 3% (36 mV)
+==== =============== ================================ ======================= ==================
+VDD  1.67 mV (0.14%) clkbuf_0_u_lane[5].capture_clk   1,869.08, 1,231.83 um   34.3 mV (2.86%)
+VSS  2.09 mV (0.17%) hold15982                        12.20, 1,198.05 um      33.9 mV (2.83%)
+==== =============== ================================ ======================= ==================
 
 The chip's TopMetal2 rails and the TopVia2 cuts take their drop from the
 chip's own budget. If the chip holds the block's cells to 3% of the 1.2 V
@@ -218,23 +218,23 @@ supply, the drop up to the feed points must stay within the figures in the
 last column.
 
 The power of the workload run (bench run workload, seed 1, func mode,
-typical corner 1.20 V 25 C) in run signoff_final6 is listed below. Activity
-comes from a run without cell delays, so glitch power is left out. All of the
-158,943 pins were annotated.
+typical corner 1.20 V 25 C) in run signoff_release11 is listed below.
+Activity comes from a run without cell delays, so glitch power is left out.
+All of the 147,519 pins were annotated.
 
 =============================== ==========
 Quantity                        Value
 =============================== ==========
-Total power                     146.7 mW
-Internal                        115.9 mW
-Switching                       30.8 mW
-Leakage                         0.025 mW
-Clock network                   50.7 mW
-Registers                       39.4 mW
-Combinational logic             18.4 mW
+Total power                     113.2 mW
+Internal                        89.2 mW
+Switching                       24.0 mW
+Leakage                         0.018 mW
+Clock network                   19.2 mW
+Registers                       39.6 mW
+Combinational logic             16.2 mW
 SRAM macros                     38.2 mW
-Mean supply current at 1.20 V   122 mA
-Workload length, energy         153.5 us, 22.5 uJ
+Mean supply current at 1.20 V   94 mA
+Workload length, energy         153.5 us, 17.4 uJ
 =============================== ==========
 
 8 Scan
@@ -243,7 +243,7 @@ Workload length, energy         153.5 us, 22.5 uJ
 Every register is scanned, in 16 chains that never mix the two clocks.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*. The chain lengths
 are listed below as the scan shift simulation (``scripts/scan_shift.py``)
-measured them on the final netlists of commit 385ba0f, 10,052 flops in the
+measured them on the final netlists of release 1.1, 10,052 flops in the
 base and 10,054 in the ECO revision, whose two new flops joined chain 4.
 
 =================================== ======== ===== ============
@@ -262,8 +262,8 @@ at 1 and both clock pins carry the 40 ns tester clock. A full load or unload
 takes 659 shift cycles (26.36 us), and each shorter chain is padded with
 leading bits (456 on chain 15) to be loaded in the same pass. A quarter of
 the shift period (10 ns) is left to the tester at each end of a chain. In
-run signoff_final6 the shift mode has a worst setup slack of 25.580 ns at the
-slow corner and a worst hold slack of +0.056 ns at the fast corner.
+run signoff_release11 the shift mode has a worst setup slack of 27.521 ns at
+the slow corner and a worst hold slack of +0.065 ns at the fast corner.
 
 9 Channel congestion and timing margin
 ======================================
@@ -280,18 +280,17 @@ the column gap.
 9.1 Channel use
 ---------------
 
-The global route of commit 0ead1ae (route stage, which commit 385ba0f
-reuses) ended with no overflow on
-any layer. Its use of the routing resource left by the layer adjustments and
+The global route of the route stage of release 1.1 ended with no overflow
+on any layer. Its use of the routing resource left by the layer adjustments and
 blockages is listed below for the whole block.
 
 ======= ====== ====== ====== ====== =====
 Layer   Metal2 Metal3 Metal4 Metal5 Total
 ======= ====== ====== ====== ====== =====
-Use     41.0%  46.9%  17.2%  18.0%  26.8%
+Use     40.4%  46.0%  15.9%  17.4%  25.9%
 ======= ====== ====== ====== ====== =====
 
-The channels are listed below for the final database of commit 385ba0f.
+The channels are listed below for the final database of release 1.1.
 Utilization and tie cells come from ``scripts/target_report.tcl`` (standard
 cells over the channel's rows, fill excluded). Track use comes from
 ``scripts/channel_congestion.tcl``, which reroutes the database globally with
@@ -305,12 +304,12 @@ and is not an overflow.
 Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
                                          cell          M4 / M5
 ==== ========= ============ ============ ============= ================ ============
-0    83        37.8%        74.6%        100.0%        5 / 0 / 1        0
-1    79        36.3%        77.2%        100.0%        114 / 109 / 67   0
-2    82        34.4%        74.0%        94.1%         112 / 109 / 0    0
-3    81        36.0%        75.9%        94.1%         4 / 0 / 0        0
-4    81        42.0%        77.6%        100.0%        114 / 109 / 69   0
-5    80        37.2%        78.2%        94.4%         109 / 109 / 3    0
+0    83        31.8%        72.7%        94.1%         6 / 0 / 0        0
+1    79        31.0%        77.0%        100.0%        113 / 109 / 69   0
+2    82        31.1%        73.0%        94.1%         112 / 109 / 0    0
+3    81        32.1%        74.4%        94.1%         1 / 0 / 0        0
+4    82        30.4%        76.2%        100.0%        116 / 109 / 72   0
+5    80        30.3%        75.5%        94.1%         111 / 109 / 0    0
 ==== ========= ============ ============ ============= ================ ============
 
 The ECO revision changes no cell in the channels, and the same reroute of
@@ -320,8 +319,8 @@ In lanes 1, 2, 4 and 5 the full cells are almost all in one row of router
 cells that straddles the lower edge of the macro above the channel. The
 macro blocks that row on Metal2 to Metal4, and its centre falls inside the
 channel only in these lanes. With half of Metal3 taken by the adjustment,
-wires take about 24% to 30% of the Metal3 tracks in the channels (about 45
-to 56 of 189), against 88 horizontal signals planned at about 50% use. No
+wires take about 23% to 27% of the Metal3 tracks in the channels (about 43
+to 51 of 189), against 88 horizontal signals planned at about 50% use. No
 channel runs out of tracks at the global route, and detailed routing ended
 with no violation.
 
@@ -335,8 +334,8 @@ Quantity per row, each channel          Value
 Height                                  3.78 um
 Tracks on Metal3 and on Metal5          9 each (189 become 198 or 180)
 Row area                                2,965 um2
-Utilization of the fullest channel      39.9% with 20 rows, 44.3% with 18
-(lane 4, 23,660 um2 of cells)
+Utilization of the fullest channel      30.5% with 20 rows, 33.9% with 18
+(lane 3, about 18,090 um2 of cells)
 Column height (three channels)          11.34 um (array top 1,458.00 um moves
                                         to 1,469.34 or 1,446.66 um)
 ======================================= ======================================
@@ -350,18 +349,18 @@ again.
 
 The setup slack of the scheduler pick path and the stop path at the slow
 corner (func mode, 1.08 V 125 C, extracted wires) is listed below, from
-``scripts/target_report.tcl`` on the final databases of commit 385ba0f.
+``scripts/target_report.tcl`` on the final databases of release 1.1.
 
 ================================================= ============ ============
 Path                                              Base         ECO revision
 ================================================= ============ ============
-Scheduler pick, through the row and column pick   +0.560 ns    +0.483 ns
-Free count to the stop register                   +5.269 ns    +5.269 ns
-Stop register to ``acq_stop`` (3.75 ns budget)    +2.330 ns    +2.330 ns
+Scheduler pick, through the row and column pick   +0.616 ns    +0.545 ns
+Free count to the stop register                   +5.331 ns    +5.331 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +2.314 ns    +2.314 ns
 ================================================= ============ ============
 
 The scheduler's pick and bank-state update take one cycle. The worst setup
-slack of the whole block in run signoff_final6 is +0.088 ns at the slow
+slack of the whole block in run signoff_release11 is +0.251 ns at the slow
 corner, on another path. The stop path has two register edges of latency
 against the four that the front end's skid allows, and ``acq_stop`` is driven
 from its stop register through one OR gate with the reset pin.
@@ -369,17 +368,16 @@ from its stop register through one OR gate with the reset pin.
 9.3 Open items at the boundary
 ------------------------------
 
-Run signoff_final6 signed the base off, and the ``make signoff`` run of
-commit 648b782 from a fresh clone gave the same figures. No item of either
-is open at the boundary. The clock arrival spread at the registers
-(1.594 ns routed at the slow corner, against the specification's 0.4 ns)
-stays inside the block:
-the port registers' skew from the mean is 0.425 ns in the func mode and
-1.154 ns in the shift mode, within 0.5 ns and 1.2 ns, and the pin budgets
-of section 2 count from the mean. The macro clock advance (0.171 to
-0.612 ns routed at the slow corner, against the specification's 0.4 to
-0.6 ns) also stays inside the block, since hold at the macro inputs passes
-with +0.019 ns at the fast corner.
+Run signoff_release11 signed the base of release 1.1 off on the databases
+that ``make signoff`` built from a fresh clone of commit 270f901, and run
+signoff_eco_release11 the ECO revision. No item of either is open at the
+boundary. The clock targets of the specification are met on the final
+database: the register arrival spread is 0.311 ns at the slow corner
+against 0.4 ns, the port registers' skew from the mean is 0.174 ns in the
+func mode and 0.091 ns in the shift mode, within 0.5 ns and 1.2 ns, and
+the pin budgets of section 2 count from the mean. The macro clock advance
+is 0.441 to 0.572 ns at the slow corner, and hold at the macro inputs
+passes with +0.065 ns at the fast corner.
 
 The block carries no metal fill. The sign-off run checked the kit's DRC
 rules without the density rules, so metal and active density must be
@@ -395,19 +393,19 @@ from the scan chain lengths of section 8. Its figures are listed below
 beside the base's.
 
 ========================================== ============== ============== ==============
-Quantity                                   Source         Base, 385ba0f  ECO revision
+Quantity                                   Source         Base, 1.1      ECO revision
 ========================================== ============== ============== ==============
 Signal pins                                final database 1,457          1,457
-Metal3 use, fullest channel                final database 78.2% (lane 5) 78.2% (lane 5)
+Metal3 use, fullest channel                final database 77.0% (lane 1) 77.0% (lane 1)
 Over-capacity router cells in channels     final database 0              0
-Scheduler pick slack, slow                 final database +0.560 ns      +0.483 ns
-Stop register to ``acq_stop`` slack, slow  final database +2.330 ns      +2.330 ns
-Worst setup slack, slow                    sign-off run   +0.088 ns      +0.088 ns
-Worst hold slack, fast                     sign-off run   +0.032 ns      +0.032 ns
-Static IR drop, VDD                        sign-off run   0.29%          0.29%
-Static IR drop, VSS                        sign-off run   0.24%          0.24%
-Workload power                             sign-off run   146.7 mW       146.8 mW
+Scheduler pick slack, slow                 final database +0.616 ns      +0.545 ns
+Stop register to ``acq_stop`` slack, slow  final database +2.314 ns      +2.314 ns
+Worst setup slack, slow                    sign-off run   +0.251 ns      +0.266 ns
+Worst hold slack, fast                     sign-off run   +0.065 ns      +0.065 ns
+Static IR drop, VDD                        sign-off run   0.14%          0.14%
+Static IR drop, VSS                        sign-off run   0.17%          0.17%
+Workload power                             sign-off run   113.2 mW       113.3 mW
 ========================================== ============== ============== ==============
 
-The base's sign-off run is signoff_final6 and the ECO revision's is
-signoff_eco2.
+The base's sign-off run is signoff_release11 and the ECO revision's is
+signoff_eco_release11.

@@ -211,16 +211,35 @@ north tap), ahead of any delay cell of the tap, with delay cells ahead of
 the buffer that set it 0.5 ns ahead of the register mean.
 The clk_reg tree gets delay cells at its root until its mean register
 arrival is 0.1 ns ahead of the target, because the estimates move by up to
-0.1 ns from round to round. Detailed routing moves some SRAMs by up to
-0.16 ns, so the first repair round on the extracted design, before hold
-repair, gives each SRAM more than 0.58 ns ahead one more delay cell in front
-of its buffer, and changes the delay cell in front of the buffer of each
-SRAM less than 0.42 ns ahead for a shorter one, where that brings it within
-0.44 to 0.58 ns. The same round brings clk_reg's mean to within 0.03 ns of
-clk_core's with one more delay cell at its root. The last-miss stage moves an
-ungated port register more than 0.45 ns after the clk_core mean to a nearby
-leaf of its tap's register tree that arrives closer to it. The targets of the
-tree are listed below. ``scripts/clock_report.tcl`` measures them on the
+0.1 ns from round to round.
+
+Detailed routing moves the taps and groups by up to 0.3 ns from their
+global-route arrivals, most of it on the long branch nets, and some SRAMs by
+up to 0.16 ns. Both repair rounds on the extracted design therefore match
+them again before hold repair. Each tap, and then each gate's registers and
+each tap's ungated registers, more than 0.03 ns from the target takes one
+step: a delay cell ahead of its input is taken out or changed for another
+cell of the table, or a new one is added at its input. The target is the
+register mean, or the latest tap that its own delay cells cannot bring
+forward. A change is timed on the extraction before it is kept. A removal
+counts at the cell's own delay, and a new cell at the median delay of the
+cells of its kind that drive the same kind of cell, since the table's
+figures hold for a light load only. The second round corrects what these
+two miss. Ahead of the matching, each tree buffer that drives a register
+clock pin with more than 0.14 ns of slew at the slow corner is changed for
+the next larger buffer. Against the register mean that the
+steps lead to, each SRAM more than 0.58 ns ahead gets one more delay cell in
+front of its buffer, and the delay cell in front of the buffer of each SRAM
+less than 0.42 ns ahead is changed for a shorter one or taken out, where
+that brings it within 0.44 to 0.58 ns. clk_reg is brought within 0.03 ns of
+clk_core's mean by resizing the single-load cells of its root chain, each
+size timed on the extraction. Where it is still 0.04 ns early, the first
+round adds an ``sg13g2_buf_1`` at its head for the second round to size.
+The last-miss stage moves an ungated port register more than 0.45 ns after
+the clk_core mean to a nearby leaf of its tap's register tree that arrives
+closer to it.
+
+The targets of the tree are listed below. ``scripts/clock_report.tcl`` measures them on the
 extracted design, each beside its limit, and the sign-off run measures the
 clock-pin slew.
 
@@ -1122,6 +1141,14 @@ overshoots the remaining need by at most 0.03 ns and the rounds close in
 from below. A group is left once less than 0.09 ns separates it from its
 target.
 
+In the repair stage the trims are timed where they stand. An
+``sg13g2_buf_1`` ahead of a tap's ``sg13g2_buf_16`` adds about 0.18 ns and
+an ``sg13g2_buf_2`` about 0.14 ns, against their table figures of 0.08 and
+0.12 ns. A tap or group is left when no step gains 0.01 ns on its need, so
+the groups end within about 0.05 ns of the target. The spread that remains
+is that band and the spread inside the groups, which reaches 0.15 ns in
+the north readback groups, where a few builder branches arrive early.
+
 An SRAM buffer on its tap's input arrives more than 1 ns ahead of the
 register mean, since the registers lie behind the tap's delay cells, the
 tap, a driver, a gate and 1 to 3 levels of the tree. Delay cells ahead of
@@ -1181,24 +1208,25 @@ and delay cells, and the clk_reg root delay cells.
 ======================== ============ ============ ============
 Kind                     Placed       Routed       ECO revision
 ======================== ============ ============ ============
-logic                    14,410       14,449       14,370
+logic                    14,410       14,444       14,365
 flops                    10,052       10,052       10,052
-clock gates              44           50           50
-clock tree               0            4,864        4,864
+clock gates              44           112          112
+clock tree               0            2,884        2,884
 reset trees              328          328          328
-hold delay cells         0            4,542        4,542
-repair buffers           5,045        5,182        5,204
+hold delay cells         0            1,092        1,092
+repair buffers           5,045        5,188        5,216
 port buffers             1,271        1,271        1,271
-tie cells                1,801        1,801        1,801
+tie cells                1,801        1,802        1,802
 spares and their ties    129          129          129
-antenna diodes           0            2,247        2,247
-Total                    33,080       44,915       44,858
+antenna diodes           0            2,327        2,327
+Total                    33,080       39,629       39,578
 ======================== ============ ============ ============
 
-The placed figures are those of the placement of commit 0ead1ae, the routed
-ones those of the final database of commit e2cbf2e, before fill, and the
-ECO revision's those of its final database on the same base. The ECO's two
-new flops are spares, which stay counted with the spares.
+The figures are those of release 1.1, the ``make signoff`` build of commit
+270f901: its placement, its final database before fill, and the ECO
+revision's final database on the same base. The clock gates include the 68
+clones of the distribution (section 2.1). The ECO's two new flops are
+spares, which stay counted with the spares.
 The planned 31,000 cells compare with the logic, flops, clock gates and ties, about
 26,300 placed; the rest is added by placement, the trees and repair.
 

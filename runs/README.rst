@@ -83,6 +83,12 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-26 5f6cd4b  sign-off 22 +0.214     0.000      +0.045 fast  0          0         39,641   tenth_pass.rst
 2026-12-26 5f6cd4b  ECO 22      +0.009     0.000      +0.018 fast  0          0         39,589   tenth_pass.rst
 2026-12-26 5f6cd4b  ECO s-o. 22 +0.188     0.000      +0.045 fast  0          0         39,589   tenth_pass.rst
+2026-12-26 d04f915  repair (6)  +0.103     0.000      +0.009 fast  0          0         39,649   eleventh_pass.rst
+2026-12-26 d04f915  repair 2    +0.062     0.000      +0.019 fast  0          0         39,688   eleventh_pass.rst
+2026-12-26 251accd  repair (6)  +0.116     0.000      -0.008 fast  0          0         39,607   eleventh_pass.rst
+2026-12-26 251accd  repair 2    +0.075     0.000      -0.012 fast  0          0         39,628   eleventh_pass.rst
+2026-12-26 270f901  sign-off 23 +0.251     0.000      +0.065 fast  0          0         39,629   eleventh_pass.rst
+2026-12-26 270f901  ECO s-o. 23 +0.266     0.000      +0.065 fast  0          0         39,578   eleventh_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -204,6 +210,13 @@ started beside that run, with the ECO stage's own report and run
 signoff_eco_c11 on it. The recipe ran to its end in 2 h 22 min, with the
 same verdicts in its own ECO run.
 
+(23) Eleventh pass, the tree matched again on the extracted design: the
+repair rows are the stage's own reports on the route of 5f6cd4b, which the
+tree and route stages of d04f915 rebuild byte for byte (version B at
+d04f915, version C at 251accd). The sign-off rows are the base's and the
+ECO revision's runs in ``make signoff`` from a fresh clone of 270f901,
+both SIGNOFF PASS, on databases byte-identical to those of version C.
+
 History of the head's flow
 ==========================
 
@@ -241,6 +254,12 @@ e2cbf2e             the flow of b9e76a0 adopted                signed off at 49a
 50148a7 to 700a2dd  fifth attempt at the spread, leaf buffers  sign-off FAIL (note 20), merge 6c864af       ninth_pass.rst
                     and clock gates moved by their registers'  brought them into the history and kept the
                     arrival, repair cells named by round       flow files of 49af5f0
+e4d8ce3 to 5f6cd4b  flow faults of release 1.0's review, the   make signoff FAIL on one capacitance item    tenth_pass.rst
+                    built clock distribution (88c5bd7) and the (note 22)
+                    fanout split (5f6cd4b)
+d04f915 to 270f901  matching on the extracted design, clk_reg  release 1.1, both revisions SIGNOFF PASS     eleventh_pass.rst
+                    chain sized by the timer, slew step, fix   (note 23)
+                    stage's second round
 =================== ========================================== ============================================ ================
 
 Since e2cbf2e the head's flow is no longer that of the release. It meets the
@@ -265,3 +284,10 @@ the macro clock advance at one point each (ninth_pass.rst, sections 3 and
 second round as those of its first, which fails when both rounds add a macro
 clock trim or a tie cell. The builds of 49af5f0 added no such cell in their
 second round, and the fix is in 700a2dd only.
+
+Release 1.1 is commit 270f901. ``make signoff`` from a fresh clone of it
+with an empty build folder rebuilt both revisions, and both sign-off runs
+ended with SIGNOFF PASS; the release runs on its databases passed as well
+(eleventh_pass.rst, sections 4 and 5). Every clock target of the
+specification is met on it, and of the release's own targets only the
+2,400 clock cells are missed.

@@ -133,7 +133,7 @@ that database was not read further. The layout picture of the 04a7a39 base
 is runs/rmc_top_routed_04a7a39.png.
 
 3 Trials on the tree, judged at global route
-===========================================
+============================================
 
 Section 1 shows the late leaves at the south end of the east column gap
 hanging on tree nets that run the whole gap. Four changes to the tree stage

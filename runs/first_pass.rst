@@ -1,6 +1,6 @@
-=================================================
+==================================================
 First pass of rmc_top: synthesis to the clock tree
-=================================================
+==================================================
 
 1 Synthesis
 ===========

@@ -3,34 +3,34 @@ rmc_top,bench_burst_beats_per_cycle,1
 rmc_top,bench_cycles,18417
 rmc_top,bench_dram_write_efficiency_pct,91.6
 rmc_top,bench_ingress_rows_per_cycle,1
-rmc_top,cell_area_um2,992713
+rmc_top,cell_area_um2,992744
 rmc_top,core_area_um2,5.54965e+06
 rmc_top,die_area_um2,5.65436e+06
 rmc_top,excepted_endpoints,2785
 rmc_top,exceptions,14
-rmc_top,hold_slack_ns,0.04493
+rmc_top,hold_slack_ns,0.064524
 rmc_top,max_delays_ns,28.999
 rmc_top,period_ns,8.333
-rmc_top,power_mw,113.141
-rmc_top,setup_slack_ns,0.213564
+rmc_top,power_mw,113.21
+rmc_top,setup_slack_ns,0.250684
 rmc_top,synth_cells,24872
 rmc_top,timed_endpoints,43262
-rmc_top,wire_length_um,4.72171e+06
+rmc_top,wire_length_um,4.72067e+06
 rmc_top_eco,bench_burst_beats_per_cycle,1
 rmc_top_eco,bench_cycles,18417
 rmc_top_eco,bench_dram_write_efficiency_pct,91.6
 rmc_top_eco,bench_ingress_rows_per_cycle,1
-rmc_top_eco,cell_area_um2,992682
+rmc_top_eco,cell_area_um2,992714
 rmc_top_eco,core_area_um2,5.54965e+06
 rmc_top_eco,die_area_um2,5.65436e+06
-rmc_top_eco,eco_cells_touched,360
+rmc_top_eco,eco_cells_touched,361
 rmc_top_eco,excepted_endpoints,2785
 rmc_top_eco,exceptions,14
-rmc_top_eco,hold_slack_ns,0.045403
+rmc_top_eco,hold_slack_ns,0.064522
 rmc_top_eco,max_delays_ns,28.999
 rmc_top_eco,period_ns,8.333
-rmc_top_eco,power_mw,113.21
-rmc_top_eco,setup_slack_ns,0.187806
+rmc_top_eco,power_mw,113.279
+rmc_top_eco,setup_slack_ns,0.266463
 rmc_top_eco,synth_cells,25020
 rmc_top_eco,timed_endpoints,43272
-rmc_top_eco,wire_length_um,4.74304e+06
+rmc_top_eco,wire_length_um,4.74198e+06

@@ -80,14 +80,14 @@ estimated clk_core register arrival range at the slow corner fell from 3.22
 to 4.44 ns to 3.44 to 4.28 ns. Two variants were measured on the same
 placement and rejected:
 
-========================================= ============================ ===========
-Variant                                   Register arrival, slow (ns)  Spread (ns)
-========================================= ============================ ===========
-builder defaults of the second pass       3.216 to 4.435               1.219
-obstruction-aware, 40 um, 100 um, M3-M5   3.438 to 4.283 (M4-M5 est.) 0.845
-same, -no_insertion_delay                 2.454 to 5.091               2.637
-same, repair_clock_nets 250 um            2.678 to 7.045               4.367
-========================================= ============================ ===========
+========================================= ============================= ===========
+Variant                                   Register arrival, slow (ns)   Spread (ns)
+========================================= ============================= ===========
+builder defaults of the second pass       3.216 to 4.435                1.219
+obstruction-aware, 40 um, 100 um, M3-M5   3.438 to 4.283 (M4-M5 est.)   0.845
+same, -no_insertion_delay                 2.454 to 5.091                2.637
+same, repair_clock_nets 250 um            2.678 to 7.045                4.367
+========================================= ============================= ===========
 
 On the rebuilt design the spread was 0.926 ns at the tree stage and 1.584 ns
 on extracted wires (final report of the routed database before repair). The

@@ -10,46 +10,51 @@ descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 Its ECO revision, grafted on the routed base, issues a short DRAM burst at an
 end-of-segment marker.
 
-![rmc_top after routing, make signoff build of commit 5f6cd4b (not signed off)](runs/rmc_top_routed.png)
+![rmc_top after routing, release 1.1: make signoff build of commit 270f901](runs/rmc_top_routed.png)
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). Base figures come from the final database
-that `make signoff` built from a fresh clone of commit 49af5f0, and ECO
-figures from the ECO revision that it grafted on it. Those databases are
-byte-identical to the ones built stage by stage at b9e76a0 and e2cbf2e
-(runs/eighth_pass.rst, section 4; runs/ninth_pass.rst, section 2).
+[runs/README.rst](runs/README.rst). The figures are those of release 1.1:
+base figures come from the final database that `make signoff` built from a
+fresh clone of commit 270f901, and ECO figures from the ECO revision that it
+grafted on it (runs/eleventh_pass.rst, sections 4 and 5). Sign-off figures
+are from the release runs signoff_release11 and signoff_eco_release11 on
+those databases.
 
 | Target | Limit | Base revision | ECO revision | Commit, run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks; 31 with the recorded figures compared | 49af5f0, `make signoff` from a fresh clone; signoff_eco_49af5f0 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | 270f901, `signoff run --release` on the `make signoff` build (the ECO revision on byte-identical databases, runs/eleventh_pass.rst section 5) |
 | Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
 | Sustained write efficiency | >= 85% | 91.6% | 91.6% | as above, bench run `workload` |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | as above |
 | Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | 33fcd35, `make model` |
-| Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 44,915 routed without fill | 25,020 synthesized; 44,858 routed without fill | sign-off runs; by kind in doc/spec.rst, section 6 |
-| ECO cells added plus moved | <= 400 | n/a | 359 in the sign-off count (stage report: 304 added, 55 moved, 361 removed) | sign-off runs; runs/eighth_pass.rst |
-| Equivalence | pass | pass | pass, against the resynthesized patched RTL | sign-off runs |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.104 ns slow) | pass (setup +0.104 ns slow) | sign-off runs |
-| Hold, every mode and corner | >= 0 | pass (+0.036 ns fast) | pass (+0.036 ns fast) | sign-off runs |
-| Port budgets | limits file | pass | pass | sign-off runs |
-| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.327 / 0.951 ns | 0.328 / 0.966 ns | sign-off runs |
-| Clock-pin slew at typical | <= 150 ps | 90.0 ps | 90.0 ps | sign-off runs |
-| Slew, capacitance, fanout | Liberty and SDC | pass | pass | sign-off runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 1.442 ns routed (open) | 1.457 ns (sign-off); clock tree frozen | 49af5f0, `make checks` in `make signoff`; runs/ninth_pass.rst |
-| Macro clock advance, slow / fast | 0.4 to 0.6 ns slow, every macro | 0.439 to 0.589 ns (mean 0.499) / 0.222 ns mean | clock tree frozen | 49af5f0, `make checks` in `make signoff` |
-| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | 0.086 ns ahead routed, 3.931 against 4.017 ns (open) | clock tree frozen | 49af5f0, `make checks` in `make signoff` |
-| Stop path, pick path, slow corner | >= 0 | stop +5.350 and +2.288 ns, pick +0.450 ns | stop +5.350 and +2.288 ns, pick +0.385 ns | `scripts/target_report.tcl` on each final database |
-| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 58.6% routed | 58.6% routed | 0ead1ae placement, `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | b9e76a0 routing stage; each repair, fix and ECO round |
-| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | sign-off runs |
-| DRC (kit deck, main rules) | clean | pass | pass | sign-off runs |
-| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.26% VDD | 0.26% VDD | sign-off runs |
-| Power (workload) | figure | 144.4 mW | 144.5 mW | sign-off runs |
+| Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 39,629 routed without fill | 25,020 synthesized; 39,578 routed without fill | release runs; by kind in doc/spec.rst, section 6 |
+| ECO cells added plus moved | <= 400 | n/a | 361 in the sign-off count (stage report: 310 added, 51 moved, 361 removed) | release runs; runs/eleventh_pass.rst |
+| Equivalence | pass | pass | pass, against the resynthesized patched RTL | release runs |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.251 ns slow) | pass (setup +0.266 ns slow) | release runs |
+| Hold, every mode and corner | >= 0 | pass (+0.065 ns fast) | pass (+0.065 ns fast) | release runs |
+| Port budgets | limits file | pass | pass | release runs |
+| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.174 / 0.091 ns | 0.172 / 0.089 ns | release runs |
+| Clock-pin slew at typical | <= 150 ps | 78.6 ps | 78.6 ps | release runs |
+| Slew, capacitance, fanout | Liberty and SDC | pass | pass | release runs |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 270f901, `make clocks` in `make signoff` |
+| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.179 ns | clock tree frozen | as above |
+| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.441 to 0.572 ns | clock tree frozen | as above |
+| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | as above |
+| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 127 / 50 ps | clock tree frozen | as above |
+| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,884 (open, signoff/pending) | 2,884 | `scripts/target_report.tcl` on each final database |
+| Hold delay cells | 2,300 (release 1.1) | 1,092 | +0.065CELLS | as above |
+| Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | as above |
+| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | `scripts/target_report.tcl` |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 270f901 routing stage; each repair, fix and ECO round |
+| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | release runs |
+| DRC (kit deck, main rules) | clean | pass | pass | release runs |
+| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.14% VDD, 0.17% VSS | 0.14% VDD, 0.17% VSS | release runs |
+| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 113.2 mW / 19.2 mW | 113.3 mW / 19.2 mW | release runs |
 | Scan shift, 16 chains | pass | pass, longest chain 659 | pass, chain 4 at 658 | `scripts/scan_shift.py` on each final netlist |
-| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | `make checks`; `scripts/four_state.py` on the ECO netlist |
+| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
 | Floorplan and scan targets | 8 checks | 8 pass | n/a | CI, `scripts/check_floorplan.py` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | written | `make views`, `make eco-views` on the databases above |
 
@@ -61,47 +66,25 @@ they left open.
 | Release | Commit | Signed off | Open at release | Run |
 |---|---|---|---|---|
 | 1.0 (tag `1.0`) | 648b782 | base and ECO revision, SIGNOFF PASS with 29 and 30 checks, and the release runs, SIGNOFF PASS with 30 and 31 checks | the clock spread and macro clock advance targets of the specification, which are the project's own and not locked limits (runs/release.rst, section 3), and one surviving mutant in each of the two samples (29 of 30 and 19 of 20, above the locked floors) | `make signoff` of 648b782 from a fresh clone (figures as signoff_final6 and signoff_eco2), then `signoff run --release` on its databases ([runs/release.rst](runs/release.rst)) |
+| 1.1 (tag `1.1`) | 270f901 | base and ECO revision, SIGNOFF PASS in `make signoff` with 28 and 29 checks (lock and record not applicable in the clone), and the release runs, SIGNOFF PASS with 30 and 31 checks; every clock target of the specification met | the release target of 2,400 clock cells (2,884, signoff/pending), and one surviving mutant in each of the two samples | `make signoff` of 270f901 from a fresh clone, then `signoff run --release` on its databases ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) |
 
-The tag is a reference of the repository and not part of any commit, so a
-clone of main made without tags does not list it. This table is the record of
-the release.
+The tags are references of the repository and not part of any commit, so a
+clone of main made without tags does not list them. This table is the record
+of the releases.
 
 ## Status
 
-Commit 49af5f0 is signed off but is not a release and has no tag. From a
-fresh clone of it, `make signoff` ended with SIGNOFF PASS on the base (29
-checks) and on the ECO revision (30 checks), and the project's own checks
-passed ([runs/ninth_pass.rst](runs/ninth_pass.rst), section 2). The target
-table above gives its figures.
-
-The head's flow replaces the tree builder's single tree by a clock
-distribution built by script: a matched tree from the clk_core pin to 16
-taps at the centres of the register regions, gates cloned by tap, the
-builder below each tap, and delay cells that match the taps and groups on
-global-route parasitics (doc/spec.rst, sections 2.1 and 5.8;
-[runs/tenth_pass.rst](runs/tenth_pass.rst)). It is not signed off yet. Its
-first build (commit 04deaee, run signoff_b13a) failed only the fanout of 44
-clock nets, which commit 5f6cd4b mends in the tree stage. `make signoff`
-from a clean clone of 5f6cd4b then ran to its end in 2 h 22 min: both
-revisions' sign-off runs failed only one capacitance item (one buffer at
-303.7 fF of 300, listed in signoff/pending), the clock report missed three
-clock targets, scan shift and four-state passed on both, and the target
-report on the base (runs/tenth_pass.rst, section 5). The figures of both builds against those of 49af5f0 are listed
-below.
-
-| Figure (slow corner) | 49af5f0 | Build of 04deaee | `make signoff` build of 5f6cd4b | Release 1.1 target |
-|---|---|---|---|---|
-| clk_core register arrival spread | 1.442 ns | 0.487 ns | 0.639 ns | 0.4 ns |
-| clk_core mean insertion delay | 4.017 ns | 2.159 ns | 2.133 ns | 2.5 ns |
-| Clock cells | 4,864 | 2,794 | 2,884 | 2,400 |
-| Hold delay cells | 4,542 | 1,120 | 1,095 | 2,300 |
-| Clock network power, workload | 48.7 mW | 18.7 mW | 19.1 mW | 40 mW |
-| Power, workload | 144.4 mW | 112.9 mW | 113.1 mW | below 144.4 mW |
-| clk_reg mean from clk_core's | -0.086 ns | +0.161 ns | +0.152 ns | within 0.03 ns |
-| SRAM clock advance | 0.439 to 0.589 ns | 0.432 to 0.547 ns | 0.438 to 0.555 ns | 0.4 to 0.6 ns |
-| Clock-pin slew, slow / typical | 138 / 90 ps | 162 / 102 ps | 178 / 114 ps | 150 ps |
-| Cells, fill and decap excluded | 44,915 | 39,597 | 39,641 | |
-| Base sign-off | PASS | FAIL, fanout | FAIL, one capacitance item | PASS |
+Release 1.1 is the head's design. It replaces the tree builder's single
+clock tree by a distribution built by script: a matched tree from the
+clk_core pin to 16 taps at the centres of the register regions, gates
+cloned by tap, the builder below each tap, delay cells that match the taps
+and groups on global-route parasitics, and a second matching of the taps
+and groups on the extracted design in the repair stage (doc/spec.rst,
+sections 2.1 and 5.8; [runs/tenth_pass.rst](runs/tenth_pass.rst) and
+[runs/eleventh_pass.rst](runs/eleventh_pass.rst)). Against the signed-off
+flow of 49af5f0 it takes the register arrival spread from 1.442 to
+0.311 ns, the mean insertion delay from 4.017 to 2.179 ns, the hold delay
+cells from 4,542 to 1,092 and the workload power from 144.4 to 113.2 mW.
 
 The RTL and the die outline are frozen at commit 0886ad5 (doc/spec.rst,
 section 3.6). An RTL change since then needs a reason from a report, a review
@@ -112,22 +95,13 @@ reference model, constraints by mode, the flow from synthesis to GDS with
 repair and last-miss stages on the routed database, the ECO revision's
 patches, graft and views, the integration notes (doc/integration.rst), the own
 scan shift, four-state, target and clock reports, and CI. The history of the
-head's flow since release 1.0 is kept in [runs/README.rst](runs/README.rst).
+flow is kept in [runs/README.rst](runs/README.rst).
 
-The following items are open. The first five stand with their figures and
-causes in [signoff/pending](signoff/pending).
+The following items are open. The first stands with its figure and cause
+in [signoff/pending](signoff/pending).
 
-- the clk_core register arrival spread of the specification
-- the clk_reg mean arrival of the specification
-- the specification's clock-pin slew at the slow corner (the sign-off's
-  typical corner passes)
-- the release target of 2,400 clock cells
-- the capacitance of one buffer (303.7 fF of 300) in the sign-off runs of
-  the head's flow
-- a `make signoff` of the head's flow from a clean clone that passes, and
-  with it release 1.1 and the renewal of doc/integration.rst, whose figures
-  are those of release 1.0's flow (run signoff_final6); runs/signoff.csv
-  holds the figures of the make signoff build of 5f6cd4b
+- the release target of 2,400 clock cells (2,884), which the tree
+  builder's clustering in powers of two limits
 - mutants 4 and 98 survive (runs/third_pass.rst, section 7)
 
 ## Tools
