@@ -78,7 +78,7 @@ proc with_dont_touch {value nets command} {
       lappend changed $net
     }
   }
-  set status [catch {uplevel 1 $command} result options]
+  catch {uplevel 1 $command} result options
   foreach net $changed {
     $net setDoNotTouch [expr {!$value}]
   }

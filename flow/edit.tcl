@@ -296,8 +296,8 @@ proc router_violations {} {
 }
 
 # Detailed route, then up to five rounds of antenna diodes, each routed
-# again. The dont_touch reset trees take diodes too. Returns the rounds, the antenna nets left and the router's
-# violations.
+# again. The dont_touch reset trees take diodes too. Returns the rounds,
+# the antenna nets left and the router's violations.
 proc route_with_antennas {} {
   route_detail
   set rounds 0

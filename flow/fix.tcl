@@ -266,7 +266,8 @@ foreach round {1 2} {
   read_corners $spef_stem
   set extracted 1
   set capacitance_now [capacitance_misses]
-  if {[llength $capacitance_now] == 0 && [dict size [hold_misses 0.0]] == 0} break
+  set hold_now [hold_misses 0.0]
+  if {[llength $capacitance_now] == 0 && [dict size $hold_now] == 0} break
 }
 
 if {$route_violations == 0 && $moved == 0} {
@@ -280,7 +281,7 @@ if {$route_violations == 0 && $moved == 0} {
 # A failed round leaves no extraction, and its figures after are not
 # measured.
 if {$extracted} {
-  set hold_after [hold_misses 0.0]
+  set hold_after $hold_now
   set capacitance_after $capacitance_now
 } else {
   set hold_after {}

@@ -31,6 +31,34 @@ start_incremental_route
 # Locked cells can still be resized, and the legalizer leaves them in place.
 set locked [lock_placed]
 
+# A buffer or delay cell taken out, its loads moved onto its input net
+proc take_out {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# A clock cell put in ahead of a pin, at a given point
+proc put_ahead {iterm master cell_name net_name x y} {
+  set feed [$iterm getNet]
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $cell_name]
+  set net [odb::dbNet_create $::block $net_name]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm X] connect $net
+  $iterm connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
 # ----------------------------------------------------------------------------
 # Clock-pin slew
 # ----------------------------------------------------------------------------
@@ -48,10 +76,10 @@ foreach pin [concat [register_clock_pins clk_core] [register_clock_pins clk_reg]
     lappend slew_drivers [$driver getInst]
   }
 }
+set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 set slew_resized 0
 foreach inst $slew_drivers {
   set master [[$inst getMaster] getName]
-  set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
   if {![dict exists $larger $master]} continue
   replace_cell [$inst getName] [dict get $larger $master]
   incr slew_resized
@@ -427,17 +455,7 @@ foreach inst [$block getInsts] {
 
 foreach {name choice} $swaps {
   if {$choice eq "none"} {
-    set cell [$block findInst $name]
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
+    take_out [$block findInst $name]
   } else {
     replace_cell $name $choice
   }
@@ -446,17 +464,9 @@ foreach {name choice} $swaps {
 # The stage runs twice, so the names of its new cells and nets carry the
 # stage, and a second round's cell never takes a first round's name.
 foreach {buffer choice} $trims {
-  set feed [[$buffer findITerm A] getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] "macro_clock_trim_${stage}_$macro_trims"]
-  set net [odb::dbNet_create $block "macro_clock_trim_net_${stage}_$macro_trims"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] disconnect
-  [$cell findITerm A] connect $feed
-  [$cell findITerm X] connect $net
-  [$buffer findITerm A] connect $net
   lassign [$buffer getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
+  put_ahead [$buffer findITerm A] $choice \
+    "macro_clock_trim_${stage}_$macro_trims" "macro_clock_trim_net_${stage}_$macro_trims" $x $y
   incr macro_trims
 }
 
@@ -465,29 +475,11 @@ set trims_removed 0
 set trims_added 0
 foreach {input kind cell master change} $match_steps {
   if {$kind eq "remove"} {
-    set feed [[$cell findITerm A] getNet]
-    set output [[$cell findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $feed
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
+    take_out $cell
     incr trims_removed
   } elseif {$kind eq "add"} {
-    set feed [$input getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_trim_${stage}_$trims_added"]
-    set net [odb::dbNet_create $block "clock_trim_${stage}_${trims_added}_net"]
-    $net setSigType CLOCK
-    $input disconnect
-    [$cell findITerm A] connect $feed
-    [$cell findITerm X] connect $net
-    $input connect $net
     lassign [$input getAvgXY] found x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    put_ahead $input $master "clock_trim_${stage}_$trims_added" "clock_trim_${stage}_${trims_added}_net" $x $y
     incr trims_added
   }
 }
@@ -495,17 +487,8 @@ foreach {input kind cell master change} $match_steps {
 # the register clock's removal or head cell, among the other net edits
 if {$reg_removal ne ""} {
   lassign $reg_removal cell delay
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
   puts [format "repair: clk_reg root cell %s (%s, %.3f ns) taken out" [$cell getName] [[$cell getMaster] getName] $delay]
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
+  take_out $cell
   incr reg_trims
 }
 if {$reg_insert} {
