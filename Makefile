@@ -7,17 +7,36 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 DESIGN    := rmc_top
-BUILD_DIR := build/$(DESIGN)
 FLOW_DIR  := flow
-SDC       := $(FLOW_DIR)/sdc/rmc_top.sdc
-CONFIG    := signoff/$(DESIGN).toml
 THREADS   ?= 4
+
+# speed grade: 120 (rmc_top) or 133 (rmc_top_133, built from the same
+# scripts with its own periods and folder)
+GRADE ?= 120
+
+ifeq ($(GRADE),133)
+NAME           := rmc_top_133
+SDC            := $(FLOW_DIR)/sdc/rmc_top_133.sdc
+FUNC_SDC       := $(FLOW_DIR)/sdc/func_133.sdc
+SHIFT_SDC      := $(FLOW_DIR)/sdc/shift_133.sdc
+CORE_PERIOD_NS := 7.5
+else ifeq ($(GRADE),120)
+NAME           := rmc_top
+SDC            := $(FLOW_DIR)/sdc/rmc_top.sdc
+FUNC_SDC       := $(FLOW_DIR)/sdc/func.sdc
+SHIFT_SDC      := $(FLOW_DIR)/sdc/shift.sdc
+CORE_PERIOD_NS := 8.333
+else
+$(error GRADE is 120 or 133)
+endif
+
+BUILD_DIR := build/$(NAME)
+CONFIG    := signoff/$(NAME).toml
 
 # RTL sources, in the order that design.json lists them
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # synthesis settings
-CORE_PERIOD_NS ?= 8.333
 CLOCK_GATE_MIN ?= 0
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
@@ -146,20 +165,20 @@ views: finish
 
 views-stage:
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_slow.lib,\
-	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow \
+	  $(FLOW_DIR)/views.tcl $(FUNC_SDC) $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(STAGE_ENV) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_typ.lib,\
-	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=typ \
+	  $(FLOW_DIR)/views.tcl $(FUNC_SDC) $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(STAGE_ENV) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=typ \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
-	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/func.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast \
+	  $(FLOW_DIR)/views.tcl $(FUNC_SDC) $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(STAGE_ENV) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
 	$(call stage,$(VIEWS_DIR)/$(DESIGN)_shift.sdc,\
-	  $(FLOW_DIR)/views.tcl $(FLOW_DIR)/sdc/shift.sdc $(SDC) $(BUILD_DIR)/8_final.odb,\
-	  $(STAGE_ENV) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=shift \
+	  $(FLOW_DIR)/views.tcl $(SHIFT_SDC) $(SDC) $(BUILD_DIR)/8_final.odb,\
+	  $(STAGE_ENV) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) INPUT=$(BUILD_DIR)/8_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=shift \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl)
 
 # layout and the macro channels' global-route congestion, for the documents
@@ -208,11 +227,11 @@ four-state-stage:
 	python3 scripts/four_state.py $(FINAL).v
 
 targets: finish
-	INPUT=$(FINAL).odb SPEF=$(FINAL).CORNER.spef openroad -exit -no_init -threads $(THREADS) \
+	SDC=$(SDC) INPUT=$(FINAL).odb SPEF=$(FINAL).CORNER.spef openroad -exit -no_init -threads $(THREADS) \
 	  scripts/target_report.tcl | tee $(REPORTS)/targets.rpt
 
 clocks: finish
-	INPUT=$(FINAL).odb SPEF=$(FINAL).CORNER.spef openroad -exit -no_init -threads $(THREADS) \
+	SDC=$(SDC) INPUT=$(FINAL).odb SPEF=$(FINAL).CORNER.spef openroad -exit -no_init -threads $(THREADS) \
 	  scripts/clock_report.tcl | tee $(REPORTS)/final_clocks.rpt
 
 checks: scan-shift four-state targets clocks
@@ -313,7 +332,7 @@ eco-checks-stage: scan-shift-stage four-state-stage
 # Checks and sign-off
 # ============================================================================
 
-.PHONY: model bench ci-flow ci signoff clean
+.PHONY: model bench ci-flow ci-grade ci-place-check ci signoff signoff-stage clean
 
 model:
 	$(MAKE) -C formal
@@ -334,28 +353,86 @@ ci-flow: place-netlist
 	python3 scripts/four_state.py $(BUILD_DIR)/5_place.v
 	$(MAKE) cases
 
-ci: bench ci-flow
+# The 133 MHz grade in CI: its design entry and lock, and its own placement
+# held to the same floorplan checks and early sign-off.
+ci-grade:
+	signoff run signoff/rmc_top_133.toml --only lock,design --out build/signoff_design_133
+	$(MAKE) GRADE=133 place
+	ODB=build/rmc_top_133/5_place.odb FLOW_DIR=$(FLOW_DIR) \
+	  openroad -python -exit -no_init scripts/check_floorplan.py
+	$(MAKE) GRADE=133 ci-place-check
+
+ci-place-check:
+	$(STAGE_ENV) INPUT=$(BUILD_DIR)/5_place.odb \
+	  $(OPENROAD) $(FLOW_DIR)/check_place.tcl
+	signoff run $(CONFIG) --early $(BUILD_DIR)/5_place.odb
+
+ci: bench ci-flow ci-grade
 
 # Every stage whose script exists, then the whole sign-off run.
 FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fix finish,\
                  $(if $(wildcard $(FLOW_DIR)/$(name).tcl),$(name)))
 
 # The own checks run even when the command fails, and either failing
-# fails the target. Both sign-off runs add their figures to
+# fails the target. Every sign-off run adds its figures to
 # runs/signoff.csv. The ECO revision follows the base: its graft on the
 # base's routed database, its sign-off, its scan shift and four-state
-# simulations. Both revisions' views are written at the end.
-signoff:
-	$(MAKE) $(lastword $(FLOW_STAGES))
+# simulations. The views are written at the end.
+signoff-stage:
 	status=0; \
-	signoff run $(CONFIG) --record || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) eco-finish || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --record --out build/signoff/$(DESIGN)_eco || status=1; \
-	$(MAKE) -k eco-checks-stage || status=1; \
-	$(MAKE) eco-views || status=1; \
+	if [[ $(GRADE) == 120 ]]; then \
+	  $(MAKE) eco-finish || status=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out build/signoff/$(DESIGN)_eco || status=1; \
+	  $(MAKE) -k eco-checks-stage || status=1; \
+	  $(MAKE) eco-views || status=1; \
+	else \
+	  $(MAKE) grade-compare || status=1; \
+	fi; \
 	exit $$status
+
+# Both grades are built side by side, with the threads shared out, and
+# their sign-off runs and checks then run side by side as well.
+SIDE_THREADS ?= 4
+SIDE_ROUTE_THREADS ?= 7
+
+signoff:
+	status=0; \
+	$(MAKE) GRADE=120 THREADS=$(SIDE_THREADS) ROUTE_THREADS=$(SIDE_ROUTE_THREADS) $(lastword $(FLOW_STAGES)) & base=$$!; \
+	$(MAKE) GRADE=133 THREADS=$(SIDE_THREADS) ROUTE_THREADS=$(SIDE_ROUTE_THREADS) $(lastword $(FLOW_STAGES)) & grade=$$!; \
+	wait $$base || status=1; \
+	wait $$grade || status=1; \
+	[[ $$status == 0 ]] || exit 1; \
+	$(MAKE) GRADE=120 THREADS=$(SIDE_ROUTE_THREADS) signoff-stage & base=$$!; \
+	$(MAKE) GRADE=133 THREADS=$(SIDE_ROUTE_THREADS) signoff-stage & grade=$$!; \
+	wait $$base || status=1; \
+	wait $$grade || status=1; \
+	exit $$status
+
+# ============================================================================
+# 133 MHz grade against rmc_top
+# ============================================================================
+
+# The grade keeps rmc_top's floorplan, power grid and RTL. Its floorplan and
+# power-grid databases equal rmc_top's, the feed points that the chip's rails
+# find on the TopMetal1 straps of both final databases are the same, and the
+# RTL is that of release 1.1 (commit 270f901), which needs no equivalence
+# proof. Pins, pin order and outline are held by the sign-off's [frozen].
+RELEASE_11 := 270f901
+GRADE_COMPARE := build/rmc_top_133/reports
+
+.PHONY: grade-compare
+
+grade-compare:
+	cmp build/rmc_top/2_floorplan.odb build/rmc_top_133/2_floorplan.odb
+	cmp build/rmc_top/4_pdn.odb build/rmc_top_133/4_pdn.odb
+	ODB=build/rmc_top/8_final.odb openroad -python -exit -no_init scripts/feed_points.py > $(GRADE_COMPARE)/feed_points_rmc_top.txt
+	ODB=build/rmc_top_133/8_final.odb openroad -python -exit -no_init scripts/feed_points.py > $(GRADE_COMPARE)/feed_points_rmc_top_133.txt
+	diff $(GRADE_COMPARE)/feed_points_rmc_top.txt $(GRADE_COMPARE)/feed_points_rmc_top_133.txt
+	git diff --exit-code --stat $(RELEASE_11) -- $(RTL)
+	@echo "grade-compare: floorplan, grid, feed points and RTL equal to rmc_top's"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -22,7 +22,7 @@ if {$corner eq "shift"} {
     read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   }
   set ::clock_tree_built 1
-  read_sdc [file join [file dirname $::env(SDC)] shift.sdc]
+  read_sdc $::env(SHIFT_SDC)
   write_sdc -no_timestamp $views_dir/${design}_shift.sdc
   exit
 }
@@ -62,7 +62,7 @@ proc set_driving_cell {args} {
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
 }
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(SDC)] func.sdc]
+read_sdc $::env(FUNC_SDC)
 read_spef $final.$spef_suffix
 
 # ----------------------------------------------------------------------------

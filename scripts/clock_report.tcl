@@ -387,7 +387,11 @@ if {[info exists ::env(INPUT)] && [[ord::get_db] getChip] eq "NULL"} {
     set ::env(FLOW_DIR) [file join [file dirname $script_dir] flow]
     source $::env(FLOW_DIR)/common.tcl
     set ::clock_tree_built 1
-    read_sdc [file join [file dirname $script_dir] flow sdc rmc_top.sdc]
+    if {[info exists ::env(SDC)]} {
+      read_sdc $::env(SDC)
+    } else {
+      read_sdc [file join [file dirname $script_dir] flow sdc rmc_top.sdc]
+    }
     if {[info exists ::env(SPEF)]} {
       foreach corner {slow fast} {
         read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]

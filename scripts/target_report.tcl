@@ -178,7 +178,11 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
 
 set ::sdc_mode func
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-read_sdc [file join [file dirname $script_dir] flow sdc rmc_top.sdc]
+if {[info exists ::env(SDC)]} {
+  read_sdc $::env(SDC)
+} else {
+  read_sdc [file join [file dirname $script_dir] flow sdc rmc_top.sdc]
+}
 if {[info exists ::env(EXTRA_SDC)]} {
   read_sdc $::env(EXTRA_SDC)
 }

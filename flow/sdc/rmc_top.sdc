@@ -5,7 +5,8 @@
 
 # func.sdc and shift.sdc name the sign-off mode. The flow reads this file
 # alone and gets the functional clocks with scan_en left free, so that the
-# shift paths get hold repair too.
+# shift paths get hold repair too. The 133 MHz grade sets ::core_period_ns
+# first (rmc_top_133.sdc), and nothing else differs between the grades.
 if {[info exists ::sdc_mode]} {
   set mode $::sdc_mode
 } else {
@@ -23,6 +24,9 @@ if {$mode eq "shift"} {
   set reg_period  40.0
 } else {
   set core_period 8.333
+  if {[info exists ::core_period_ns]} {
+    set core_period $::core_period_ns
+  }
   set reg_period  [expr {2 * $core_period}]
 }
 
