@@ -240,6 +240,7 @@ cases: place-netlist
 	tests/cases/scan_shift_bad.sh $(BUILD_DIR)/5_place.v
 	tests/cases/four_state_reset_tied.sh $(BUILD_DIR)/5_place.v
 	THREADS=$(THREADS) tests/cases/clock_report_tight.sh $(BUILD_DIR)/5_place.odb
+	tests/cases/feed_points_strap_removed.sh $(BUILD_DIR)/5_place.odb
 	status=0; \
 	INPUT=$(BUILD_DIR)/5_place.odb EXTRA_SDC=tests/cases/target_report_tight.sdc \
 	  openroad -exit -no_init -threads $(THREADS) scripts/target_report.tcl || status=$$?; \

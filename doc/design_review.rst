@@ -12,9 +12,11 @@ same way against the requirements and the change alone, and added R3-1 to
 R3-5. The clock distribution of release 1.1 (2.1 and 5.8) was reviewed in the
 same way before its first build, and added R4-1 to R4-9. Its matching on the
 extracted design in the repair stage (2.1) was reviewed in the same way
-against the requirements and the change, and added R5-1 to R5-5. The table
-below gives
-each failing case, its severity, the fix now in the design or the reason for
+against the requirements and the change, and added R5-1 to R5-5. The plan of
+the 133 MHz grade (section 8) was reviewed in the same way before its routed
+build, by one reviewer with the requirements and the plan alone, and added
+R6-1 to R6-6, while SG-1 to SG-5 are the review of its requirements. The
+table below gives each failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification.
 
@@ -192,6 +194,46 @@ R5-4   clk_reg and the SRAM advance are set       low      Changes are timed, so
 R5-5   A failed round of the fix stage leaves     low      The report says that the last round was not    fix stage report
        its figures after on stale parasitics,              extracted, and lists as left only the pins
        and lists pins that round two mended.               that still miss.
+R6-1   The scheduler pick, +0.616 ns at 8.333 ns, high     The pick is a class of its own (8.2, 8.3).     signoff timing on the grade's final database,
+       is -0.217 ns at 7.5 ns, but the plan had            The sign-off extraction gives -0.042 ns at     scripts/target_report.tcl (pick margin) on it
+       no class for it.                                    7.5 ns on the same path, the project's target
+                                                           report -0.217 ns, and both are listed.
+                                                           Repair at 7.5 ns first, then duplicated flag
+                                                           registers as a grade-only patch.
+R6-2   The plan said that synthesis maps at       medium   ABC's delay mapping gives the same netlist at  cmp of the two grades' 1_synth.v,
+       7.5 ns and also that its netlist is the             either period (cmp), and the die and core are  2_floorplan.odb and 4_pdn.odb, recorded in
+       same, and a die sized from cell area would          the frozen values of 3.6, so the floorplan     runs/twelfth_pass.rst
+       leave the locked outline.                           cannot move.
+R6-3   Only pins, pin order and outline are held  medium   ``make signoff`` compares the feed points of   make signoff (feed points of both final
+       to rmc_top, so a change of the straps or            both final databases, and cmp shows the        databases), cmp of 4_pdn.odb
+       the macros would go unseen.                         power-grid databases equal.
+R6-4   The fallback of the gearbox's own class    medium   Each class has a next step on its own          placement, global route and routed records of
+       moved the write staging FIFO, which holds           endpoints (8.3): a group for the held-beat     the grade in runs/twelfth_pass.rst
+       neither end of its paths, and moving the            registers and their gates, and gate clones
+       read staging enable logic kept the 800 um           of the read staging FIFO toward the DFI edge.
+       to the gates.
+R6-5   An RTL fix for the grade alone would       medium   A grade-only RTL change is a patch that        equivalence proof in make signoff where a patch
+       change rmc_top's netlist and its handed-            ``make GRADE=133`` applies to a copy, proved   exists, cmp of rmc_top's databases with release
+       over GDS and ECO count.                             sequentially equivalent to release 1.1.        1.1's
+R6-6   The grade draws 11% more current on a      low      Release 1.1 has 0.14% and 0.17% of drop, so    signoff ir on the grade's final database
+       frozen grid, with no drop figure.                   the grade's figure is about 0.2% of the 3%
+                                                           limit.
+SG-1   A fix in the shared RTL or scripts for     high     A change that only the grade needs sits        cmp of the head's rmc_top databases with those
+       the grade changes rmc_top's netlist,                behind ``GRADE=133``, and rmc_top's            of the release 1.1 build, recorded in
+       placement and tree, so its handed-over              databases stay byte-identical to release       runs/twelfth_pass.rst
+       database no longer rebuilds.                        1.1's.
+SG-2   A grade target that three versions miss    medium   The grade may end SIGNOFF OPEN with only its   release runs of rmc_top, rmc_top_eco and
+       could never reach the release's PASS.               listed misses, and the README says that it is  rmc_top_133
+                                                           not signed off. rmc_top and its ECO revision
+                                                           must pass.
+SG-3   The cells setting of 62,000 reads as a     low      The setting is the planned size as for         signoff size on the grade (24,872 cells
+       ceiling of twice the estimate.                      rmc_top, and the limits file says so.          synthesized)
+SG-4   One register added on a port-to-port path  medium   The grade's RTL is that of release 1.1, file   make signoff (the grade's RTL against release
+       passes the locked bench, which has a                for file. A grade-only RTL change would be a   1.1's), the equivalence proof where a patch
+       valid/ready host and a random PHY latency.          patch proved sequentially equivalent (R6-5).   exists
+SG-5   At 7.5 ns the reset tRFC of 20 cycles is   medium   The reset values stay. After any register      interface specification 2.2 and 4.1.1,
+       150 ns against 160 ns, so a joint reset             reset, rst_core_n is held low until            integration notes section 10
+       starts PREA and eight REFs too close.               DRAM_TIMING0/1 hold the DDR3-1066 values.
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary

@@ -17,6 +17,11 @@ The ports, registers and their behaviour are specified in the Ipiales-RMC
 interface specification. These notes state what the chip must provide at the
 block's boundary and what it can rely on.
 
+The block is built in two speed grades from the same RTL, with the same
+outline, pins and macros. ``rmc_top`` runs clk_core at 8.333 ns (120 MHz) and
+``rmc_top_133`` at 7.5 ns (133 MHz). Sections 2 to 9 give the figures of
+``rmc_top``, and section 10 gives what differs in ``rmc_top_133``.
+
 2 Pins
 ======
 
@@ -110,6 +115,8 @@ rst_core_n 16 clk_core cycles (133.3 ns) 60 us, to keep the DRAM contents (30 us
                                          with tREFI halved above 85 C case)
 rst_reg_n  8 clk_reg cycles (133.3 ns)   none
 ========== ============================= ===========================================
+
+The lengths of the 133 MHz grade are given in section 10.
 
 A core reset takes effect in the sequence below, in clk_core edges after the
 pin changes. DRAM commands stop two edges before the core resets, so every
@@ -409,3 +416,52 @@ Workload power                             sign-off run   113.2 mW       113.3 m
 
 The base's sign-off run is signoff_release11 and the ECO revision's is
 signoff_eco_release11.
+
+10 133 MHz speed grade
+======================
+
+``rmc_top_133`` runs clk_core at 7.5 ns (the 1066 MS/s sample clock divided
+by 8) and clk_reg at 15.0 ns. The DRAM runs at 1066 MT/s through the same
+4:1 PHY, so one clk_core cycle is four DRAM clocks of 1.875 ns. The reset
+lengths at these periods are listed below.
+
+========== ============================= ===========================================
+Reset      Minimum low time              Maximum low time
+========== ============================= ===========================================
+rst_core_n 16 clk_core cycles (120 ns)   60 us, to keep the DRAM contents (30 us
+                                         with tREFI halved above 85 C case)
+rst_reg_n  8 clk_reg cycles (120 ns)     none
+========== ============================= ===========================================
+
+The maximum holds with tREFI programmed to 1,040 cycles (520 above 85 C).
+The derivation of the Ipiales-RMC specification, section 5.7, then allows
+8,209 cycles (61.6 us).
+
+The DRAM_TIMING0 and DRAM_TIMING1 registers have the same reset values as in
+``rmc_top``, which suit 960 MT/s. At 7.5 ns their tRFC of 20 cycles is 150 ns,
+short of the 160 ns of the 2 Gb devices, and the core takes the registers
+only while it prepares after a core reset. After every reset of
+``rst_reg_n``, alone or together with ``rst_core_n`` (power-up included), the
+next release of ``rst_core_n`` must therefore wait until software has written
+both registers with the words below and received both write responses.
+Otherwise the core issues PRECHARGE ALL, the eight REFRESH commands after it
+and every later REFRESH with the 960 MT/s spacing. A register reset alone
+leaves the values in use unchanged until the next core reset. The rule and
+its corner cases are given in the Ipiales-RMC interface specification,
+section 2.2, and the field values in section 4.1.1. The words are listed
+below.
+
+============= =========== ================ ==============================
+Register      Value       Above 85 C case  Fields that differ from reset
+============= =========== ================ ==============================
+DRAM_TIMING0  0x45727522  0x45727522       tFAW 7
+DRAM_TIMING1  0x04101622  0x02081622       tRFC 22, tREFI 1,040 (520)
+============= =========== ================ ==============================
+
+The write efficiency with these values has not been measured, because the
+testbench runs the workload at the reset values. By the count of the
+Ipiales-RMC specification, section 5.6, a refresh leaves 30 cycles without a
+WRITE in every 1,040, against 28 in 936 at the reset values. This estimate
+from arithmetic gives a refresh factor of 97.1%, and an efficiency of 94.2%
+with the block-boundary gap of 2 cycles and one beat per cycle from the
+drain.

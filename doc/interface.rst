@@ -22,15 +22,17 @@ is binding on the RTL, the reference model and the testbench.
 2.1 Clocks
 ----------
 
-The two clocks are listed below. Their rising edges are aligned at the pins,
-and every path between them is timed as synchronous.
+The block is built in two speed grades from the same RTL, the 120 MHz grade
+(``rmc_top``) and the 133 MHz grade (``rmc_top_133``). The two clocks are
+listed below with their periods in each grade. Their rising edges are aligned
+at the pins, and every path between them is timed as synchronous.
 
-============ ========== ============ ===========================================
-Clock        Port       Period       Logic
-============ ========== ============ ===========================================
-clk_core     clk_core   8.333 ns     all units except the register file
-clk_reg      clk_reg    16.667 ns    AXI4-Lite slave and register file
-============ ========== ============ ===========================================
+========= ========= ========== ========== ==================================
+Clock     Port      120 MHz    133 MHz    Logic
+========= ========= ========== ========== ==================================
+clk_core  clk_core  8.333 ns   7.5 ns     all units except the register file
+clk_reg   clk_reg   16.667 ns  15.0 ns    AXI4-Lite slave and register file
+========= ========= ========== ========== ==================================
 
 clk_reg is clk_core divided by two. A clk_reg rising edge always coincides with
 a clk_core rising edge. Both clocks must run whenever either reset is asserted.
@@ -47,16 +49,16 @@ enters reset, so every command issued before has its write data driven. The
 core domain leaves reset at the fourth clk_core edge after the pin rises. In
 shift mode (``test_mode`` = 1) each pin drives its domain reset directly.
 
-The minimum length of each reset is given below. The length covers the two
-synchronizer stages of both domains and the longest pipeline or handshake that
-the reset must clear.
+The lengths of each reset are given below, with the minimum in cycles and in
+nanoseconds for each grade. The minimum covers the two synchronizer stages of
+both domains and the longest pipeline or handshake that the reset must clear.
 
-============ ==================================== ===============================
-Reset        Minimum low time                     Maximum low time
-============ ==================================== ===============================
-rst_core_n   16 clk_core cycles (133.3 ns)        60 us to keep the DRAM contents
-rst_reg_n    8 clk_reg cycles (133.3 ns)          none
-============ ==================================== ===============================
+=========== =================== ========= ========= ===============================
+Reset       Minimum low time    120 MHz   133 MHz   Maximum low time
+=========== =================== ========= ========= ===============================
+rst_core_n  16 clk_core cycles  133.3 ns  120 ns    60 us to keep the DRAM contents
+rst_reg_n   8 clk_reg cycles    133.3 ns  120 ns    none
+=========== =================== ========= ========= ===============================
 
 While ``rst_core_n`` is low, ``acq_stop`` is 1 from the falling edge of the
 pin, asynchronously, until one clk_core cycle after the core domain leaves
@@ -72,13 +74,14 @@ the core domain is in reset:
   and a flush command is discarded. STATUS.core_ready is 0.
 
 A core reset alone keeps what is in DRAM, provided it lasts no longer than
-60 us with tREFI at its reset value (half that with tREFI halved for a DRAM
-case above 85 C). After the core domain leaves reset the scheduler waits for
-``dfi_init_complete``, then waits every timing parameter as if each command
-had just been issued (with the values taken from DRAM_TIMING0/1 at that
-time), issues PRECHARGE ALL and eight REFRESH commands tRFC apart, which make
-up the refreshes missed during the reset, and ignores ``dfi_rddata_valid``
-for 16 cycles after release. Only then does it accept queue entries and set
+60 us with tREFI at its reset value in the 120 MHz grade or at 1,040 in the
+133 MHz grade (half that with tREFI halved for a DRAM case above 85 C). After
+the core domain leaves reset the scheduler waits for ``dfi_init_complete``,
+then waits every timing parameter as if each command had just been issued
+(with the values taken from DRAM_TIMING0/1 at that time), issues PRECHARGE
+ALL and eight REFRESH commands tRFC apart, which make up the refreshes missed
+during the reset, and ignores ``dfi_rddata_valid`` for 16 cycles after
+release. Only then does it accept queue entries and set
 STATUS.core_ready. Tier one, the staging FIFOs, the drain and the command
 queue are emptied by the reset. Rows and host requests that were in the block
 are lost. The DRAM write address, the committed address and DESC_COUNT return
@@ -89,6 +92,26 @@ While ``rst_reg_n`` is low, ``axi_awready``, ``axi_wready``, ``axi_arready``,
 reset value, so CTRL.enable falls and an open segment ends as truncated. The
 core domain keeps draining tier one and serving host reads, and keeps the DRAM
 timing values that it took when it last left reset.
+
+The core takes DRAM_TIMING0 and DRAM_TIMING1 only while it prepares after a
+core reset, until STATUS.core_ready rises. A register reset while
+STATUS.core_ready is 1 returns both registers to their reset values but leaves
+the values in use unchanged, and the core takes whatever the registers hold at
+its next core reset. A register reset while the core prepares can leave the
+restart sequence with the reset values.
+
+In the 133 MHz grade the reset values give a tRFC of 150 ns, short of the
+160 ns that the DRAM needs (section 4.1.1). After every reset of the register
+domain, alone or together with a core reset, the next release of
+``rst_core_n`` must wait until both registers have been written with the
+values of section 4.1.1 and both write responses have been received. After a
+joint reset ``rst_core_n`` therefore stays low until the writes are done. If
+it is released earlier, the core issues PRECHARGE ALL, the eight REFRESH
+commands and every later REFRESH with the 960 MT/s spacing. A register reset
+alone needs no core reset, but a register reset while the core prepares must
+be followed by one once the registers are written. When the DRAM contents
+must be kept, a core reset that waits for the writes is bound by the 60 us
+limit above.
 
 A transfer between the domains (flush request, descriptor read) is cancelled
 by a reset of either domain. No cancelled transfer is carried out later, and
@@ -151,8 +174,9 @@ that accepts its trigger word.
 ----------------------------------
 
 The block drives a DFI-style 4:1 interface. One clk_core cycle is four DRAM
-clock cycles (tCK = 2.083 ns at 960 MT/s). Bit or field *i* of each command
-port belongs to phase *i*, and phase 0 is the first DRAM clock of the cycle.
+clock cycles (tCK = 2.083 ns at 960 MT/s in the 120 MHz grade, 1.875 ns at
+1066 MT/s in the 133 MHz grade). Bit or field *i* of each command port belongs
+to phase *i*, and phase 0 is the first DRAM clock of the cycle.
 Row commands (ACT, PRE, PREA, REF) use phase 0 and column commands (READ,
 WRITE) use phase 2. Phases 1 and 3 are always NOP.
 
@@ -313,10 +337,14 @@ four clk_core cycles.
 ---------------
 
 The DRAM timing fields are in clk_core cycles between the cycles of two
-commands. The reset values follow the DDR3-1066 speed bin at tCK = 2.083 ns
-(CL 7, CWL 6) and the phase rule of section 3.2, and are derived in the
-specification. The core uses the register values continuously, so they must
-be changed only while the core is in reset or before ``dfi_init_complete``.
+commands. The reset values are those of the 120 MHz grade. They follow the
+DDR3-1066 speed bin at tCK = 2.083 ns (CL 7, CWL 6) and the phase rule of
+section 3.2, and are derived in the specification. The core takes the
+register values only while it prepares after a core reset (section 2.2), and
+a value written after STATUS.core_ready has risen takes effect at the next
+core reset. The values must be changed only while the core is in reset or
+before ``dfi_init_complete``, so that the restart sequence uses one set of
+values.
 
 ======= ===================================== =======
 Field   Between                               Reset
@@ -334,6 +362,48 @@ tRTW    READ and WRITE                        2
 tRFC    REF and any command but NOP           20
 tREFI   REF and the next REF                  936
 ======= ===================================== =======
+
+4.1.1 133 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+In the 133 MHz grade the DRAM runs at 1066 MT/s (tCK = 1.875 ns), in the same
+DDR3-1066F speed bin at CL 7 and CWL 6. The registers have the same reset
+values as in the 120 MHz grade, so software must write the values below before
+the core leaves reset (section 2.2). As for the reset values, each parameter
+of the JEDEC DDR3 SDRAM Standard (JESD79-3F), section 13, is converted to DRAM
+clocks (nCK, rounded up), and the field is the smallest cycle distance that
+covers that many DRAM clocks with the phases of section 3.2. The values are
+listed below.
+
+======= ======= =============== =======
+Field   nCK     133 MHz grade   Reset
+======= ======= =============== =======
+tRCD    7       2               2
+tRP     7       2               2
+tRAS    20      5               5
+tRC     27      7               7
+tRRD    6       2               2
+tFAW    27      7               6
+tWR     18      5               5
+tWTR    14      4               4
+tRTP    4       2               2
+tRTW    7       2               2
+tRFC    86      22              20
+tREFI   4,160   1,040           936
+======= ======= =============== =======
+
+Only tFAW, tRFC and tREFI differ from the reset values. Of these, only tRFC
+breaks the DRAM timing if the reset values are left in place. tFAW never
+binds, because with tRRD at 2 cycles five ACTs span at least 8 cycles, and a
+tREFI of 936 only refreshes more often than needed. For a DRAM case
+temperature above 85 C tREFI is 520. The register words are listed below.
+
+============== =============== ================= ============
+Register       133 MHz grade   Case above 85 C   Reset
+============== =============== ================= ============
+DRAM_TIMING0   0x45727522      0x45727522        0x45627522
+DRAM_TIMING1   0x04101622      0x02081622        0x03A81422
+============== =============== ================= ============
 
 4.2 Descriptors
 ---------------

@@ -1368,7 +1368,159 @@ Each reset near a marker                    core, register and both resets, star
 The workload run gives the same figures in both revisions, because its one
 segment never ends during the measurement.
 
-8 Model checking
+8 Speed grade 133 MHz
+=====================
+
+``rmc_top_133`` is the same block run from the 1066 MS/s sample clock divided
+by 8, with the DDR3 channel at 1066 MT/s through the same PHY at 4:1. Its RTL,
+testbench, outline, keep-out, pins, memories, macro placement and power grid
+are those of ``rmc_top``, cycle for cycle and shape for shape, so that the
+chip's floorplan, power feed and routing take either grade. Only the clock
+periods differ. The DRAM timing registers keep their reset values, and the
+boot rule and the DDR3-1066 values of the interface specification (sections
+2.2 and 4.1) apply.
+
+8.1 Clocks and budgets
+----------------------
+
+The grade's clocks are listed below. The uncertainties, the derates and the
+shift clock are those of section 2.
+
+============ ============ ============ ===========================================
+Clock        rmc_top      rmc_top_133  Note
+============ ============ ============ ===========================================
+clk_core     8.333 ns     7.5 ns       sample clock divided by 8
+clk_reg      16.666 ns    15.0 ns      clk_core divided by 2, edges aligned
+shift        40 ns        40 ns        both clock pins, tester clock
+============ ============ ============ ===========================================
+
+The port budgets are external delays in ns. The parts outside the block are
+the same in both grades, so the budgets keep their values, and the time left
+inside the block shrinks by 0.833 ns on every clk_core interface, as listed
+below.
+
+============== ============== ======================== ========================
+Interface      External delay Inside, rmc_top          Inside, rmc_top_133
+============== ============== ======================== ========================
+Acquisition    3.75 ns        4.583 ns                 3.75 ns
+DRAM PHY       4.2 ns         4.133 ns                 3.3 ns
+Host link      4.5 ns         3.833 ns                 3.0 ns
+AXI4-Lite      6.7 ns         9.966 ns                 8.3 ns
+============== ============== ======================== ========================
+
+The SRAM read budget of section 5.1 loses the same 0.833 ns. Without the
+macro clock advance its slack is -0.30 ns, and with the advance of 0.44 ns
+after derates it is +0.14 ns. In this grade the advance of 0.4 to 0.6 ns
+(section 2.1) is therefore needed to meet the read path, and is no longer
+margin alone. The hold budget of section 5.2 does not depend on the period.
+
+8.2 Paths of release 1.1 at 7.5 ns
+----------------------------------
+
+The final database of release 1.1 was timed with the grade's constraints by
+the sign-off timing check (extracted wires, slow corner). The shift mode and
+every hold check pass unchanged. In the functional mode 120 of 21,177
+endpoints miss, by 21.35 ns in all, with a worst slack of -0.582 ns. The
+failing endpoints fall into the classes below, with the mean logic depth of
+their worst paths and the share of wire delay in them.
+
+=========================================== ===== ======== ======== ===== =====
+Class (start to end)                        Ends  WNS (ns) TNS (ns) Depth Wire
+=========================================== ===== ======== ======== ===== =====
+Gearbox to write staging data               89    -0.582   -16.70   15    3%
+Gearbox to its own entries and gate enables 10    -0.463   -2.68    12    8%
+``dfi_rddata_valid`` to read staging gates  10    -0.308   -1.73    7     3%
+Host request inputs to readback registers   8     -0.042   -0.17    7     2%
+Scheduler pick, to the credit count         3     -0.042   -0.08    21    1%
+=========================================== ===== ======== ======== ===== =====
+
+Every other path class passes at 7.5 ns. The worst slacks by interface are
++1.03 ns from the acquisition inputs, +1.35 ns to ``acq_stop``, +1.96 ns to
+the DFI and host outputs, +3.46 ns from the AXI inputs, and +0.27 ns at the
+SRAM read capture registers. The worst path through the scheduler pick
+(``row_pick`` and ``col_pick``) starts at the gearbox's count of beats left
+and ends at the scheduler's credit count, at -0.042 ns. The pick's paths to
+the column command and bank-state registers have +0.19 ns and more. The
+project's target report reads the flow's own extraction, which is slower on
+this path, and gives it -0.217 ns (+0.616 ns at 8.333 ns, the integration
+notes' figure). The grade is judged by the sign-off figure, and the target
+report's figure is listed beside it.
+
+The gearbox lies at y = 1,480 um in the east strip and the write staging
+entries at y = 400 to 540 um. Their data path crosses about 1,000 um through
+eight ``sg13g2_buf_1`` repeaters that ``repair_design`` put in at placement,
+at 0.35 to 0.45 ns each, and ends in an ``sg13g2_o21ai_1`` that drives 69 fF
+at 1.06 ns of slew. At 8.333 ns these paths had slack, so timing repair left
+them as built. The enable of the read staging gates comes from
+``dfi_rddata_valid`` 800 um away, and a gate's clock arrives ahead of its
+registers, so these paths have less than the 3.3 ns that the DFI budget leaves.
+In every class the delay is in weak drivers and repeaters, not in wire or in
+logic that the period cannot hold.
+
+8.3 Plan
+--------
+
+The grade is built by the scripts of ``rmc_top`` with the grade's periods
+(``make GRADE=133``), in ``build/rmc_top_133``. Placement, the clock tree,
+routing and every repair stage time the design at 7.5 ns, so the paths above
+are sized and buffered for the period that they must meet. ABC is given the
+7.5 ns period too, but its delay mapping gives a netlist identical to that of
+8.333 ns, so synthesis fixes none of the classes. The plan for each class is
+listed below, with the step that follows if a class still misses at global
+route by more than 5% of the period (0.375 ns), or after the routed repair
+stages.
+
+=========================================== ========================= ==================================
+Class                                       First step                Next step
+=========================================== ========================= ==================================
+Gearbox to write staging data               Placement and setup       The write staging FIFO's region
+                                            repair at 7.5 ns, which   moves toward the gearbox, for
+                                            size the repeaters and    this grade alone
+                                            drivers
+Gearbox to its own entries and gate enables Same                      The gearbox's held-beat registers
+                                                                      and their gates are placed as one
+                                                                      group, for this grade alone
+``dfi_rddata_valid`` to read staging gates  Same                      The gate clones of the read
+                                                                      staging FIFO are placed toward the
+                                                                      DFI edge and their enable drivers
+                                                                      enlarged, for this grade alone
+Host request inputs to readback             Same                      Listed as a miss
+Scheduler pick, to the credit count         Same                      Duplicated flag registers, as a
+                                                                      patch of this grade alone with its
+                                                                      equivalence proof
+SRAM read capture                           Macro clock advance of    Listed as a miss
+                                            section 5.8, unchanged
+=========================================== ========================= ==================================
+
+No RTL change is planned. The grade's RTL is that of release 1.1, file for
+file, so it needs no equivalence proof against it. If a class needs one, the
+change is a patch that ``make GRADE=133`` applies to a copy, as the ECO's
+patches are applied, so that ``rmc_top`` and its ECO revision keep their RTL.
+``make signoff`` then proves the patched RTL sequentially equivalent to that
+of release 1.1, and the proof is seen to fail on a copy with one register
+added on the read data path. A change that moves logic across a register is
+not made.
+
+The die, core and keep-out are the values frozen at RTL freeze (section 3.6),
+and the floorplan, the power grid and the pins are made by scripts that do
+not read the period. The grade's floorplan and power-grid databases are
+therefore byte-identical to those of ``rmc_top``, which ``cmp`` shows. The
+sign-off configuration holds the pins, the pin order and the outline to
+``rmc_top``'s final database, and ``make signoff`` compares the feed points
+that ``scripts/feed_points.py`` finds on the TopMetal1 straps of both final
+databases. The clock distribution is built by the same script with the same
+targets (section 2.1), on the grade's placement.
+
+The block draws the same charge per cycle in both grades, so its current
+rises by 8.333 / 7.5, or 11%. Release 1.1 has 0.14% of static drop on VDD
+and 0.17% on VSS, so the grade is expected near 0.2% against the 3% limit,
+on the same grid.
+
+A flow change that only this grade needs is made behind the grade's make
+variable, so that ``rmc_top`` and its ECO revision build as in release 1.1.
+The ECO revision is not built on this grade.
+
+9 Model checking
 ================
 
 The scheduler's ordering, hold and bank-state rules were model-checked in

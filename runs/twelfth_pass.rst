@@ -1,0 +1,188 @@
+=============================================
+Twelfth pass: the 133 MHz grade, rmc_top_133
+=============================================
+
+The grade runs the block of release 1.1 at 7.5 ns (clk_core) and 15.0 ns
+(clk_reg). This pass timed the release 1.1 layout at those periods, built the
+grade with the unchanged flow at them, and compared what the grade must keep
+with ``rmc_top``. Figures are at the slow corner in the func mode unless
+marked.
+
+1 Release 1.1 at 7.5 ns
+=======================
+
+The final database of the ``make signoff`` build of 270f901 was timed by
+``signoff run signoff/rmc_top_133.toml --only timing`` (run signoff_first),
+with the grade's SDC and the command's own extraction. The failing endpoints
+were then grouped by unit, start and end register group, logic depth, wire
+share and interface from a report of every failing path on the same
+database and parasitics. The command's lines were these::
+
+    PASS  parasitics   3 of 3 items passed, 60 s
+    PASS  electrical   19 of 19 items passed, 61 s
+    PASS  corners      12 of 12 items passed, 61 s
+    FAIL  slack        35 of 36 items passed, 61 s
+            fail setup/func/slow_1p08V_125C: -0.58232 ns (at least 0),
+            u_drain.u_gearbox.queued_q[1]$_DFF_PN0_/Q to
+            u_write_stage.g_entry[0].entry_q[87]$_DFF_P_/D; 120 of 21177
+            endpoints miss, by 21.35 ns in all
+
+Hold at every corner and the shift mode pass, since neither depends on the
+functional period. The classes are listed below.
+
+=========================================== ===== ======== ======== ===== ===== ==========
+Class (start to end)                        Ends  WNS (ns) TNS (ns) Depth Wire  Distance
+=========================================== ===== ======== ======== ===== ===== ==========
+Gearbox to write staging data               89    -0.582   -16.70   15.0  2.9%  1,585 um
+Gearbox to its own entries and gate enables 10    -0.463   -2.68    11.9  7.9%  2,679 um
+``dfi_rddata_valid`` to read staging gates  10    -0.308   -1.73    7.3   2.9%  802 um
+Host request inputs to readback             8     -0.042   -0.17    6.9   2.3%  57 um
+Scheduler pick, to the credit count         3     -0.042   -0.08    21.0  1.1%  190 um
+=========================================== ===== ======== ======== ===== ===== ==========
+
+Depth is the mean number of cells on the worst path of each endpoint, wire
+the share of wire delay in them, and distance the Manhattan span of the
+class's worst path. The worst slack of each interface at 7.5 ns is listed
+below.
+
+======================================== ============ ========================================
+Path                                     Slack (ns)   Endpoint
+======================================== ============ ========================================
+Acquisition inputs                       +1.032       ``u_ingress.valid_q``
+``acq_stop``                             +1.347       port
+DFI inputs                               -0.308       read staging clock gate
+DFI outputs                              +1.964       ``dfi_wrdata[0]``
+Host inputs                              -0.042       ``u_readback.req_addr_q[11]``
+Host outputs                             +1.955       ``host_rd_data[244]``
+AXI4-Lite inputs                         +3.463       ``u_regs.axi_rdata[18]``
+AXI4-Lite outputs and ``irq``            +5.375       ``axi_rdata[31]``
+SRAM read capture                        +0.266       ``u_lane[4].read_data[31]``
+Through the scheduler pick               -0.042       ``u_sched.credit_q[3]``
+Pick to other registers                  +0.190       ``u_sched.col_column_q[6]``
+======================================== ============ ========================================
+
+The worst path of the first class crosses from the gearbox (2,115, 1,479 um)
+to the write staging entries (2,720, 474 um) through a chain of weak
+repeaters that ``repair_design`` left at placement, when the path had slack::
+
+    rebuffer15628/X     sg13g2_buf_4      4.563  slew 0.344 cap 207.6 ( 2122, 1472)
+    place11140/X        sg13g2_buf_1      5.084  slew 0.337 cap  52.2 ( 2384,  781)
+    place11139/X        sg13g2_buf_1      5.471  slew 0.257 cap  39.4 ( 2342,  769)
+    ...                 (five more sg13g2_buf_1)
+    place11127/X        sg13g2_buf_1      7.790  slew 0.329 cap  51.0 ( 2401,  403)
+    _17084_/Y           sg13g2_nand3_1    8.290  slew 0.414 cap  26.9 ( 2464,  380)
+    _17085_/Y           sg13g2_o21ai_1    8.929  slew 1.063 cap  69.1 ( 2457,  471)
+    _17086_/Y           sg13g2_inv_2      9.426  slew 0.398 cap  45.7 ( 2720,  474)
+
+The scheduler pick's worst path is the gearbox's count of beats left to the
+scheduler's credit count. ``scripts/target_report.tcl``, which reads the
+flow's own extraction of the same database, gives it -0.217 ns (+0.616 ns at
+8.333 ns in release 1.1), since that extraction is slower on this path by
+0.175 ns (launch 2.336 against 2.308 ns, data 6.995 against 6.839 ns). Every
+class has its delay in weak drivers and repeaters rather than in wire or in
+logic depth that 7.5 ns cannot hold, so the plan (specification, section 8)
+starts with placement and repair at the grade's period and changes no RTL.
+
+2 Version 1: the flow unchanged at 7.5 ns
+=========================================
+
+The grade was built by ``make GRADE=133`` with the scripts of release 1.1,
+the grade's SDC and ``CORE_PERIOD_NS`` of 7.5, at 8 threads.
+
+Synthesis gave a netlist byte-identical to that of 8.333 ns (24,872 cells),
+since the ABC script's delay mapping chooses the same cells at either
+period. The floorplan, scan and power-grid databases are byte-identical to
+those of the release 1.1 build (``cmp`` of 2_floorplan.odb, 3_scan.odb and
+4_pdn.odb), so the outline, keep-out, pins, straps and macro placement are
+those of ``rmc_top``.
+
+At placement, with ideal clocks, the only misses were the SRAM read capture
+registers (384 endpoints, -0.032 ns, -8.1 ns in all), which the macro clock
+advance built by the tree stage covers. Every class of section 1 passed
+there. The figures of each stage are listed below, beside those of release
+1.1 at 8.333 ns.
+
+================================== ==================== ====================
+Figure                             rmc_top_133, 7.5 ns  rmc_top, 8.333 ns
+================================== ==================== ====================
+Placement, WNS / TNS               -0.032 / -8.1 ns     +0.042 / 0.0 ns
+Tree, WNS slow / hold slow, fast   +0.059 / +0.072,     +0.079 / +0.119,
+                                   +0.029 ns            +0.036 ns
+Tree, cells                        37,200               37,091
+Tree, clk_core spread              0.466 ns             0.518 ns
+Tree, macro advance                0.499 to 0.617 ns    0.457 to 0.621 ns
+Global route, WNS before repair    -0.366 ns            -0.183 ns
+Global route, WNS / hold fast      +0.034 / -0.011 ns   +0.187 / +0.010 ns
+Global route, overflow             0                    0
+================================== ==================== ====================
+
+The design met timing within 5% of the period at global route (-0.366 ns
+before the stage's repair, against 0.375 ns) with no overflow, so it was
+routed without a change.
+
+The routed and repaired figures of the stages' own reports are listed below,
+beside those of release 1.1.
+
+=================================== ==================== ====================
+Figure                              rmc_top_133, 7.5 ns  rmc_top, 8.333 ns
+=================================== ==================== ====================
+Route, WNS / TNS                    -0.170 / -0.521 ns   +0.239 / 0.000 ns
+Route, hold slow / fast             -0.375 / -0.157 ns   -0.441 / -0.181 ns
+Repair, WNS after                   +0.132 ns            +0.116 ns
+Repair, hold fast after             -0.002 ns            -0.008 ns
+Repair, clk_core spread after       0.275 ns             0.290 ns
+Repair 2, WNS / hold fast after     +0.134 / -0.003 ns   +0.075 / -0.016 ns
+Fix, hold fast after                +0.012 ns            +0.017 ns
+Final, WNS slow (flow extraction)   +0.133 ns            +0.075 ns
+Final cells, fill excluded          39,828               39,642
+=================================== ==================== ====================
+
+The release 1.1 column is the ``make signoff`` build of 270f901.
+
+The repair stage made 193 cells and resized 28, 13 trims added, 9 taken out
+and 17 changed on the extracted tree, and clk_reg's root chain was sized
+once. The fix stage added two delay cells, resized one driver and buffered
+two, for one hold endpoint and three capacitance pins, in one round.
+
+3 Own checks and comparisons
+============================
+
+The clock report on the final database gives the targets below, with those
+of release 1.1 (scripts/clock_report.tcl, ``make GRADE=133 clocks``).
+
+========================================== ============ ============ ==========
+Figure (slow unless marked)                rmc_top_133  rmc_top      Target
+========================================== ============ ============ ==========
+clk_core register arrival spread           0.277 ns     0.311 ns     0.4 ns
+clk_core mean insertion delay              2.256 ns     2.179 ns     2.5 ns
+Macro clock advance, least to most         0.448 to     0.441 to     0.4 to
+                                           0.570 ns     0.572 ns     0.6 ns
+clk_reg mean arrival from clk_core's       +0.028 ns    +0.003 ns    0.03 ns
+Clock-pin slew, slow / fast                138 / 56 ps  127 / 50 ps  150 ps
+========================================== ============ ============ ==========
+
+The spread on the fix stage's own extraction, which comes before the fill
+and is the last one that a repair sees, is the same as on the final
+database in both grades (0.277 ns and 0.311 ns), so the reroutes of the
+second repair round (review finding R5-3) leave no measurable change.
+
+The target report (scripts/target_report.tcl, ``make GRADE=133 targets``)
+gives the paths below at the slow corner on the flow's own extraction.
+
+========================================== ============ ============
+Path                                       rmc_top_133  rmc_top
+========================================== ============ ============
+Scheduler pick                             +0.392 ns    +0.616 ns
+Free count to the stop register            +4.559 ns    +5.331 ns
+Stop register to ``acq_stop``              +1.428 ns    +2.314 ns
+Utilization, core less keep-out            54.8%        54.7%
+========================================== ============ ============
+
+The grade's synthesized netlist and its floorplan, scan and power-grid
+databases are byte-identical to those of ``rmc_top`` (``cmp``). The feed
+point comparison of ``make GRADE=133 grade-compare`` was seen to fail once
+on a copy of the placed database with one VDD strap taken out
+(tests/cases/feed_points_strap_removed.sh, now part of ``make cases``). Its
+RTL comparison was seen to fail once against commit 0886ad5, whose RTL
+differs from release 1.1's (``git diff --quiet 0886ad5`` on the design's RTL
+files returned 1), and passes against 270f901.

@@ -8,7 +8,10 @@ through a DFI 4:1 PHY. Segments get descriptors (start, length, timestamp) in
 a 256x64 SRAM. The host reads data back over a valid/ready link and reads
 descriptors and status over AXI4-Lite. The block is one flat level, `rmc_top`.
 Its ECO revision, grafted on the routed base, issues a short DRAM burst at an
-end-of-segment marker.
+end-of-segment marker. A second speed grade, `rmc_top_133`, runs the same RTL
+at 133.33 MHz (7.5 ns) with the DDR3 channel at 1066 MT/s, with the outline,
+pins, memories, floorplan and power grid of `rmc_top`. The ECO revision is not
+built on that grade.
 
 ![rmc_top after routing, release 1.1: make signoff build of commit 270f901](runs/rmc_top_routed.png)
 
@@ -45,7 +48,7 @@ those databases.
 | clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | as above |
 | Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 127 / 50 ps | clock tree frozen | as above |
 | Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,884 (open, signoff/pending) | 2,884 | `scripts/target_report.tcl` on each final database |
-| Hold delay cells | 2,300 (release 1.1) | 1,092 | +0.065CELLS | as above |
+| Hold delay cells | 2,300 (release 1.1) | 1,092 | 1,092 | as above |
 | Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | as above |
 | Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | `scripts/target_report.tcl` |
 | Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 270f901 routing stage; each repair, fix and ECO round |
@@ -123,10 +126,12 @@ sign-off command and judges every check of section 5 of the requirements.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of CI: bench, coverage and mutants; the flow through placement with its checks and the early sign-off run |
+| `make ci` | the test command of CI: bench, coverage and mutants; the flow through placement with its checks and the early sign-off run, for `rmc_top` and then for `rmc_top_133` |
+| `make GRADE=133 TARGET` | any flow, check or view target for the 133 MHz grade, in build/rmc_top_133 (`GRADE=120`, the default, is `rmc_top`) |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
-| `make signoff` | every stage to GDS, then `signoff run --record` and the own checks, then the ECO revision's graft, sign-off, scan shift and four-state simulation, then the views of both |
+| `make signoff` | both grades to GDS side by side, then for each `signoff run --record`, the own checks and the views; for `rmc_top` also the ECO revision's graft, sign-off, scan shift, four-state simulation and views, and for `rmc_top_133` the comparison with `rmc_top` (`make GRADE=133 grade-compare`) |
+| `make GRADE=133 grade-compare` | the grade's floorplan and power-grid databases against `rmc_top`'s (cmp), the feed points on both final databases' TopMetal1 straps, and the RTL against release 1.1's |
 | `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
