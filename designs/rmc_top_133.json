@@ -94,7 +94,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/sdc/func.sdc"
+      "flow/sdc/func_133.sdc"
     ]
   },
   "goal": {

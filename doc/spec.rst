@@ -1520,6 +1520,18 @@ A flow change that only this grade needs is made behind the grade's make
 variable, so that ``rmc_top`` and its ECO revision build as in release 1.1.
 The ECO revision is not built on this grade.
 
+8.4 Longest core reset
+----------------------
+
+The longest core reset of section 5.7 is 7,379 cycles, 55.3 us at 7.5 ns,
+while DRAM_TIMING1 holds its reset tREFI of 936 cycles, and 8,209 cycles
+(61.6 us) once the boot rule has written tREFI as 1,040. The testbench's
+review run holds the core reset for 59 us, inside the limit of ``rmc_top``
+but over the grade's limit at the reset values, and the DDR3 checker then
+finds more than 9 x tREFI between two REFRESH commands from some random
+starts. The testbench is locked and has no run with the DDR3-1066 values, so
+this case is listed as open for the grade.
+
 9 Model checking
 ================
 
