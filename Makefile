@@ -368,7 +368,15 @@ ci-place-check:
 	  $(OPENROAD) $(FLOW_DIR)/check_place.tcl
 	signoff run $(CONFIG) --early $(BUILD_DIR)/5_place.odb
 
-ci: bench ci-flow ci-grade
+# The grade's placement runs beside the bench, so its checks find it built.
+ci:
+	mkdir -p build
+	status=0; \
+	$(MAKE) GRADE=133 place > build/ci_grade_place.log 2>&1 & grade=$$!; \
+	$(MAKE) bench ci-flow || status=1; \
+	wait $$grade || { tail -n 40 build/ci_grade_place.log; status=1; }; \
+	[[ $$status == 0 ]] || exit 1; \
+	$(MAKE) ci-grade
 
 # Every stage whose script exists, then the whole sign-off run.
 FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fix finish,\

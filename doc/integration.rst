@@ -422,8 +422,45 @@ signoff_eco_release11.
 
 ``rmc_top_133`` runs clk_core at 7.5 ns (the 1066 MS/s sample clock divided
 by 8) and clk_reg at 15.0 ns. The DRAM runs at 1066 MT/s through the same
-4:1 PHY, so one clk_core cycle is four DRAM clocks of 1.875 ns. The reset
-lengths at these periods are listed below.
+4:1 PHY, so one clk_core cycle is four DRAM clocks of 1.875 ns. Its RTL,
+outline, keep-out, pins and pin order, macro placement, TopMetal1 straps and
+feed points are those of ``rmc_top``, so the chip's floorplan, power feed
+and routing over the block take either grade without change. Its placement,
+clock distribution and routing are its own, so its GDS, netlist and timing
+views differ from those of ``rmc_top``. The ECO revision is built on
+``rmc_top`` only. The figures of this section are from run signoff_v1, the
+sign-off run on the grade's final database, which ``make signoff`` rebuilds
+byte for byte.
+
+10.1 Clocks and budgets
+-----------------------
+
+The clocks are listed below. The phase error between the clock pins, the
+uncertainties and the shift clock are those of section 3.
+
+============ ========= ================================================
+Clock        Period    Requirement
+============ ========= ================================================
+clk_core     7.5 ns    1066 MS/s sample clock divided by 8
+clk_reg      15.0 ns   clk_core divided by 2, edges aligned within 0.1 ns
+============ ========= ================================================
+
+The pin budgets of section 2 are external delays in ns and are the same in
+both grades, because the parts outside the block are the same. The mean
+clock arrival at the registers, from the pin, is listed below for the func
+mode. The shift mode has the same arrivals.
+
+============ ================== ================== ==================
+Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
+============ ================== ================== ==================
+clk_core     2.257 ns           1.446 ns           0.980 ns
+clk_reg      2.285 ns           1.440 ns           0.957 ns
+============ ================== ================== ==================
+
+10.2 Resets and DRAM timing
+---------------------------
+
+The reset lengths at the grade's periods are listed below.
 
 ========== ============================= ===========================================
 Reset      Minimum low time              Maximum low time
@@ -435,7 +472,8 @@ rst_reg_n  8 clk_reg cycles (120 ns)     none
 
 The maximum holds with tREFI programmed to 1,040 cycles (520 above 85 C).
 The derivation of the Ipiales-RMC specification, section 5.7, then allows
-8,209 cycles (61.6 us).
+8,209 cycles (61.6 us). While DRAM_TIMING1 holds its reset tREFI of 936
+cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns.
 
 The DRAM_TIMING0 and DRAM_TIMING1 registers have the same reset values as in
 ``rmc_top``, which suit 960 MT/s. At 7.5 ns their tRFC of 20 cycles is 150 ns,
@@ -458,10 +496,82 @@ DRAM_TIMING0  0x45727522  0x45727522       tFAW 7
 DRAM_TIMING1  0x04101622  0x02081622       tRFC 22, tREFI 1,040 (520)
 ============= =========== ================ ==============================
 
-The write efficiency with these values has not been measured, because the
-testbench runs the workload at the reset values. By the count of the
-Ipiales-RMC specification, section 5.6, a refresh leaves 30 cycles without a
-WRITE in every 1,040, against 28 in 936 at the reset values. This estimate
-from arithmetic gives a refresh factor of 97.1%, and an efficiency of 94.2%
-with the block-boundary gap of 2 cycles and one beat per cycle from the
-drain.
+The testbench's workload run at 7.5 ns measures a write efficiency of 91.6%
+at the reset values, as at 8.333 ns, since the function is the same cycle for
+cycle. The efficiency with the DDR3-1066 values has not been measured,
+because the locked testbench has no run that writes them. By the count of
+the Ipiales-RMC specification, section 5.6, a refresh leaves 30 cycles
+without a WRITE in every 1,040, against 28 in 936 at the reset values, so
+the refresh share falls by 0.1 point. That count gives 94.1% at the reset
+values against the measured 91.6%, and 94.2% with the DDR3-1066 values. It
+is an estimate from arithmetic and leaves out the losses that the measured
+figure holds.
+
+10.3 Timing margin
+------------------
+
+The setup and hold slack of the grade's final database is listed below, at
+each corner in the func mode, from run signoff_v1 with extracted wires and
+5% OCV.
+
+============================== ============ ============ ============
+Slack                          Slow         Typical      Fast
+============================== ============ ============ ============
+Setup                          +0.221 ns    +1.238 ns    +1.786 ns
+Hold                           +0.215 ns    n/a          +0.053 ns
+============================== ============ ============ ============
+
+The shift mode has +27.406 ns of setup and +0.053 ns of hold. The port
+registers' skew from the mean is 0.155 ns (clk_core) and 0.159 ns (clk_reg)
+in the func mode at the slow corner, within 0.5 ns, and 0.069 ns in the
+shift mode, within 1.2 ns. The paths that the requirements name are listed
+below at the slow corner, from ``scripts/target_report.tcl`` on the flow's
+own extraction of the final database (``make GRADE=133 targets``), beside
+those of ``rmc_top``.
+
+================================================= ============ ============
+Path                                              rmc_top_133  rmc_top
+================================================= ============ ============
+Scheduler pick, through the row and column pick   +0.392 ns    +0.616 ns
+Free count to the stop register                   +4.559 ns    +5.331 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +1.428 ns    +2.314 ns
+================================================= ============ ============
+
+The clock distribution meets the targets of the specification at 7.5 ns:
+the register arrival spread is 0.277 ns, the mean insertion delay 2.256 ns,
+clk_reg arrives 0.028 ns after clk_core, the macro clock advance is 0.448 to
+0.570 ns, and the clock-pin slew is at most 138 ps slow and 56 ps fast
+(``make GRADE=133 clocks``).
+
+10.4 Power and IR drop
+----------------------
+
+The workload run at 7.5 ns, typical corner, gives the power below. The
+charge per cycle is that of ``rmc_top``, so the power rises nearly with the
+clock frequency.
+
+=============================== ============ ============
+Quantity                        rmc_top_133  rmc_top
+=============================== ============ ============
+Total power                     125.8 mW     113.2 mW
+Clock network                   21.2 mW      19.2 mW
+Macros                          42.5 mW      38.2 mW
+Worst static drop, VDD          0.18%        0.14%
+Worst static drop, VSS          0.21%        0.17%
+=============================== ============ ============
+
+The drop is analysed with the feed points of section 7, which are the same
+in both grades.
+
+10.5 Layout
+-----------
+
+``make GRADE=133 grade-compare`` shows that the grade's floorplan and
+power-grid databases equal those of ``rmc_top`` (``cmp``), that the feed
+points found on the TopMetal1 straps of both final databases are the same,
+and that the grade's RTL is that of release 1.1. The sign-off run's
+[frozen] check finds no change of pins, pin order or outline against
+``rmc_top``'s final database. The grade has 39,815 placed cells against
+39,629, and 52.1% utilization against 52.0%, in the sign-off command's
+counts. The channel use of section 9.1 was not measured on the grade.
+

@@ -217,6 +217,41 @@ d04f915, version C at 251accd). The sign-off rows are the base's and the
 ECO revision's runs in ``make signoff`` from a fresh clone of 270f901,
 both SIGNOFF PASS, on databases byte-identical to those of version C.
 
+(24) Twelfth pass, the 133 MHz grade: the rows of ``rmc_top_133`` are in
+the table below. The base rows of release 1.2 repeat those of 270f901,
+because ``make signoff`` of 0783130 rebuilt every database of ``rmc_top``
+byte for byte.
+
+Runs of the 133 MHz grade
+=========================
+
+The runs of ``rmc_top_133`` are listed below in the same columns. Slack is
+at 7.5 ns.
+
+========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
+Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DRC       Cells    Record
+========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
+2026-12-26 270f901  sign-off    -0.582     -21.35     +0.065 fast  n/a        n/a       39,629   twelfth_pass.rst
+                    timing (25)
+2026-12-26 0783130  placement   -0.032     -8.1       n/a          n/a        n/a       n/a      twelfth_pass.rst
+2026-12-26 0783130  clock tree  +0.059     0.000      +0.029 fast  n/a        n/a       37,200   twelfth_pass.rst
+2026-12-26 0783130  global rt.  +0.034     0.000      -0.011 fast  0          n/a       n/a      twelfth_pass.rst
+2026-12-26 0783130  route       -0.170     -0.521     -0.375       0          0         39,631   twelfth_pass.rst
+2026-12-26 0783130  repair (6)  +0.132     0.000      -0.002 fast  0          0         39,815   twelfth_pass.rst
+2026-12-26 0783130  repair 2    +0.134     0.000      -0.003 fast  0          0         n/a      twelfth_pass.rst
+2026-12-26 0783130  fix         n/a        n/a        +0.012 fast  0          0         n/a      twelfth_pass.rst
+2026-12-26 0783130  sign-off 26 +0.221     0.000      +0.053 fast  0          0         39,815   twelfth_pass.rst
+========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
+
+(25) The final database of release 1.1 timed at the grade's periods by
+``signoff run signoff/rmc_top_133.toml --only timing`` (run signoff_first).
+
+(26) Run signoff_v1 on the stage-by-stage build of version 1: SIGNOFF FAIL
+with gatesim (the review run over the grade's longest core reset, now in
+signoff/pending) and record (no rows of the grade yet) failing, and every
+other check passing. ``make signoff`` of 0783130 from a fresh clone rebuilt
+every database of version 1 byte for byte.
+
 History of the head's flow
 ==========================
 
