@@ -217,14 +217,16 @@ place-netlist: place
 scan-shift: finish
 	$(MAKE) --no-print-directory scan-shift-stage
 
+# Each build has its own run folder, since both grades are checked side by
+# side.
 scan-shift-stage:
-	python3 scripts/scan_shift.py $(FINAL).v
+	python3 scripts/scan_shift.py $(FINAL).v --work build/scan_shift/$(subst /,_,$(BUILD_DIR))
 
 four-state: finish
 	$(MAKE) --no-print-directory four-state-stage
 
 four-state-stage:
-	python3 scripts/four_state.py $(FINAL).v
+	python3 scripts/four_state.py $(FINAL).v --name $(subst /,_,$(BUILD_DIR))
 
 targets: finish
 	SDC=$(SDC) INPUT=$(FINAL).odb SPEF=$(FINAL).CORNER.spef openroad -exit -no_init -threads $(THREADS) \

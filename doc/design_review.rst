@@ -184,9 +184,9 @@ R5-2   The second repair round adds clk_reg's     medium   The head cell is adde
                                                            extraction.
 R5-3   Each step re-routes the net ahead of the   medium   None in the choice of steps, since every step  repair and repair2 reports (clk_core register
        tap or group input, which other taps,               changes that net. The second round measures    spread before and after), scripts/clock_report.tcl
-       groups or SRAM buffers share, after they            again after the first round's routes, and the  on the final database
-       were measured.                                      repair reports give the spread before and
-                                                           after each round.
+       groups or SRAM buffers share, after they            again after the first round's routes, and the  on the final database and on the fix stage's
+       were measured.                                      repair reports give the spread before and      extraction of both grades (0.311 and 0.277 ns,
+                                                           after each round.                              equal to the final figures, runs/twelfth_pass.rst)
 R5-4   clk_reg and the SRAM advance are set       low      Changes are timed, so only removals and new    scripts/clock_report.tcl on the final database
        against a predicted register mean that              cells are estimated, and the second round      (macro advance, clk_reg mean)
        reads early when a new cell adds more               measures the mean again.

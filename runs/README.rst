@@ -295,6 +295,9 @@ e4d8ce3 to 5f6cd4b  flow faults of release 1.0's review, the   make signoff FAIL
 d04f915 to 270f901  matching on the extracted design, clk_reg  release 1.1, both revisions SIGNOFF PASS     eleventh_pass.rst
                     chain sized by the timer, slew step, fix   (note 23)
                     stage's second round
+0783130             the 133 MHz grade: GRADE make variable,    release 1.2, rmc_top's databases             twelfth_pass.rst
+                    SDC period from one variable, reports and  byte-identical to 270f901's (note 24)
+                    views read the grade's SDC
 =================== ========================================== ============================================ ================
 
 Since e2cbf2e the head's flow is no longer that of the release. It meets the

@@ -120,6 +120,12 @@ The design met timing within 5% of the period at global route (-0.366 ns
 before the stage's repair, against 0.375 ns) with no overflow, so it was
 routed without a change.
 
+The plan of the specification, section 8, was written from section 1 and
+this placement, and was reviewed while the tree stage of version 1 ran,
+before its route. The review's six findings (R6-1 to R6-6 in the design
+review) changed the plan's next steps and added the comparisons of section
+3, and none of them changed the flow, so version 1 went on as started.
+
 The routed and repaired figures of the stages' own reports are listed below,
 beside those of release 1.1.
 
@@ -186,3 +192,91 @@ on a copy of the placed database with one VDD strap taken out
 RTL comparison was seen to fail once against commit 0886ad5, whose RTL
 differs from release 1.1's (``git diff --quiet 0886ad5`` on the design's RTL
 files returned 1), and passes against 270f901.
+
+4 Sign-off of version 1
+=======================
+
+``signoff run signoff/rmc_top_133.toml`` on the final database of version 1
+(run signoff_v1) passed 28 checks and failed two::
+
+    PASS  frozen       3 of 3 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 446 s
+    PASS  clocks       16 of 16 items passed, 761 s
+    PASS  ir           2 of 2 items passed, 1041 s
+    FAIL  gatesim      22 of 24 items passed, 1083 s
+            fail synth/test=review,seed=8: fails from seed3, ones: BENCH FAIL:
+            1 errors in test review, after: BENCH ERROR cycle 27181: 33700
+            DRAM clocks between REFs, more than 9 x tREFI
+            fail final/test=review,seed=8: fails from seed1, seed2, seed3,
+            ones: ... BENCH ERROR cycle 27143: no REF for 9 x tREFI
+    PASS  drc          3 of 3 items passed, 2380 s
+    SIGNOFF FAIL rmc_top_133 (not signed off): 28 passed; failed: gatesim,
+            record; not applicable: lock, rebuilt, levels, faults
+
+The record check failed because runs/signoff.csv had no row of the grade
+yet; ``make signoff`` writes them. The gatesim failure is not a fault of the
+netlist. The review run's long core reset (``case_long_core_reset`` of the
+testbench) holds ``rst_core_n`` low for 59,000 ns divided by the clock
+period, 7,866 cycles at 7.5 ns, with DRAM_TIMING1 at its reset tREFI of
+936 cycles. The specification's sum of section 5.7 allows at most 7,379
+cycles there, 61.5 us at 8.333 ns but 55.3 us at 7.5 ns. Whether the gap
+between two REFRESH commands across the reset passes 9 x tREFI depends on
+where the last REFRESH before the reset falls, which the random starts of
+the gate-level runs move. The RTL run of the same seed passed. With the
+grade's boot rule, tREFI is 1,040 cycles and the limit 8,209 cycles
+(61.6 us), but the locked testbench cannot write those values in that
+run. The item stands in signoff/pending with these figures, and the grade
+ends SIGNOFF OPEN on it.
+
+Every other figure of the grade met its limit. The main ones are listed
+below, beside release 1.1's run signoff_release11.
+
+====================================== ================ ================
+Figure                                 rmc_top_133      rmc_top
+====================================== ================ ================
+Setup, slow / typical / fast           +0.221 / +1.238  +0.251 / +1.872
+                                       / +1.786 ns      / +2.525 ns
+Hold, slow / fast                      +0.215 / +0.053  +0.202 / +0.065
+                                       ns               ns
+Port-register skew, func / shift       0.159 / 0.069 ns 0.174 / 0.091 ns
+Clock-pin slew, typical                87.1 ps          78.6 ps
+Workload power / clock network         125.8 / 21.2 mW  113.2 / 19.2 mW
+Static drop, VDD / VSS                 0.18% / 0.21%    0.14% / 0.17%
+Placed cells                           39,815           39,629
+[frozen] pins, pin order, outline      0 changes        n/a
+====================================== ================ ================
+
+5 ``make signoff`` from a fresh clone
+=====================================
+
+``make signoff`` ran from a fresh clone of 0783130 with an empty build
+folder and an empty HOME (``env -i``), starting at 16:07. It built both
+grades side by side, each with 4 threads and 7 for routing and repair, and
+both final databases were written by 17:22. It then ran the sign-off runs
+and own checks of both grades side by side, and the ECO revision after the
+base.
+
+Every database it built is byte-identical to an earlier one (``cmp``). The
+base's 1_synth.v, 2_floorplan.odb to 8_final.odb and 8_final.v equal those
+of the ``make signoff`` build of 270f901 (release 1.1), and so do the ECO
+revision's 1_synth.v, 7_eco.odb, 8_final.odb and 8_final.v. The GDS files
+differ only in their dates. The grade's databases equal those of version 1.
+The 120 MHz GDS of release 1.1 is therefore unchanged by this release, and
+the ECO count is that of release 1.1.
+
+The base's run ended ``SIGNOFF PASS rmc_top: 28 passed; not applicable:
+lock, frozen, rebuilt, levels, faults, record``. The grade's run ended
+``SIGNOFF FAIL rmc_top_133 (not signed off): 28 passed; failed: gatesim``,
+on the review run of section 4, since the clone's signoff/pending did not
+yet list it. Both runs wrote their figures to runs/signoff.csv, whose rows
+of ``rmc_top`` came out identical to release 1.1's.
+
+The grade's scan shift simulation failed to run, with ``unreadable line
+'0000110001011011 0xxxxxxxxxxxx'`` in its trace, because both grades'
+simulations wrote the same folder (build/scan_shift/8_final) at the same
+time, and the base's run that passed reported chain lengths of the grade's
+netlist. Each build now has its own run folder for the scan shift and
+four-state simulations. Run again on the same final netlists, both passed:
+16 chains, longest 659 for ``rmc_top`` and 657 for the grade, and no unknown
+control output after edge 5. The grade's target and clock reports passed as
+in section 3, and ``make GRADE=133 grade-compare`` passed.

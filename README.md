@@ -13,53 +13,57 @@ at 133.33 MHz (7.5 ns) with the DDR3 channel at 1066 MT/s, with the outline,
 pins, memories, floorplan and power grid of `rmc_top`. The ECO revision is not
 built on that grade.
 
-![rmc_top after routing, release 1.1: make signoff build of commit 270f901](runs/rmc_top_routed.png)
+![rmc_top after routing, releases 1.1 and 1.2: make signoff build of commit 270f901, which that of 0783130 equals; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). The figures are those of release 1.1:
-base figures come from the final database that `make signoff` built from a
-fresh clone of commit 270f901, and ECO figures from the ECO revision that it
-grafted on it (runs/eleventh_pass.rst, sections 4 and 5). Sign-off figures
-are from the release runs signoff_release11 and signoff_eco_release11 on
-those databases.
+[runs/README.rst](runs/README.rst). The figures are those of release 1.2.
+`make signoff` of commit 0783130 from a fresh clone rebuilt every database of
+`rmc_top` and its ECO revision byte for byte as in release 1.1
+(runs/twelfth_pass.rst, section 5), so their figures are those of release 1.1
+(runs/eleventh_pass.rst, sections 4 and 5), and the release runs of 1.2
+(signoff_release12, signoff_eco_release12) gave them again. The 133 MHz
+grade's figures come from its final database in the same build, which equals
+that of version 1 (runs/twelfth_pass.rst, sections 3 and 4): sign-off figures
+from runs signoff_v1 and signoff_133_release12, own figures from its target,
+clock, scan shift and four-state checks.
 
-| Target | Limit | Base revision | ECO revision | Commit, run |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | 270f901, `signoff run --release` on the `make signoff` build (the ECO revision on byte-identical databases, runs/eleventh_pass.rst section 5) |
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
-| Sustained write efficiency | >= 85% | 91.6% | 91.6% | as above, bench run `workload` |
-| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | as above |
-| Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | as above |
-| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | 33fcd35, `make model` |
-| Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 39,629 routed without fill | 25,020 synthesized; 39,578 routed without fill | release runs; by kind in doc/spec.rst, section 6 |
-| ECO cells added plus moved | <= 400 | n/a | 361 in the sign-off count (stage report: 310 added, 51 moved, 361 removed) | release runs; runs/eleventh_pass.rst |
-| Equivalence | pass | pass | pass, against the resynthesized patched RTL | release runs |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.251 ns slow) | pass (setup +0.266 ns slow) | release runs |
-| Hold, every mode and corner | >= 0 | pass (+0.065 ns fast) | pass (+0.065 ns fast) | release runs |
-| Port budgets | limits file | pass | pass | release runs |
-| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.174 / 0.091 ns | 0.172 / 0.089 ns | release runs |
-| Clock-pin slew at typical | <= 150 ps | 78.6 ps | 78.6 ps | release runs |
-| Slew, capacitance, fanout | Liberty and SDC | pass | pass | release runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 270f901, `make clocks` in `make signoff` |
-| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.179 ns | clock tree frozen | as above |
-| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.441 to 0.572 ns | clock tree frozen | as above |
-| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | as above |
-| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 127 / 50 ps | clock tree frozen | as above |
-| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,884 (open, signoff/pending) | 2,884 | `scripts/target_report.tcl` on each final database |
-| Hold delay cells | 2,300 (release 1.1) | 1,092 | 1,092 | as above |
-| Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | as above |
-| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 270f901 routing stage; each repair, fix and ECO round |
-| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | release runs |
-| DRC (kit deck, main rules) | clean | pass | pass | release runs |
-| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.14% VDD, 0.17% VSS | 0.14% VDD, 0.17% VSS | release runs |
-| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 113.2 mW / 19.2 mW | 113.3 mW / 19.2 mW | release runs |
-| Scan shift, 16 chains | pass | pass, longest chain 659 | pass, chain 4 at 658 | `scripts/scan_shift.py` on each final netlist |
-| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
-| Floorplan and scan targets | 8 checks | 8 pass | n/a | CI, `scripts/check_floorplan.py` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | written | `make views`, `make eco-views` on the databases above |
+| Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | OPEN, 29 checks passed, gatesim on the review run open (signoff/pending) | 270f901, `signoff run --release` on the `make signoff` build (the ECO revision on byte-identical databases, runs/eleventh_pass.rst section 5) |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass at 7.5 ns; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
+| Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.6% (reset timing values; DDR3-1066 values not measured) | as above, bench run `workload` |
+| Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
+| Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
+| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | same RTL | 33fcd35, `make model` |
+| Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 39,629 routed without fill | 25,020 synthesized; 39,578 routed without fill | 24,872 synthesized; 39,815 routed without fill | release runs; by kind in doc/spec.rst, section 6 |
+| ECO cells added plus moved | <= 400 | n/a | 361 in the sign-off count (stage report: 310 added, 51 moved, 361 removed) | not built | release runs; runs/eleventh_pass.rst |
+| Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | release runs |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.251 ns slow) | pass (setup +0.266 ns slow) | pass (setup +0.221 ns slow) | release runs |
+| Hold, every mode and corner | >= 0 | pass (+0.065 ns fast) | pass (+0.065 ns fast) | pass (+0.053 ns fast) | release runs |
+| Port budgets | limits file | pass | pass | pass | release runs |
+| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.174 / 0.091 ns | 0.172 / 0.089 ns | 0.159 / 0.069 ns | release runs |
+| Clock-pin slew at typical | <= 150 ps | 78.6 ps | 78.6 ps | 87.1 ps | release runs |
+| Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | release runs |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 0.277 ns | 270f901, `make clocks` in `make signoff` |
+| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.179 ns | clock tree frozen | 2.256 ns | as above |
+| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.441 to 0.572 ns | clock tree frozen | 0.448 to 0.570 ns | as above |
+| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | +0.028 ns | as above |
+| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 127 / 50 ps | clock tree frozen | 138 / 56 ps | as above |
+| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,884 (open, signoff/pending) | 2,884 | 2,879 (reported) | `scripts/target_report.tcl` on each final database |
+| Hold delay cells | 2,300 (release 1.1) | 1,092 | 1,092 | 1,130 (reported) | as above |
+| Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | stop +4.559 and +1.428 ns, pick +0.392 ns | as above |
+| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | 54.8% routed | `scripts/target_report.tcl` |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | 270f901 routing stage; each repair, fix and ECO round |
+| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | release runs |
+| DRC (kit deck, main rules) | clean | pass | pass | pass | release runs |
+| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.14% VDD, 0.17% VSS | 0.14% VDD, 0.17% VSS | 0.18% VDD, 0.21% VSS | release runs |
+| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 113.2 mW / 19.2 mW | 113.3 mW / 19.2 mW | 125.8 mW / 21.2 mW | release runs |
+| Scan shift, 16 chains | pass | pass, longest chain 659 | pass, chain 4 at 658 | pass, longest chain 657 | `scripts/scan_shift.py` on each final netlist |
+| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
+| Floorplan and scan targets | 8 checks | 8 pass | n/a | 8 pass at placement | CI, `scripts/check_floorplan.py` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | written | written | `make views`, `make eco-views` on the databases above |
 
 ## Releases
 
@@ -70,6 +74,7 @@ they left open.
 |---|---|---|---|---|
 | 1.0 (tag `1.0`) | 648b782 | base and ECO revision, SIGNOFF PASS with 29 and 30 checks, and the release runs, SIGNOFF PASS with 30 and 31 checks | the clock spread and macro clock advance targets of the specification, which are the project's own and not locked limits (runs/release.rst, section 3), and one surviving mutant in each of the two samples (29 of 30 and 19 of 20, above the locked floors) | `make signoff` of 648b782 from a fresh clone (figures as signoff_final6 and signoff_eco2), then `signoff run --release` on its databases ([runs/release.rst](runs/release.rst)) |
 | 1.1 (tag `1.1`) | 270f901 | base and ECO revision, SIGNOFF PASS in `make signoff` with 28 and 29 checks (lock and record not applicable in the clone), and the release runs, SIGNOFF PASS with 30 and 31 checks; every clock target of the specification met | the release target of 2,400 clock cells (2,884, signoff/pending), and one surviving mutant in each of the two samples | `make signoff` of 270f901 from a fresh clone, then `signoff run --release` on its databases ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) |
+| 1.2 (tag `1.2`) | 0783130 (flow and RTL; the records follow it up to the tag) | `rmc_top` and its ECO revision unchanged from 1.1 (databases byte-identical), SIGNOFF PASS in `make signoff` and in the release runs; `rmc_top_133` not signed off: SIGNOFF OPEN on one gate-level run | `rmc_top_133:gatesim` (the testbench's 59 us core reset against the grade's 55.3 us at the reset tREFI, signoff/pending), the 2,400 clock cells of 1.1, and one surviving mutant in each sample | `make signoff` of 0783130 from a fresh clone, then `signoff run --release` on its databases ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)) |
 
 The tags are references of the repository and not part of any commit, so a
 clone of main made without tags does not list them. This table is the record
@@ -77,7 +82,19 @@ of the releases.
 
 ## Status
 
-Release 1.1 is the head's design. It replaces the tree builder's single
+Release 1.2 adds the 133 MHz grade, `rmc_top_133`, built by the same
+scripts with `make GRADE=133` (doc/spec.rst, section 8). Its RTL,
+floorplan, power grid, pins and macros are those of `rmc_top`; its
+placement, clock distribution and routing are its own, and every clock
+target of the specification is met at 7.5 ns. The grade is not signed off:
+its sign-off run ends SIGNOFF OPEN, because the testbench's review run holds
+a core reset of 59 us, which at 7.5 ns and the reset tREFI exceeds the 55.3 us
+that keeps the DRAM refreshed, and the locked testbench cannot write the
+DDR3-1066 values that the grade's boot rule requires (doc/integration.rst,
+section 10). Every other check of the grade passes. `rmc_top` and its ECO
+revision are unchanged from release 1.1.
+
+Release 1.1 is the design of `rmc_top`. It replaces the tree builder's single
 clock tree by a distribution built by script: a matched tree from the
 clk_core pin to 16 taps at the centres of the register regions, gates
 cloned by tap, the builder below each tap, delay cells that match the taps
@@ -100,12 +117,19 @@ patches, graft and views, the integration notes (doc/integration.rst), the own
 scan shift, four-state, target and clock reports, and CI. The history of the
 flow is kept in [runs/README.rst](runs/README.rst).
 
-The following items are open. The first stands with its figure and cause
-in [signoff/pending](signoff/pending).
+The following items are open. The first two stand with their figures and
+causes in [signoff/pending](signoff/pending).
 
+- the grade's gate-level review run over its longest core reset
+  (`rmc_top_133:gatesim`), which the locked testbench cannot run with the
+  grade's DRAM timing values
 - the release target of 2,400 clock cells (2,884), which the tree
   builder's clustering in powers of two limits
 - mutants 4 and 98 survive (runs/third_pass.rst, section 7)
+- the tree stage's gate search skips groups behind `sg13g2_buf_1` trims in
+  its later rounds, and the fanout split builds its own buffers
+  (runs/eleventh_pass.rst, section 8); the tree stage did not change in
+  release 1.2
 
 ## Tools
 
