@@ -20,7 +20,11 @@ block's boundary and what it can rely on.
 The block is built in two speed grades from the same RTL, with the same
 outline, pins and macros. ``rmc_top`` runs clk_core at 8.333 ns (120 MHz) and
 ``rmc_top_133`` at 7.5 ns (133 MHz). Sections 2 to 9 give the figures of
-``rmc_top``, and section 10 gives what differs in ``rmc_top_133``.
+``rmc_top``, and section 10 gives what differs in ``rmc_top_133``. The
+figures of ``rmc_top`` are those of the release 1.1 runs. Release 1.2
+rebuilt its databases and those of its ECO revision byte for byte, so its
+GDS is unchanged, and its release runs signoff_release12 and
+signoff_eco_release12 gave the same figures.
 
 2 Pins
 ======
@@ -366,7 +370,8 @@ Free count to the stop register                   +5.331 ns    +5.331 ns
 Stop register to ``acq_stop`` (3.75 ns budget)    +2.314 ns    +2.314 ns
 ================================================= ============ ============
 
-The scheduler's pick and bank-state update take one cycle. The worst setup
+Release 1.2 reported the same margins on the same databases. The
+scheduler's pick and bank-state update take one cycle. The worst setup
 slack of the whole block in run signoff_release11 is +0.251 ns at the slow
 corner, on another path. The stop path has two register edges of latency
 against the four that the front end's skid allows, and ``acq_stop`` is driven
@@ -428,9 +433,12 @@ feed points are those of ``rmc_top``, so the chip's floorplan, power feed
 and routing over the block take either grade without change. Its placement,
 clock distribution and routing are its own, so its GDS, netlist and timing
 views differ from those of ``rmc_top``. The ECO revision is built on
-``rmc_top`` only. The figures of this section are from run signoff_v1, the
-sign-off run on the grade's final database, which ``make signoff`` rebuilds
-byte for byte.
+``rmc_top`` only. The figures of this section are from run
+signoff_133_release12, the release run on the grade's final database of
+the ``make signoff`` build of release 1.2, which gave the same figures as
+run signoff_v1 on the byte-identical database of the grade's first build.
+The grade is not signed off: that run fails only on the gate-level review
+run of section 10.2, which is listed as open.
 
 10.1 Clocks and budgets
 -----------------------
@@ -473,7 +481,11 @@ rst_reg_n  8 clk_reg cycles (120 ns)     none
 The maximum holds with tREFI programmed to 1,040 cycles (520 above 85 C).
 The derivation of the Ipiales-RMC specification, section 5.7, then allows
 8,209 cycles (61.6 us). While DRAM_TIMING1 holds its reset tREFI of 936
-cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns.
+cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns. The testbench's
+review run holds a core reset of 59 us at the reset values, and in the
+gate-level runs of the grade its DDR3 checker then finds more than
+9 x tREFI between two REFRESH commands. That case is listed as open, since
+the locked testbench cannot write the DDR3-1066 values.
 
 The DRAM_TIMING0 and DRAM_TIMING1 registers have the same reset values as in
 ``rmc_top``, which suit 960 MT/s. At 7.5 ns their tRFC of 20 cycles is 150 ns,
@@ -511,7 +523,7 @@ figure holds.
 ------------------
 
 The setup and hold slack of the grade's final database is listed below, at
-each corner in the func mode, from run signoff_v1 with extracted wires and
+each corner in the func mode, from run signoff_133_release12 with extracted wires and
 5% OCV.
 
 ============================== ============ ============ ============

@@ -1532,6 +1532,16 @@ finds more than 9 x tREFI between two REFRESH commands from some random
 starts. The testbench is locked and has no run with the DDR3-1066 values, so
 this case is listed as open for the grade.
 
+8.5 Outcome
+-----------
+
+The first steps of the plan closed every class. The grade built with the
+unchanged scripts at 7.5 ns has +0.221 ns of setup slack at the slow corner
+and +0.053 ns of hold at the fast corner in sign-off, and +0.392 ns on the
+scheduler pick in the target report, so no next step of section 8.3 was
+taken and no RTL changed. The record is in the run records of the project
+(twelfth pass).
+
 9 Model checking
 ================
 
