@@ -329,3 +329,11 @@ ended with SIGNOFF PASS; the release runs on its databases passed as well
 (eleventh_pass.rst, sections 4 and 5). Every clock target of the
 specification is met on it, and of the release's own targets only the
 2,400 clock cells are missed.
+
+Release 1.2 adds the 133 MHz grade. ``make signoff`` from a fresh clone of
+0783130 rebuilt ``rmc_top`` and its ECO revision byte for byte as in release
+1.1 and built the grade beside them, in 2 h 41 min. ``rmc_top`` and its ECO
+revision passed sign-off there and in the release runs. The grade met every
+target but one gate-level run of the locked testbench, whose 59 us core
+reset exceeds the grade's limit at the reset DRAM timing values, and it is
+not signed off (twelfth_pass.rst, sections 4 to 7).

@@ -280,3 +280,52 @@ four-state simulations. Run again on the same final netlists, both passed:
 16 chains, longest 659 for ``rmc_top`` and 657 for the grade, and no unknown
 control output after edge 5. The grade's target and clock reports passed as
 in section 3, and ``make GRADE=133 grade-compare`` passed.
+
+The ECO revision's run ended ``SIGNOFF PASS rmc_top_eco: 29 passed``, with
+``eco_cells_touched=361`` against the limit of 400, as in release 1.1, and
+its scan shift and four-state simulations passed (chain 4 at 658). The whole
+``make signoff`` took 2 h 41 min and exited with status 2, for the grade's
+gatesim item and its scan shift run.
+
+6 Release runs
+==============
+
+The release runs were made from the project folder on the databases of
+that build, with the lock compared. They are listed below.
+
+===================== ============== ======================================= =============
+Run                   Configuration  Verdict                                 Checks passed
+===================== ============== ======================================= =============
+signoff_release12     rmc_top        SIGNOFF PASS                            30
+signoff_eco_release12 rmc_top_eco    SIGNOFF PASS                            31
+signoff_133_release12 rmc_top_133    SIGNOFF FAIL, failed: gatesim (open)    30
+signoff_133_final12   rmc_top_133    SIGNOFF OPEN, open: gatesim              30
+===================== ============== ======================================= =============
+
+Runs signoff_release12 and signoff_eco_release12 gave every figure of
+signoff_release11 and signoff_eco_release11 again; only the RTL simulation
+time differs. CI (``.ci/run`` on a fresh clone of 0883f38 with an empty
+HOME) passed in 829 s with the grade's placement beside the bench. Run signoff_133_release12 gave every figure of
+signoff_v1. A release run fails on any open item, so the grade's release run
+fails on its listed gatesim item, and nothing else fails the release bars.
+Run signoff_133_final12 is the grade's plain run with its open item listed.
+
+7 Open and not checked
+======================
+
+* The grade is not signed off: ``rmc_top_133:gatesim`` (section 4) stays in
+  signoff/pending. No version of the layout can change it, since it fails on
+  the synthesized netlist as well, and the locked testbench has no run with
+  the DDR3-1066 timing values that the grade's boot rule requires.
+* The write efficiency with the DDR3-1066 values was not measured, for the
+  same reason; the integration notes give an estimate from arithmetic.
+* The channel use of the lane channels (integration notes, section 9.1) was
+  not measured on the grade.
+* The clock-cell target of release 1.1 (2,884 against 2,400) stays listed.
+  The grade has 2,879 clock cells and 1,130 hold delay cells, reported
+  beside rmc_top's 2,884 and 1,092.
+* Mutants 4 and 98 survive in both grades.
+* The tree stage did not change, so its gate search behind ``sg13g2_buf_1``
+  trims and the fanout split's own buffers stay as listed in
+  runs/eleventh_pass.rst, section 8.
+* The ECO revision was not built on the grade.

@@ -31,12 +31,12 @@ clock, scan shift and four-state checks.
 
 | Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | OPEN, 29 checks passed, gatesim on the review run open (signoff/pending) | 270f901, `signoff run --release` on the `make signoff` build (the ECO revision on byte-identical databases, runs/eleventh_pass.rst section 5) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | not signed off: OPEN, 30 checks passed, gatesim on the review run open (signoff/pending); the release run fails on that item alone | `signoff run --release` on the `make signoff` build of 0783130: signoff_release12, signoff_eco_release12, signoff_133_release12; the grade's plain run signoff_133_final12 (runs/twelfth_pass.rst section 6) |
 | Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass at 7.5 ns; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
 | Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.6% (reset timing values; DDR3-1066 values not measured) | as above, bench run `workload` |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
-| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | same RTL | 33fcd35, `make model` |
+| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | not run (the RTL of the base) | 33fcd35, `make model` |
 | Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 39,629 routed without fill | 25,020 synthesized; 39,578 routed without fill | 24,872 synthesized; 39,815 routed without fill | release runs; by kind in doc/spec.rst, section 6 |
 | ECO cells added plus moved | <= 400 | n/a | 361 in the sign-off count (stage report: 310 added, 51 moved, 361 removed) | not built | release runs; runs/eleventh_pass.rst |
 | Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | release runs |
@@ -46,7 +46,7 @@ clock, scan shift and four-state checks.
 | Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.174 / 0.091 ns | 0.172 / 0.089 ns | 0.159 / 0.069 ns | release runs |
 | Clock-pin slew at typical | <= 150 ps | 78.6 ps | 78.6 ps | 87.1 ps | release runs |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | release runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 0.277 ns | 270f901, `make clocks` in `make signoff` |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 0.277 ns | `make clocks` in `make signoff` of 270f901 and of 0783130 |
 | clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.179 ns | clock tree frozen | 2.256 ns | as above |
 | Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.441 to 0.572 ns | clock tree frozen | 0.448 to 0.570 ns | as above |
 | clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | +0.028 ns | as above |
@@ -55,7 +55,7 @@ clock, scan shift and four-state checks.
 | Hold delay cells | 2,300 (release 1.1) | 1,092 | 1,092 | 1,130 (reported) | as above |
 | Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | stop +4.559 and +1.428 ns, pick +0.392 ns | as above |
 | Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | 54.8% routed | `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | 270f901 routing stage; each repair, fix and ECO round |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of 270f901 and 0783130; each repair, fix and ECO round |
 | Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | release runs |
 | DRC (kit deck, main rules) | clean | pass | pass | pass | release runs |
 | Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.14% VDD, 0.17% VSS | 0.14% VDD, 0.17% VSS | 0.18% VDD, 0.21% VSS | release runs |
