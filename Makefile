@@ -347,11 +347,7 @@ bench:
 # targets, legal macros, connected supplies, then every constraint against
 # the placed database in every mode.
 ci-flow: place-netlist
-	ODB=$(BUILD_DIR)/5_place.odb FLOW_DIR=$(FLOW_DIR) \
-	  openroad -python -exit -no_init scripts/check_floorplan.py
-	$(STAGE_ENV) INPUT=$(BUILD_DIR)/5_place.odb \
-	  $(OPENROAD) $(FLOW_DIR)/check_place.tcl
-	signoff run $(CONFIG) --early $(BUILD_DIR)/5_place.odb
+	$(MAKE) ci-place-check
 	python3 scripts/scan_shift.py $(BUILD_DIR)/5_place.v
 	python3 scripts/four_state.py $(BUILD_DIR)/5_place.v
 	$(MAKE) cases
@@ -361,11 +357,12 @@ ci-flow: place-netlist
 ci-grade:
 	signoff run signoff/rmc_top_133.toml --only lock,design --out build/signoff_design_133
 	$(MAKE) GRADE=133 place
-	ODB=build/rmc_top_133/5_place.odb FLOW_DIR=$(FLOW_DIR) \
-	  openroad -python -exit -no_init scripts/check_floorplan.py
 	$(MAKE) GRADE=133 ci-place-check
 
+# the placed database of either grade against its floorplan checks
 ci-place-check:
+	ODB=$(BUILD_DIR)/5_place.odb FLOW_DIR=$(FLOW_DIR) \
+	  openroad -python -exit -no_init scripts/check_floorplan.py
 	$(STAGE_ENV) INPUT=$(BUILD_DIR)/5_place.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_place.tcl
 	signoff run $(CONFIG) --early $(BUILD_DIR)/5_place.odb
