@@ -482,10 +482,12 @@ The maximum holds with tREFI programmed to 1,040 cycles (520 above 85 C).
 The derivation of the Ipiales-RMC specification, section 5.7, then allows
 8,209 cycles (61.6 us). While DRAM_TIMING1 holds its reset tREFI of 936
 cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns. The testbench's
-review run holds a core reset of 59 us at the reset values, and in the
-gate-level runs of the grade its DDR3 checker then finds more than
-9 x tREFI between two REFRESH commands. That case is listed as open, since
-the locked testbench cannot write the DDR3-1066 values.
+review run holds a core reset of 59 us at the reset values. In the
+gate-level runs of the grade its DDR3 checker, whose bound of 9 x tREFI is
+fixed at 33,696 DRAM clocks (63.2 us at 1066 MT/s), then finds gaps of up to
+65.3 us between two REFRESH commands. These lie inside the 70.2 us that the
+DDR3 standard allows the part, but the case is listed as open, since the
+locked testbench cannot write the DDR3-1066 values.
 
 The DRAM_TIMING0 and DRAM_TIMING1 registers have the same reset values as in
 ``rmc_top``, which suit 960 MT/s. At 7.5 ns their tRFC of 20 cycles is 150 ns,
@@ -585,5 +587,25 @@ and that the grade's RTL is that of release 1.1. The sign-off run's
 [frozen] check finds no change of pins, pin order or outline against
 ``rmc_top``'s final database. The grade has 39,815 placed cells against
 39,629, and 52.1% utilization against 52.0%, in the sign-off command's
-counts. The channel use of section 9.1 was not measured on the grade.
+counts.
+
+The grade's channel use was measured as in section 9.1, on the same final
+database, and is listed below. The global route of its route stage used
+40.2%, 45.8%, 15.6% and 17.5% of Metal2 to Metal5 (25.8% in all) with no
+overflow, against 40.4%, 46.0%, 15.9% and 17.4% in ``rmc_top``.
+
+==== ========= ============ ============ ============= ================ ============
+Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
+                                         cell          M4 / M5
+==== ========= ============ ============ ============= ================ ============
+0    82        31.7%        72.3%        94.4%         2 / 0 / 0        0
+1    81        31.5%        77.9%        94.1%         112 / 109 / 69   0
+2    78        31.1%        72.4%        94.1%         110 / 109 / 0    0
+3    81        32.2%        74.5%        94.4%         3 / 0 / 1        0
+4    80        29.9%        74.9%        100.0%        112 / 109 / 69   0
+5    82        31.6%        76.4%        94.4%         112 / 109 / 3    0
+==== ========= ============ ============ ============= ================ ============
+
+The figures are within a few points of those of ``rmc_top``, and the full
+cells lie in the same row under the macro edge in lanes 1, 2, 4 and 5.
 

@@ -1525,12 +1525,21 @@ The ECO revision is not built on this grade.
 
 The longest core reset of section 5.7 is 7,379 cycles, 55.3 us at 7.5 ns,
 while DRAM_TIMING1 holds its reset tREFI of 936 cycles, and 8,209 cycles
-(61.6 us) once the boot rule has written tREFI as 1,040. The testbench's
-review run holds the core reset for 59 us, inside the limit of ``rmc_top``
-but over the grade's limit at the reset values, and the DDR3 checker then
-finds more than 9 x tREFI between two REFRESH commands from some random
-starts. The testbench is locked and has no run with the DDR3-1066 values, so
-this case is listed as open for the grade.
+(61.6 us) once the boot rule has written tREFI as 1,040. Section 5.7 counts
+the bound in cycles of the programmed tREFI. The part itself allows
+9 x 7.8 us, or 70.2 us, between two REFRESH commands at either rate, so at
+the reset values the grade keeps the DRAM contents over a core reset of up
+to 62.4 us (70.2 us less 1,045 cycles of 7.5 ns). The interface
+specification keeps the stricter bound of section 5.7, a maximum of 60 us
+with the boot rule's values.
+
+The testbench's review run holds the core reset for 59 us. Its DDR3 checker
+bounds the gap between two REFRESH commands by 9 x 3,744 DRAM clocks, which
+is 70.2 us at 960 MT/s but 63.2 us at 1066 MT/s. In the gate-level runs of
+the grade it finds gaps of up to 34,828 DRAM clocks (65.3 us) from some
+random starts, over its own bound and inside the part's. The testbench is
+locked and has no run with the DDR3-1066 values, so this case is listed as
+open for the grade.
 
 8.5 Outcome
 -----------

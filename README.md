@@ -88,10 +88,13 @@ floorplan, power grid, pins and macros are those of `rmc_top`; its
 placement, clock distribution and routing are its own, and every clock
 target of the specification is met at 7.5 ns. The grade is not signed off:
 its sign-off run ends SIGNOFF OPEN, because the testbench's review run holds
-a core reset of 59 us, which at 7.5 ns and the reset tREFI exceeds the 55.3 us
-that keeps the DRAM refreshed, and the locked testbench cannot write the
-DDR3-1066 values that the grade's boot rule requires (doc/integration.rst,
-section 10). Every other check of the grade passes. `rmc_top` and its ECO
+a core reset of 59 us, over the specification's 55.3 us at 7.5 ns and the
+reset tREFI, and the locked testbench cannot write the DDR3-1066 values that
+the grade's boot rule requires (doc/integration.rst, section 10). The gaps
+between REFRESH commands that its checker finds there, up to 65.3 us, lie
+over the checker's bound, which is fixed for 960 MT/s, and inside the 70.2 us
+that the DDR3 standard allows the part (runs/thirteenth_pass.rst, section 1).
+Every other check of the grade passes. `rmc_top` and its ECO
 revision are unchanged from release 1.1.
 
 Release 1.1 is the design of `rmc_top`. It replaces the tree builder's single
@@ -122,7 +125,8 @@ causes in [signoff/pending](signoff/pending).
 
 - the grade's gate-level review run over its longest core reset
   (`rmc_top_133:gatesim`), which the locked testbench cannot run with the
-  grade's DRAM timing values
+  grade's DRAM timing values, and whose checker bounds the REFRESH gap for
+  960 MT/s
 - the release target of 2,400 clock cells (2,884), which the tree
   builder's clustering in powers of two limits
 - mutants 4 and 98 survive (runs/third_pass.rst, section 7)
