@@ -337,3 +337,12 @@ revision passed sign-off there and in the release runs. The grade met every
 target but one gate-level run of the locked testbench, whose 59 us core
 reset exceeds the grade's limit at the reset DRAM timing values, and it is
 not signed off (twelfth_pass.rst, sections 4 to 7).
+
+``make signoff`` from a fresh clone of 7c79c1f, the landed head after
+release 1.2, rebuilt every database of both grades and of the ECO revision
+byte for byte as in the build of 0783130, in 2 h 24 min and with exit status
+0: ``rmc_top`` and its ECO revision SIGNOFF PASS, the grade SIGNOFF OPEN on
+the listed gate-level run, and every own check passing. The grade's open
+item was read again: the testbench's bound on the gap between REFRESH
+commands is fixed for 960 MT/s, and the gaps it finds at 1066 MT/s lie
+inside the part's own limit (thirteenth_pass.rst).

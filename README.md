@@ -27,7 +27,9 @@ Each figure names the commit and the run that produced it. Runs are listed in
 grade's figures come from its final database in the same build, which equals
 that of version 1 (runs/twelfth_pass.rst, sections 3 and 4): sign-off figures
 from runs signoff_v1 and signoff_133_release12, own figures from its target,
-clock, scan shift and four-state checks.
+clock, scan shift and four-state checks. `make signoff` of 7c79c1f from a
+fresh clone rebuilt every database of both grades and the ECO revision byte
+for byte as in the build of 0783130 (runs/thirteenth_pass.rst, section 4).
 
 | Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
 |---|---|---|---|---|---|
