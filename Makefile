@@ -243,6 +243,7 @@ cases: place-netlist
 	tests/cases/four_state_reset_tied.sh $(BUILD_DIR)/5_place.v
 	THREADS=$(THREADS) tests/cases/clock_report_tight.sh $(BUILD_DIR)/5_place.odb
 	tests/cases/feed_points_strap_removed.sh $(BUILD_DIR)/5_place.odb
+	tests/cases/grade_design_file_dropped.sh
 	status=0; \
 	INPUT=$(BUILD_DIR)/5_place.odb EXTRA_SDC=tests/cases/target_report_tight.sdc \
 	  openroad -exit -no_init -threads $(THREADS) scripts/target_report.tcl || status=$$?; \
@@ -352,9 +353,11 @@ ci-flow: place-netlist
 	python3 scripts/four_state.py $(BUILD_DIR)/5_place.v
 	$(MAKE) cases
 
-# The 133 MHz grade in CI: its design entry and lock, and its own placement
-# held to the same floorplan checks and early sign-off.
+# The 133 MHz grade in CI: its design file against design.json, its design
+# entry and lock, and its own placement held to the same floorplan checks and
+# early sign-off.
 ci-grade:
+	python3 scripts/grade_design.py design.json designs/rmc_top_133.json
 	signoff run signoff/rmc_top_133.toml --only lock,design --out build/signoff_design_133
 	$(MAKE) GRADE=133 place
 	$(MAKE) GRADE=133 ci-place-check
@@ -428,19 +431,22 @@ signoff:
 # find on the TopMetal1 straps of both final databases are the same, and the
 # RTL is that of release 1.1 (commit 270f901), which needs no equivalence
 # proof. Pins, pin order and outline are held by the sign-off's [frozen].
+# The grade's design file is a copy of design.json with its own clocks and
+# flow SDC, and nothing else may differ.
 RELEASE_11 := 270f901
 GRADE_COMPARE := build/rmc_top_133/reports
 
 .PHONY: grade-compare
 
 grade-compare:
+	python3 scripts/grade_design.py design.json designs/rmc_top_133.json
 	cmp build/rmc_top/2_floorplan.odb build/rmc_top_133/2_floorplan.odb
 	cmp build/rmc_top/4_pdn.odb build/rmc_top_133/4_pdn.odb
 	ODB=build/rmc_top/8_final.odb openroad -python -exit -no_init scripts/feed_points.py > $(GRADE_COMPARE)/feed_points_rmc_top.txt
 	ODB=build/rmc_top_133/8_final.odb openroad -python -exit -no_init scripts/feed_points.py > $(GRADE_COMPARE)/feed_points_rmc_top_133.txt
 	diff $(GRADE_COMPARE)/feed_points_rmc_top.txt $(GRADE_COMPARE)/feed_points_rmc_top_133.txt
 	git diff --exit-code --stat $(RELEASE_11) -- $(RTL)
-	@echo "grade-compare: floorplan, grid, feed points and RTL equal to rmc_top's"
+	@echo "grade-compare: design file, floorplan, grid, feed points and RTL equal to rmc_top's"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -580,11 +580,12 @@ in both grades.
 10.5 Layout
 -----------
 
-``make GRADE=133 grade-compare`` shows that the grade's floorplan and
-power-grid databases equal those of ``rmc_top`` (``cmp``), that the feed
-points found on the TopMetal1 straps of both final databases are the same,
-and that the grade's RTL is that of release 1.1. The sign-off run's
-[frozen] check finds no change of pins, pin order or outline against
+``make GRADE=133 grade-compare`` shows that the grade's design file differs
+from that of ``rmc_top`` only in the clocks and the flow's SDC, that its
+floorplan and power-grid databases equal those of ``rmc_top`` (``cmp``),
+that the feed points found on the TopMetal1 straps of both final databases
+are the same, and that the grade's RTL is that of release 1.1. The sign-off
+run's [frozen] check finds no change of pins, pin order or outline against
 ``rmc_top``'s final database. The grade has 39,815 placed cells against
 39,629, and 52.1% utilization against 52.0%, in the sign-off command's
 counts.

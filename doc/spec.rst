@@ -1508,8 +1508,10 @@ therefore byte-identical to those of ``rmc_top``, which ``cmp`` shows. The
 sign-off configuration holds the pins, the pin order and the outline to
 ``rmc_top``'s final database, and ``make signoff`` compares the feed points
 that ``scripts/feed_points.py`` finds on the TopMetal1 straps of both final
-databases. The clock distribution is built by the same script with the same
-targets (section 2.1), on the grade's placement.
+databases. The grade's design file for the sign-off command repeats that of
+``rmc_top`` with its own clocks and flow SDC, and ``scripts/grade_design.py``
+fails on any other difference. The clock distribution is built by the same
+script with the same targets (section 2.1), on the grade's placement.
 
 The block draws the same charge per cycle in both grades, so its current
 rises by 8.333 / 7.5, or 11%. Release 1.1 has 0.14% of static drop on VDD

@@ -345,4 +345,6 @@ byte for byte as in the build of 0783130, in 2 h 24 min and with exit status
 the listed gate-level run, and every own check passing. The grade's open
 item was read again: the testbench's bound on the gap between REFRESH
 commands is fixed for 960 MT/s, and the gaps it finds at 1066 MT/s lie
-inside the part's own limit (thirteenth_pass.rst).
+inside the part's own limit. A check that the grade's design file repeats
+design.json but for its clocks and flow SDC was added after that build
+(thirteenth_pass.rst).

@@ -3,9 +3,10 @@ Thirteenth pass: the grade's open item, read again
 ===================================================
 
 This pass rebuilt every database of release 1.2 from a fresh clone of the
-head, read the grade's failing gate-level run again, and measured the
-grade's channel use, which release 1.2 had left unmeasured. No RTL, flow
-script or constraint changed.
+head, read the grade's failing gate-level run again, measured the grade's
+channel use, which release 1.2 had left unmeasured, and added a check that
+the grade's design file agrees with that of ``rmc_top``. No RTL, flow stage
+or constraint changed.
 
 1 The review run over the long core reset
 =========================================
@@ -106,7 +107,26 @@ ECO revision, is byte-identical to that of the ``make signoff`` build of
 their date lines. ``--record`` left runs/signoff.csv unchanged, since every
 recorded figure was the same.
 
-5 Open and not checked
+5 The grade's design file
+=========================
+
+designs/rmc_top_133.json repeats design.json with the grade's clocks and
+flow SDC, and until this pass nothing held the rest of the two files equal.
+``scripts/grade_design.py`` now compares them with those entries left out
+and fails on any other difference. It runs first in ``make GRADE=133
+grade-compare`` and in CI's grade step. It was seen to fail on a copy with
+``rtl/readback.sv`` left out of the file list
+(``tests/cases/grade_design_file_dropped.sh``, in ``make cases``)::
+
+    grade_design: FAIL, build/grade_compare/file_dropped/rmc_top_133.json
+            differs from design.json in: files
+    grade_design_file_dropped: PASS, the comparison failed on the dropped file
+
+On the committed files it passes, and ``make GRADE=133 grade-compare`` with
+it passed on the databases of the ``make signoff`` build of 0783130. The
+build of section 4 ran before this check existed.
+
+6 Open and not checked
 ======================
 
 * The grade is not signed off. ``rmc_top_133:gatesim`` stays in

@@ -161,7 +161,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
 | `make signoff` | both grades to GDS side by side, then for each `signoff run --record`, the own checks and the views; for `rmc_top` also the ECO revision's graft, sign-off, scan shift, four-state simulation and views, and for `rmc_top_133` the comparison with `rmc_top` (`make GRADE=133 grade-compare`) |
-| `make GRADE=133 grade-compare` | the grade's floorplan and power-grid databases against `rmc_top`'s (cmp), the feed points on both final databases' TopMetal1 straps, and the RTL against release 1.1's |
+| `make GRADE=133 grade-compare` | the grade's design file against design.json (only clocks and flow SDC may differ), its floorplan and power-grid databases against `rmc_top`'s (cmp), the feed points on both final databases' TopMetal1 straps, and the RTL against release 1.1's |
 | `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
