@@ -21,28 +21,18 @@ except (OSError, ValueError) as error:
     print(f"grade_design: cannot read the design files: {error}")
     sys.exit(2)
 
-# period-free copies
-def without_periods(design):
-    design = json.loads(json.dumps(design))
+# periods and SDC names left out, the number of SDC files kept
+for design in (base, grade):
     for clock in design.get("clocks", []):
         clock.pop("period_ns", None)
         clock.pop("target_ns", None)
-    design.get("flow", {}).pop("sdc", None)
-    return design
-
-base_rest = without_periods(base)
-grade_rest = without_periods(grade)
+    flow = design.get("flow", {})
+    flow["sdc"] = len(flow.get("sdc", []))
 
 differences = []
-for key in sorted(set(base_rest) | set(grade_rest)):
-    if base_rest.get(key) != grade_rest.get(key):
+for key in sorted(set(base) | set(grade)):
+    if base.get(key) != grade.get(key):
         differences.append(key)
-
-if [clock.get("port") for clock in base.get("clocks", [])] != \
-   [clock.get("port") for clock in grade.get("clocks", [])]:
-    differences.append("clock ports")
-if len(base.get("flow", {}).get("sdc", [])) != len(grade.get("flow", {}).get("sdc", [])):
-    differences.append("number of flow SDC files")
 
 if differences:
     print(f"grade_design: FAIL, {sys.argv[2]} differs from {sys.argv[1]} in: {', '.join(differences)}")
