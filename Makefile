@@ -244,6 +244,7 @@ cases: place-netlist
 	THREADS=$(THREADS) tests/cases/clock_report_tight.sh $(BUILD_DIR)/5_place.odb
 	tests/cases/feed_points_strap_removed.sh $(BUILD_DIR)/5_place.odb
 	tests/cases/grade_design_file_dropped.sh
+	tests/cases/ddr3_checker_bad.sh
 	status=0; \
 	INPUT=$(BUILD_DIR)/5_place.odb EXTRA_SDC=tests/cases/target_report_tight.sdc \
 	  openroad -exit -no_init -threads $(THREADS) scripts/target_report.tcl || status=$$?; \
@@ -340,6 +341,34 @@ eco-checks-stage: scan-shift-stage four-state-stage
 
 model:
 	$(MAKE) -C formal
+
+# Release 1.2's bench and the head's at 8.333 ns. Every run's log must be
+# equal but for the DDR3 timing set that the head's checker prints and the
+# simulator's own closing lines. BENCH_NEW_CONFIG names the configuration
+# whose runs are compared with release 1.2's at 8.333 ns.
+BENCH_12         := build/bench_12
+BENCH_NEW_CONFIG ?= signoff/rmc_top.toml
+
+.PHONY: bench-12-compare
+
+bench-12-compare:
+	rm -rf $(BENCH_12)
+	mkdir -p $(BENCH_12)/src
+	git archive 1.2 | tar -x -C $(BENCH_12)/src
+	cd $(BENCH_12)/src && signoff run signoff/rmc_top.toml --only bench --out ../old > ../old.log
+	signoff run $(BENCH_NEW_CONFIG) --only bench --out $(BENCH_12)/new > $(BENCH_12)/new.log
+	status=0; count=0; \
+	for log in $(BENCH_12)/old/bench/run.*.log; do \
+	  name=$$(basename "$$log"); \
+	  count=$$((count + 1)); \
+	  if diff <(grep -v '^- ' "$$log") <(grep -v '^DDR3 timing at tCK\|^- ' "$(BENCH_12)/new/bench/$$name") > /dev/null; then \
+	    echo "equal:   $$name"; \
+	  else \
+	    echo "differs: $$name"; status=1; \
+	  fi; \
+	done; \
+	[[ $$count -eq 12 ]] || { echo "$$count runs of release 1.2 where 12 were expected"; status=1; }; \
+	exit $$status
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_bench
