@@ -15,8 +15,10 @@ extracted design in the repair stage (2.1) was reviewed in the same way
 against the requirements and the change, and added R5-1 to R5-5. The plan of
 the 133 MHz grade (section 8) was reviewed in the same way before its routed
 build, by one reviewer with the requirements and the plan alone, and added
-R6-1 to R6-6, while SG-1 to SG-5 are the review of its requirements. The
-table below gives each failing case, its severity, the fix now in the design or the reason for
+R6-1 to R6-6, while SG-1 to SG-5 are the review of its requirements. SG-6
+is a fault of the testbench at the grade's DRAM rate, found after release
+1.2 from the grade's failing gate-level review run and the checker's
+source. The table below gives each failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification.
 
@@ -232,8 +234,15 @@ SG-4   One register added on a port-to-port path  medium   The grade's RTL is th
        passes the locked bench, which has a                for file. A grade-only RTL change would be a   1.1's), the equivalence proof where a patch
        valid/ready host and a random PHY latency.          patch proved sequentially equivalent (R6-5).   exists
 SG-5   At 7.5 ns the reset tRFC of 20 cycles is   medium   The reset values stay. After any register      interface specification 2.2 and 4.1.1,
-       150 ns against 160 ns, so a joint reset             reset, rst_core_n is held low until            integration notes section 10
-       starts PREA and eight REFs too close.               DRAM_TIMING0/1 hold the DDR3-1066 values.
+       150 ns against 160 ns, so a joint reset             reset, rst_core_n is held low until            integration notes section 10, every bench run
+       starts PREA and eight REFs too close.               DRAM_TIMING0/1 hold the DDR3-1066 values.      at 7.5 ns (from release 1.3)
+SG-6   The DDR3 checker's minima and tREFI were   medium   The checker derives each minimum and tREFI     bench and gatesim of rmc_top_133 (run
+       constants in DRAM clocks of 960 MT/s, so            from the part's ns values and the run's        signoff_133_release13), tests/cases/
+       at 1.875 ns it let a tRFC of 144 ns and a           clock, and bounds the gap by 9 x tREFI. At     ddr3_checker_bad.sh in make cases (reset words
+       tFAW of 45 ns pass and bounded the REFRESH          7.5 ns every run writes the DDR3-1066 words    at 7.5 ns fail on tRFC, a 72 us core reset
+       gap at 63.2 us, and no run at 7.5 ns                before each core release that the boot rule    fails on the gap), make bench-12-compare (the
+       followed the boot rule.                             holds back. At 8.333 ns the runs are           twelve runs at 8.333 ns against release 1.2)
+                                                           unchanged.
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary

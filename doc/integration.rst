@@ -21,10 +21,10 @@ The block is built in two speed grades from the same RTL, with the same
 outline, pins and macros. ``rmc_top`` runs clk_core at 8.333 ns (120 MHz) and
 ``rmc_top_133`` at 7.5 ns (133 MHz). Sections 2 to 9 give the figures of
 ``rmc_top``, and section 10 gives what differs in ``rmc_top_133``. The
-figures of ``rmc_top`` are those of the release 1.1 runs. Release 1.2
-rebuilt its databases and those of its ECO revision byte for byte, so its
-GDS is unchanged, and its release runs signoff_release12 and
-signoff_eco_release12 gave the same figures.
+figures of ``rmc_top`` are those of the release 1.1 runs. Releases 1.2 and
+1.3 rebuilt its databases and those of its ECO revision byte for byte, so its
+GDS is unchanged, and the release runs of 1.3, signoff_release13 and
+signoff_eco_release13, gave the same figures.
 
 2 Pins
 ======
@@ -434,11 +434,10 @@ and routing over the block take either grade without change. Its placement,
 clock distribution and routing are its own, so its GDS, netlist and timing
 views differ from those of ``rmc_top``. The ECO revision is built on
 ``rmc_top`` only. The figures of this section are from run
-signoff_133_release12, the release run on the grade's final database of
-the ``make signoff`` build of release 1.2, which gave the same figures as
-run signoff_v1 on the byte-identical database of the grade's first build.
-The grade is not signed off: that run fails only on the gate-level review
-run of section 10.2, which is listed as open.
+signoff_133_release13, the release run on the grade's final database of
+the ``make signoff`` build of release 1.3, which is byte-identical to that
+of release 1.2. The grade is signed off from release 1.3. Release 1.2 left
+it open on the gate-level review run of section 10.2.
 
 10.1 Clocks and budgets
 -----------------------
@@ -481,13 +480,7 @@ rst_reg_n  8 clk_reg cycles (120 ns)     none
 The maximum holds with tREFI programmed to 1,040 cycles (520 above 85 C).
 The derivation of the Ipiales-RMC specification, section 5.7, then allows
 8,209 cycles (61.6 us). While DRAM_TIMING1 holds its reset tREFI of 936
-cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns. The testbench's
-review run holds a core reset of 59 us at the reset values. In the
-gate-level runs of the grade its DDR3 checker, whose bound of 9 x tREFI is
-fixed at 33,696 DRAM clocks (63.2 us at 1066 MT/s), then finds gaps of up to
-65.3 us between two REFRESH commands. These lie inside the 70.2 us that the
-DDR3 standard allows the part, but the case is listed as open, since the
-locked testbench cannot write the DDR3-1066 values.
+cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns.
 
 The DRAM_TIMING0 and DRAM_TIMING1 registers have the same reset values as in
 ``rmc_top``, which suit 960 MT/s. At 7.5 ns their tRFC of 20 cycles is 150 ns,
@@ -510,23 +503,45 @@ DRAM_TIMING0  0x45727522  0x45727522       tFAW 7
 DRAM_TIMING1  0x04101622  0x02081622       tRFC 22, tREFI 1,040 (520)
 ============= =========== ================ ==============================
 
-The testbench's workload run at 7.5 ns measures a write efficiency of 91.6%
-at the reset values, as at 8.333 ns, since the function is the same cycle for
-cycle. The efficiency with the DDR3-1066 values has not been measured,
-because the locked testbench has no run that writes them. By the count of
-the Ipiales-RMC specification, section 5.6, a refresh leaves 30 cycles
-without a WRITE in every 1,040, against 28 in 936 at the reset values, so
-the refresh share falls by 0.1 point. That count gives 94.1% at the reset
-values against the measured 91.6%, and 94.2% with the DDR3-1066 values. It
-is an estimate from arithmetic and leaves out the losses that the measured
-figure holds.
+Every testbench run at 7.5 ns follows this boot rule, and the
+testbench's DDR3 checker derives each JEDEC minimum and tREFI from the
+part's values in ns and the run's DRAM clock. It bounds the gap between two
+REFRESH commands by 9 x tREFI, 37,440 DRAM clocks or 70.2 us. The review
+run's core reset of 59 us, with tREFI at 1,040 cycles, passes on the RTL and
+at the gate level from every start (run signoff_133_release13). In release
+1.2 the checker's constants were those of 960 MT/s, which gave a bound of
+63.2 us at 1066 MT/s and let a tRFC of 144 ns pass, and no run wrote
+these words.
+
+The testbench's workload run at 7.5 ns, with the words above written,
+measures a write efficiency of 91.7% (14,668 WRITEs in 16,000 cycles),
+against 91.6% (14,655) at 8.333 ns with the reset values. The figures are
+compared below with the count of the Ipiales-RMC specification, section 5.6.
+
+=================================== ================ ================
+Quantity                            DDR3-1066 words  Reset words
+=================================== ================ ================
+Cycles without a WRITE per refresh  30 in 1,040      28 in 936
+Refresh factor                      97.1%            97.0%
+Estimate, block-start gap of 2      94.2%            94.1%
+Measured (bench run workload)       91.7%            91.6%
+=================================== ================ ================
+
+The longer tREFI lowers the refresh share by 0.1 point, and the measured
+figure rises by the same 0.1 point. The 2.5 points between the estimate and
+the measurement are the same at both rates, and by the run's totals they
+lie at the block boundaries. The run's 16,000 cycles less its 14,668 WRITEs
+and about 15.4 refreshes of 30 cycles leave about 870 cycles for its about
+229 block boundaries, or about 3.8 cycles at each against the 2 of the
+block-start rule, and 97.1% x 64 / 67.8 gives 91.7%. The run does not time
+each boundary, so this split is an estimate from the run's totals.
 
 10.3 Timing margin
 ------------------
 
 The setup and hold slack of the grade's final database is listed below, at
-each corner in the func mode, from run signoff_133_release12 with extracted wires and
-5% OCV.
+each corner in the func mode, from run signoff_133_release13 with extracted
+wires and 5% OCV.
 
 ============================== ============ ============ ============
 Slack                          Slow         Typical      Fast
@@ -567,9 +582,9 @@ clock frequency.
 =============================== ============ ============
 Quantity                        rmc_top_133  rmc_top
 =============================== ============ ============
-Total power                     125.8 mW     113.2 mW
+Total power                     125.7 mW     113.2 mW
 Clock network                   21.2 mW      19.2 mW
-Macros                          42.5 mW      38.2 mW
+Macros                          42.4 mW      38.2 mW
 Worst static drop, VDD          0.18%        0.14%
 Worst static drop, VSS          0.21%        0.17%
 =============================== ============ ============

@@ -1535,13 +1535,36 @@ to 62.4 us (70.2 us less 1,045 cycles of 7.5 ns). The interface
 specification keeps the stricter bound of section 5.7, a maximum of 60 us
 with the boot rule's values.
 
-The testbench's review run holds the core reset for 59 us. Its DDR3 checker
-bounds the gap between two REFRESH commands by 9 x 3,744 DRAM clocks, which
-is 70.2 us at 960 MT/s but 63.2 us at 1066 MT/s. In the gate-level runs of
-the grade it finds gaps of up to 34,828 DRAM clocks (65.3 us) from some
-random starts, over its own bound and inside the part's. The testbench is
-locked and has no run with the DDR3-1066 values, so this case is listed as
-open for the grade.
+The testbench's review run holds the core reset for 59 us. At 7.5 ns every
+run follows the boot rule, so the core runs with tREFI at 1,040 cycles. The
+DDR3 checker takes each JEDEC minimum and tREFI from the part's values in ns
+and converts them to DRAM clocks of the run, rounding a minimum up and tREFI
+down. The derived values are listed below. The run's period of 8.333 ns is
+the 120 MHz period given to 1 ps, and a plain round-up would then add one
+clock to tRAS and tFAW (18.0007 and 24.001 nCK), so the checker ignores the
+last 1% of a clock. At 7.5 ns this changes no value, and every value is the
+standard's plain round-up.
+
+====== ============== =============== ===============
+Value  Part           960 MT/s (nCK)  1066 MT/s (nCK)
+====== ============== =============== ===============
+tRCD   13.125 ns      7               7
+tRP    13.125 ns      7               7
+tRAS   37.5 ns        18              20
+tRC    50.625 ns      25              27
+tRRD   10 ns, 4 nCK   5               6
+tFAW   50 ns          24              27
+tWR    15 ns          8               8
+tWTR   7.5 ns, 4 nCK  4               4
+tRTP   7.5 ns, 4 nCK  4               4
+tRFC   160 ns         77              86
+tREFI  7.8 us         3,744           4,160
+====== ============== =============== ===============
+
+The checker bounds the gap between two REFRESH commands by 9 x tREFI, which
+is 70.2 us at either rate, and counts postponed REFRESH commands in the same
+tREFI. The review run passes on the RTL and at the gate level from every
+start at 7.5 ns (run signoff_133_release13).
 
 8.5 Outcome
 -----------

@@ -241,6 +241,7 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-26 0783130  repair 2    +0.134     0.000      -0.003 fast  0          0         n/a      twelfth_pass.rst
 2026-12-26 0783130  fix         n/a        n/a        +0.012 fast  0          0         n/a      twelfth_pass.rst
 2026-12-26 0783130  sign-off 26 +0.221     0.000      +0.053 fast  0          0         39,815   twelfth_pass.rst
+2026-12-27 c7a45e6  sign-off 27 +0.221     0.000      +0.053 fast  0          0         39,815   fourteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
 
 (25) The final database of release 1.1 timed at the grade's periods by
@@ -251,6 +252,10 @@ with gatesim (the review run over the grade's longest core reset, now in
 signoff/pending) and record (no rows of the grade yet) failing, and every
 other check passing. ``make signoff`` of 0783130 from a fresh clone rebuilt
 every database of version 1 byte for byte.
+
+(27) Release run signoff_133_release13 on the ``make signoff`` build of
+c7a45e6, which rebuilt the grade's databases of 0783130 byte for byte:
+SIGNOFF PASS, with the testbench of release 1.3.
 
 History of the head's flow
 ==========================
@@ -298,6 +303,9 @@ d04f915 to 270f901  matching on the extracted design, clk_reg  release 1.1, both
 0783130             the 133 MHz grade: GRADE make variable,    release 1.2, rmc_top's databases             twelfth_pass.rst
                     SDC period from one variable, reports and  byte-identical to 270f901's (note 24)
                     views read the grade's SDC
+c7a45e6             no flow change; the testbench's DDR3       release 1.3, all three configurations        fourteenth_pass.rst
+                    checker derived from the part, the boot    SIGNOFF PASS, every database byte-identical
+                    rule in every run at 7.5 ns                to 0783130's
 =================== ========================================== ============================================ ================
 
 Since e2cbf2e the head's flow is no longer that of the release. It meets the
@@ -348,3 +356,12 @@ commands is fixed for 960 MT/s, and the gaps it finds at 1066 MT/s lie
 inside the part's own limit. A check that the grade's design file repeats
 design.json but for its clocks and flow SDC was added after that build
 (thirteenth_pass.rst).
+
+Release 1.3 is commit c7a45e6. Its testbench derives the DDR3 checker's
+minima and tREFI from the part and the run's clock, and every run at 7.5 ns
+writes the DDR3-1066 words before the core leaves reset, as the grade's boot
+rule requires. At 8.333 ns the twelve runs give the logs of release 1.2.
+``make signoff`` from a fresh clone of c7a45e6 rebuilt every database of
+release 1.2 byte for byte, in 2 h 58 min and with exit status 0, and all
+three configurations passed sign-off there and in the release runs
+(fourteenth_pass.rst).

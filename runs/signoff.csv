@@ -17,8 +17,8 @@ rmc_top,synth_cells,24872
 rmc_top,timed_endpoints,43262
 rmc_top,wire_length_um,4.72067e+06
 rmc_top_133,bench_burst_beats_per_cycle,1
-rmc_top_133,bench_cycles,18417
-rmc_top_133,bench_dram_write_efficiency_pct,91.6
+rmc_top_133,bench_cycles,18445
+rmc_top_133,bench_dram_write_efficiency_pct,91.7
 rmc_top_133,bench_ingress_rows_per_cycle,1
 rmc_top_133,cell_area_um2,995910
 rmc_top_133,core_area_um2,5.54965e+06
@@ -28,7 +28,7 @@ rmc_top_133,exceptions,14
 rmc_top_133,hold_slack_ns,0.053308
 rmc_top_133,max_delays_ns,26.5
 rmc_top_133,period_ns,7.5
-rmc_top_133,power_mw,125.849
+rmc_top_133,power_mw,125.715
 rmc_top_133,setup_slack_ns,0.221499
 rmc_top_133,synth_cells,24872
 rmc_top_133,timed_endpoints,43264

@@ -13,29 +13,27 @@ at 133.33 MHz (7.5 ns) with the DDR3 channel at 1066 MT/s, with the outline,
 pins, memories, floorplan and power grid of `rmc_top`. The ECO revision is not
 built on that grade.
 
-![rmc_top after routing, releases 1.1 and 1.2: make signoff build of commit 270f901, which that of 0783130 equals; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
+![rmc_top after routing, releases 1.1 to 1.3: make signoff build of commit 270f901, which those of 0783130 and c7a45e6 equal; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). The figures are those of release 1.2.
-`make signoff` of commit 0783130 from a fresh clone rebuilt every database of
-`rmc_top` and its ECO revision byte for byte as in release 1.1
-(runs/twelfth_pass.rst, section 5), so their figures are those of release 1.1
-(runs/eleventh_pass.rst, sections 4 and 5), and the release runs of 1.2
-(signoff_release12, signoff_eco_release12) gave them again. The 133 MHz
-grade's figures come from its final database in the same build, which equals
-that of version 1 (runs/twelfth_pass.rst, sections 3 and 4): sign-off figures
-from runs signoff_v1 and signoff_133_release12, own figures from its target,
-clock, scan shift and four-state checks. `make signoff` of 7c79c1f from a
-fresh clone rebuilt every database of both grades and the ECO revision byte
-for byte as in the build of 0783130 (runs/thirteenth_pass.rst, section 4).
+[runs/README.rst](runs/README.rst). The figures are those of release 1.3.
+`make signoff` of commit c7a45e6 from a fresh clone rebuilt every database of
+both grades and of the ECO revision byte for byte as in release 1.2
+(runs/fourteenth_pass.rst, section 7), so the layout figures are those of
+release 1.2, which for `rmc_top` and its ECO revision are those of release
+1.1 (runs/eleventh_pass.rst, sections 4 and 5). The sign-off figures are
+from the release runs of 1.3 on that build (signoff_release13,
+signoff_eco_release13, signoff_133_release13), which ran the testbench of
+release 1.3. The own figures come from the target, clock, scan shift and
+four-state checks of the same build.
 
 | Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | not signed off: OPEN, 30 checks passed, gatesim on the review run open (signoff/pending); the release run fails on that item alone | `signoff run --release` on the `make signoff` build of 0783130: signoff_release12, signoff_eco_release12, signoff_133_release12; the grade's plain run signoff_133_final12 (runs/twelfth_pass.rst section 6) |
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | pass at 7.5 ns; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 | as above |
-| Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.6% (reset timing values; DDR3-1066 values not measured) | as above, bench run `workload` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` on the `make signoff` build of c7a45e6: signoff_release13, signoff_eco_release13, signoff_133_release13 (runs/fourteenth_pass.rst section 7) |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 by the twelve runs alone) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 by the twelve runs alone) | `make signoff` of c7a45e6 and the release runs, which count the twelve runs alone |
+| Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.7% with the DDR3-1066 words (estimate 94.2%, doc/integration.rst 10.2) | release runs, bench run `workload` |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | not run (the RTL of the base) | 33fcd35, `make model` |
@@ -48,7 +46,7 @@ for byte as in the build of 0783130 (runs/thirteenth_pass.rst, section 4).
 | Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.174 / 0.091 ns | 0.172 / 0.089 ns | 0.159 / 0.069 ns | release runs |
 | Clock-pin slew at typical | <= 150 ps | 78.6 ps | 78.6 ps | 87.1 ps | release runs |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | release runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 0.277 ns | `make clocks` in `make signoff` of 270f901 and of 0783130 |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 0.277 ns | `make clocks` in `make signoff` of 270f901, of 0783130 and of c7a45e6 |
 | clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.179 ns | clock tree frozen | 2.256 ns | as above |
 | Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.441 to 0.572 ns | clock tree frozen | 0.448 to 0.570 ns | as above |
 | clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | +0.028 ns | as above |
@@ -57,11 +55,11 @@ for byte as in the build of 0783130 (runs/thirteenth_pass.rst, section 4).
 | Hold delay cells | 2,300 (release 1.1) | 1,092 | 1,092 | 1,130 (reported) | as above |
 | Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | stop +4.559 and +1.428 ns, pick +0.392 ns | as above |
 | Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | 54.8% routed | `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of 270f901 and 0783130; each repair, fix and ECO round |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of 270f901, 0783130 and c7a45e6; each repair, fix and ECO round |
 | Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | release runs |
 | DRC (kit deck, main rules) | clean | pass | pass | pass | release runs |
 | Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.14% VDD, 0.17% VSS | 0.14% VDD, 0.17% VSS | 0.18% VDD, 0.21% VSS | release runs |
-| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 113.2 mW / 19.2 mW | 113.3 mW / 19.2 mW | 125.8 mW / 21.2 mW | release runs |
+| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 113.2 mW / 19.2 mW | 113.3 mW / 19.2 mW | 125.7 mW / 21.2 mW (125.8 mW in release 1.2, before the boot rule's words) | release runs |
 | Scan shift, 16 chains | pass | pass, longest chain 659 | pass, chain 4 at 658 | pass, longest chain 657 | `scripts/scan_shift.py` on each final netlist |
 | Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
 | Floorplan and scan targets | 8 checks | 8 pass | n/a | 8 pass at placement | CI, `scripts/check_floorplan.py` |
@@ -77,6 +75,7 @@ they left open.
 | 1.0 (tag `1.0`) | 648b782 | base and ECO revision, SIGNOFF PASS with 29 and 30 checks, and the release runs, SIGNOFF PASS with 30 and 31 checks | the clock spread and macro clock advance targets of the specification, which are the project's own and not locked limits (runs/release.rst, section 3), and one surviving mutant in each of the two samples (29 of 30 and 19 of 20, above the locked floors) | `make signoff` of 648b782 from a fresh clone (figures as signoff_final6 and signoff_eco2), then `signoff run --release` on its databases ([runs/release.rst](runs/release.rst)) |
 | 1.1 (tag `1.1`) | 270f901 | base and ECO revision, SIGNOFF PASS in `make signoff` with 28 and 29 checks (lock and record not applicable in the clone), and the release runs, SIGNOFF PASS with 30 and 31 checks; every clock target of the specification met | the release target of 2,400 clock cells (2,884, signoff/pending), and one surviving mutant in each of the two samples | `make signoff` of 270f901 from a fresh clone, then `signoff run --release` on its databases ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) |
 | 1.2 (tag `1.2`) | 0783130 (flow and RTL; the records follow it up to the tag) | `rmc_top` and its ECO revision unchanged from 1.1 (databases byte-identical), SIGNOFF PASS in `make signoff` and in the release runs; `rmc_top_133` not signed off: SIGNOFF OPEN on one gate-level run | `rmc_top_133:gatesim` (the testbench's 59 us core reset against the grade's 55.3 us at the reset tREFI, signoff/pending), the 2,400 clock cells of 1.1, and one surviving mutant in each sample | `make signoff` of 0783130 from a fresh clone, then `signoff run --release` on its databases ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)) |
+| 1.3 (tag `1.3`) | c7a45e6 (testbench and checks; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in `make signoff` with 28, 29 and 29 checks and in the release runs with 30, 31 and 31 checks, with the testbench right at both DRAM rates; every database byte-identical to release 1.2's | the 2,400 clock cells of 1.1, and the surviving mutants (4 and 98 in `make signoff`, 4, 16 and 98 by the twelve runs alone) | `make signoff` of c7a45e6 from a fresh clone, then `signoff run --release` on its databases ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) |
 
 The tags are references of the repository and not part of any commit, so a
 clone of main made without tags does not list them. This table is the record
@@ -84,20 +83,17 @@ of the releases.
 
 ## Status
 
-Release 1.2 adds the 133 MHz grade, `rmc_top_133`, built by the same
-scripts with `make GRADE=133` (doc/spec.rst, section 8). Its RTL,
-floorplan, power grid, pins and macros are those of `rmc_top`; its
-placement, clock distribution and routing are its own, and every clock
-target of the specification is met at 7.5 ns. The grade is not signed off:
-its sign-off run ends SIGNOFF OPEN, because the testbench's review run holds
-a core reset of 59 us, over the specification's 55.3 us at 7.5 ns and the
-reset tREFI, and the locked testbench cannot write the DDR3-1066 values that
-the grade's boot rule requires (doc/integration.rst, section 10). The gaps
-between REFRESH commands that its checker finds there, up to 65.3 us, lie
-over the checker's bound, which is fixed for 960 MT/s, and inside the 70.2 us
-that the DDR3 standard allows the part (runs/thirteenth_pass.rst, section 1).
-Every other check of the grade passes. `rmc_top` and its ECO
-revision are unchanged from release 1.1.
+Release 1.3 signs off the 133 MHz grade, `rmc_top_133`, which release 1.2
+added. It is built by the same scripts with `make GRADE=133` (doc/spec.rst,
+section 8). Its RTL, floorplan, power grid, pins and macros are those of
+`rmc_top`; its placement, clock distribution and routing are its own, and
+every clock target of the specification is met at 7.5 ns. In release 1.3
+the testbench's DDR3 checker derives its minima and tREFI from the part and
+the run's clock, and every run at 7.5 ns follows the grade's boot rule with
+the DDR3-1066 words (doc/integration.rst, section 10.2). At 8.333 ns the
+twelve runs give the logs of release 1.2 (`make bench-12-compare`,
+runs/fourteenth_pass.rst). No database changed from release 1.2, and
+`rmc_top` and its ECO revision are unchanged from release 1.1.
 
 Release 1.1 is the design of `rmc_top`. It replaces the tree builder's single
 clock tree by a distribution built by script: a matched tree from the
@@ -122,20 +118,18 @@ patches, graft and views, the integration notes (doc/integration.rst), the own
 scan shift, four-state, target and clock reports, and CI. The history of the
 flow is kept in [runs/README.rst](runs/README.rst).
 
-The following items are open. The first two stand with their figures and
-causes in [signoff/pending](signoff/pending).
+The following items are open. The first stands with its figure and cause
+in [signoff/pending](signoff/pending).
 
-- the grade's gate-level review run over its longest core reset
-  (`rmc_top_133:gatesim`), which the locked testbench cannot run with the
-  grade's DRAM timing values, and whose checker bounds the REFRESH gap for
-  960 MT/s
 - the release target of 2,400 clock cells (2,884), which the tree
   builder's clustering in powers of two limits
-- mutants 4 and 98 survive (runs/third_pass.rst, section 7)
+- mutants 4 and 98 survive (runs/third_pass.rst, section 7), and mutant 16
+  is caught only by the extra bench run faw, so the twelve runs alone, which
+  a release run counts, catch 28 of 30
 - the tree stage's gate search skips groups behind `sg13g2_buf_1` trims in
   its later rounds, and the fanout split builds its own buffers
   (runs/eleventh_pass.rst, section 8); the tree stage did not change in
-  release 1.2
+  releases 1.2 and 1.3
 
 ## Tools
 
@@ -165,6 +159,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
+| `make bench-12-compare` | the twelve bench runs of release 1.2 and of the head at 8.333 ns, log against log |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
 | `make model` | the Murphi models |
 | `make eco-rtl` | the ECO revision's RTL and bench: rtl/, tb/ and model/ with the patches in eco/ applied, in build/eco/src with its own design.json |
