@@ -163,7 +163,9 @@ counts only the rows that were stored, which lie contiguous in DRAM.
 the row leaving STOP_LEVEL free rows in tier one (counting rows written and
 not yet read by the drain), and 0 again when more than STOP_LEVEL rows are
 free. With the reset value of STOP_LEVEL, a front end that obeys stop within
-its four-word skid never loses a row.
+its four-word skid never loses a row. A STOP_LEVEL of 982 to 1,023 acts as
+981, so stop never rises before tier one holds the 43 rows of a block, which
+the drain needs before it starts one.
 
 The time base is a 48-bit count of clk_core cycles. It is 0 at the first edge
 after a core reset at which ``acq_stop`` has been low for one cycle, and
@@ -254,9 +256,11 @@ beat returns the DRAM contents at the time of its READ command.
 ``host_rd_data`` is undefined while ``host_rd_valid`` is 0, and can be unknown
 in simulation until the first beat after power-up.
 
-A beat whose address lies in the uncommitted range, from COMMITTED up to but
-not including WRITE_ADDR (both as beat addresses, modulo 2^24), is held until
-COMMITTED has passed it. All other beats proceed at once, including beats of
+A beat that holds a byte of the uncommitted range, from COMMITTED up to but
+not including WRITE_ADDR, is held until COMMITTED has passed it. As beat
+addresses the range runs from COMMITTED / 32 up to but not including
+WRITE_ADDR / 32 rounded up, modulo 2^24, because a row can end 16 bytes into
+a beat. All other beats proceed at once, including beats of
 old data above WRITE_ADDR and all beats after a core reset, when the range is
 empty. Held beats wait outside the command queue and keep every later beat of
 the host waiting too. One queue entry is always left free for block writes, so
@@ -315,7 +319,7 @@ Offset  Name           Type Fields                                              
 0x00C   STATUS         RO   0 core_ready, 1 flush_busy, 2 flush_done, 3 recording,      see text
                             4 stop
 0x010   SEG_ROWS       RW   15:0 rows per segment (0 acts as 1)                         0x00000400
-0x014   STOP_LEVEL     RW   9:0 free rows at which acq_stop rises                       0x00000010
+0x014   STOP_LEVEL     RW   9:0 free rows at which stop rises (982 to 1,023 act as 981) 0x00000010
 0x018   COMMITTED      RO   28:0 DRAM byte address below which every WRITE is issued    0x00000000
 0x01C   WRITE_ADDR     RO   28:0 DRAM byte address of the drain's next byte             0x00000000
 0x020   DESC_COUNT     RO   15:0 descriptors written since core reset                   0x00000000

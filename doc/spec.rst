@@ -733,19 +733,25 @@ queue. A beat *b* is held while
 
    (*b* - COMMITTED) mod 2\ :sup:`24` < (WRITE_ADDR - COMMITTED) mod 2\ :sup:`24`
 
-with both addresses taken as beat addresses. After a core reset both addresses
-are 0 and the range is empty, so reads of old data proceed at once. A held
-entry waits in readback with every later entry of the host behind it, and the
-entry kept for block writes lets the drain advance COMMITTED past it.
+with both addresses taken as beat addresses and WRITE_ADDR rounded up to a
+whole beat. After a core reset both addresses are 0 and the range is empty, so
+reads of old data proceed at once. A held entry waits in readback with every
+later entry of the host behind it, and the entry kept for block writes lets
+the drain advance COMMITTED past it.
 
-A beat requested at or above WRITE_ADDR can enter the range after its entry
-is queued, when the drain then takes its block. The scheduler therefore checks
-the hold again at the pick, against the queue itself. The oldest read is held
-while its beat falls in a queued block at or after that block's next WRITE,
-or in the block command on offer, and it is released once that WRITE has
-been issued. A READ picked before the drain offers the block returns the old
-contents, and one held at the pick returns the drain's data. A READ thus
-never addresses bytes whose WRITE has not been issued.
+A beat requested at or above WRITE_ADDR can enter the range after its entry is
+queued, when the drain then takes its block. The scheduler therefore checks
+the hold again at the pick. The oldest read is held while its beat falls in a
+queued block at or after that block's next WRITE, in the block command on
+offer, or in the range above. The last term covers the leftover of a row that
+straddles the end of the last block, which no block command holds yet. The
+check is registered in the cycle before the READ, so it takes WRITE_ADDR as
+the drain will have it after its next row read. A held read keeps only the
+reads behind it waiting, because the entry kept for block writes lets the
+block that writes its beat into the queue. A READ picked before the drain
+offers the block returns the old contents, and one held at the pick returns
+the drain's data. A READ thus never addresses bytes whose WRITE has not been
+issued.
 
 The leftover of a row that straddles the last full block stays in the drain
 until a later row or a flush completes its block. A host read of it is held
@@ -895,6 +901,10 @@ written. Tier one then never fills while the front end obeys stop, and no row
 is dropped. With the two edges of the RTL the total is 7, and the reset value
 leaves at least 9 free rows. A smaller programmed value can drop rows, which
 are counted.
+
+The stop threshold of 1,024 - STOP_LEVEL used rows never falls below the 43
+rows of a block, because the drain starts a block only once tier one holds all
+of its rows. A STOP_LEVEL of 982 to 1,023 therefore acts as 981.
 
 5.4 Drain credit loop and STAGE_DEPTH
 -------------------------------------

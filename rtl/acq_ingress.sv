@@ -59,6 +59,15 @@ module acq_ingress (
   logic        stop_q;
   logic [10:0] used_q;
   logic [10:0] stop_threshold_q;
+  logic [10:0] stop_threshold;
+
+  // The drain starts a block only once tier one holds all of its rows, so
+  // the threshold never falls below the 43 rows of a block. STOP_LEVEL
+  // values above 981 therefore act as 981.
+  localparam int BLOCK_ROWS = 43;
+
+  assign stop_threshold = (cfg_stop_level > 10'(TIER1_ROWS - BLOCK_ROWS)) ? 11'(BLOCK_ROWS)
+                                                                          : 11'(TIER1_ROWS) - 11'(cfg_stop_level);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +77,7 @@ module acq_ingress (
     end else begin
       forced_q         <= 1'b0;
       stop_q           <= (used_q >= stop_threshold_q);
-      stop_threshold_q <= TIER1_ROWS - 11'(cfg_stop_level);
+      stop_threshold_q <= stop_threshold;
     end
   end
 

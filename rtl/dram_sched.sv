@@ -42,6 +42,7 @@ module dram_sched
 
   // status
   output logic [DRAM_ADDR_BITS-1:0] committed_addr,
+  input  logic [BEAT_ADDR_BITS-1:0] write_reach_beat,
   output logic                      core_ready,
 
   // DFI
@@ -523,7 +524,8 @@ module dram_sched
 
   // A read that passed the hold rule in readback can still be overtaken by
   // WRITE_ADDR while it waits in the queue, so the rule is checked again
-  // for the beat of every READ, against the queued and offered blocks.
+  // for the beat of every READ, against the queued and offered blocks and
+  // against [COMMITTED, WRITE_ADDR) itself.
   logic [SLOTS-1:0][BEAT_ADDR_BITS-1:0] slot_beat;
 
   always_comb begin
@@ -541,6 +543,8 @@ module dram_sched
     .slot_beat      (slot_beat),
     .blk_valid      (blk_valid),
     .blk_addr       (blk_addr),
+    .committed_beat (committed_q[DRAM_ADDR_BITS-1:5]),
+    .reach_beat     (write_reach_beat),
     .read_pick      (col_read),
     .pick_last      (pick_last),
     .head_clear     (read_clear)

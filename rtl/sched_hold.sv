@@ -15,6 +15,8 @@ module sched_hold
   input  logic [QUEUE_DEPTH-1:0][BEAT_ADDR_BITS-1:0] slot_beat,
   input  logic                                       blk_valid,
   input  logic [BEAT_ADDR_BITS-7:0]                  blk_addr,
+  input  logic [BEAT_ADDR_BITS-1:0]                  committed_beat,
+  input  logic [BEAT_ADDR_BITS-1:0]                  reach_beat,
   input  logic                                       read_pick,
   input  logic                                       pick_last,
 
@@ -60,11 +62,12 @@ module sched_hold
   // Uncommitted beats
   // --------------------------------------------------------------------------
 
-  // The drain moves WRITE_ADDR only inside blocks whose block command it has
-  // issued, so every beat in [COMMITTED, WRITE_ADDR) belongs to a queued
-  // block at or after its next WRITE, or to the block command on offer. The
-  // test below covers that range exactly except for beats of such a block
-  // that the drain has not reached yet, which wait for their own WRITE.
+  // A beat is held while it lies in a queued block at or after that block's
+  // next WRITE, in the block command on offer, or in [COMMITTED, WRITE_ADDR).
+  // The last term covers the part of a row that straddles the end of the
+  // last block, which no block command holds yet. WRITE_ADDR is taken as
+  // the drain will have it after its next row read, because the result is
+  // used in the next cycle.
   logic [BLOCK_BITS-1:0] read_block;
   logic [5:0]            read_low;
   logic [6:0]            next_low;
@@ -88,8 +91,21 @@ module sched_hold
     assign next_behind[i] = same_block[i] & (next_low >= {1'b0, slot_beat[i][5:0]});
   end
 
-  assign beat_held      = offered_block | |beat_behind;
-  assign next_beat_held = offered_block | |next_behind;
+  // uncommitted range on the 2^24 beat circle
+  logic [BEAT_ADDR_BITS-1:0] range;
+  logic [BEAT_ADDR_BITS-1:0] beat_ahead;
+  logic [BEAT_ADDR_BITS-1:0] next_ahead;
+  logic                      beat_in_range;
+  logic                      next_in_range;
+
+  assign range         = reach_beat - committed_beat;
+  assign beat_ahead    = beat_q - committed_beat;
+  assign next_ahead    = beat_ahead + 1'b1;
+  assign beat_in_range = (beat_ahead < range);
+  assign next_in_range = (next_ahead < range);
+
+  assign beat_held      = offered_block | |beat_behind | beat_in_range;
+  assign next_beat_held = offered_block | |next_behind | next_in_range;
 
   // a READ picked now moves the oldest read to its next beat
   always_ff @(posedge clk or negedge rst_n) begin
