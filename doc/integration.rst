@@ -136,16 +136,19 @@ Edge Pin falls                             Pin rises
 ==== ===================================== ====================================
 
 After release the block waits for ``dfi_init_complete``, issues PRECHARGE ALL
-and eight REFRESH commands, and then sets STATUS.core_ready. The register
+and eight REFRESH commands, and then sets STATUS.core_ready. Every core reset,
+however short, is followed by eight REFRESH commands, so core resets less than
+2 x tREFI apart issue more than 16 REFRESH commands in 2 x tREFI. The register
 domain resets at the second clk_reg edge after its pin falls.
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid`` and ``irq`` are gated by the pin itself and fall with it.
 
 The SDC bounds each reset pin to its synchronizer at 4.0 ns. The paths from
 ``rst_core_n`` to ``acq_stop`` and from ``rst_reg_n`` to the gated bus
-outputs are bounded by one period of their clock, so the chip sees them at its
-next clock edge after the pin falls. In the shift mode both reset pins must be
-held at 1.
+outputs are bounded by one period of their clock. These outputs change
+asynchronously when the pin falls, so the chip must sample them as
+asynchronous signals or reset its side from the same pin. In the shift mode
+both reset pins must be held at 1.
 
 5 Acquisition front end
 =======================
@@ -177,10 +180,12 @@ Signal                         Cycle
 ============================== =========================================
 
 The PHY performs DRAM initialization and training and must not be reset with
-the block. ``dfi_init_complete`` must stay at 1 through a core reset, or the
-DRAM contents are not kept. REFRESH commands come every tREFI on average and
-never more than tREFI + 80 cycles apart. The scheduler's development run
-measured a longest gap of 1,001 cycles (tREFI + 65).
+the block. The PHY must program MR0 for a fixed burst length of 8, because
+column commands drive A12 at 0. ``dfi_init_complete`` must stay at 1 through a
+core reset, or the DRAM contents are not kept. REFRESH commands come every
+tREFI on average and, with the DRAM_TIMING words of either grade, never more
+than tREFI + 89 cycles apart (Ipiales-RMC interface specification, section
+3.2).
 
 The host must flush (CMD.flush, then STATUS.flush_done) before it reads the
 newest segment. A read of the leftover of a row that straddles the last full
@@ -479,8 +484,8 @@ rst_reg_n  8 clk_reg cycles (120 ns)     none
 
 The maximum holds with tREFI programmed to 1,040 cycles (520 above 85 C).
 The derivation of the Ipiales-RMC specification, section 5.7, then allows
-8,209 cycles (61.6 us). While DRAM_TIMING1 holds its reset tREFI of 936
-cycles, it allows 7,379 cycles, only 55.3 us at 7.5 ns.
+8,200 cycles (61.5 us). While DRAM_TIMING1 holds its reset tREFI of 936
+cycles, it allows 7,370 cycles, only 55.3 us at 7.5 ns.
 
 The DRAM_TIMING0 and DRAM_TIMING1 registers have the same reset values as in
 ``rmc_top``, which suit 960 MT/s. At 7.5 ns their tRFC of 20 cycles is 150 ns,

@@ -118,7 +118,7 @@ by a reset of either domain. No cancelled transfer is carried out later, and
 no transfer is started that the register bus did not request. A descriptor
 read that is pending when the core reset asserts completes with SLVERR. A
 flush that the core has already started when the register domain is reset
-runs to its end, and its flush_done is not reported.
+runs to its end. Its end sets STATUS.flush_done but not IRQ_STATUS bit 1.
 
 3 Ports
 =======
@@ -146,7 +146,8 @@ accepted too.
 Recording is armed while CTRL.enable is 1. An accepted word with
 ``acq_trigger`` = 1, while armed and outside a segment, starts a segment and
 is its first row. The segment holds that row and the following accepted words
-until it has SEG_ROWS rows. The ingress re-arms at once, so a trigger in the
+until it has SEG_ROWS rows. A segment takes SEG_ROWS as the core holds it when
+its trigger is accepted. The ingress re-arms at once, so a trigger in the
 next word can start the next segment. A trigger inside a segment is ignored.
 Words outside a segment are not recorded. If CTRL.enable falls while a segment
 is open, the segment ends with the last row accepted before the clk_core cycle
@@ -221,7 +222,11 @@ of commands, counted from the command's cycle. A 2 KB block never crosses a
 DRAM row. The refresh timer asks for a REFRESH every tREFI cycles. A request
 waits at most for the block write in progress and the precharge of the open
 banks, so REFRESH commands come on average every tREFI and never more than
-tREFI + 80 cycles apart.
+tREFI + 89 cycles apart (derived in the Ipiales-RMC specification, section
+4.3). The bound holds with tWR at 5 and tRP at 2, as in the reset values and
+in the 133 MHz grade's words (section 4.1), and each cycle by which tWR or tRP
+is programmed above these values adds one cycle to it. Segments with no stored
+row that end inside the block in progress can add up to 14 cycles more.
 
 Write and read ordering at the DRAM:
 
@@ -251,8 +256,10 @@ host_rd_last     out   1       last beat of a request
 A request reads consecutive beats. Beat addresses wrap from 2^24 - 1 to 0.
 Beats return in request order and, within a request, in address order. Every
 beat returns the DRAM contents at the time of its READ command.
-``host_rd_data`` is undefined while ``host_rd_valid`` is 0, and can be unknown
-in simulation until the first beat after power-up.
+Once ``host_rd_valid`` is 1, it stays 1 with ``host_rd_data`` and
+``host_rd_last`` unchanged until ``host_rd_ready`` is 1. ``host_rd_data`` is
+undefined while ``host_rd_valid`` is 0, and can be unknown in simulation until
+the first beat after power-up.
 
 A beat whose address lies in the uncommitted range, from COMMITTED up to but
 not including WRITE_ADDR (both as beat addresses, modulo 2^24), is held until
@@ -272,12 +279,13 @@ While the core domain is in reset ``host_req_ready`` and ``host_rd_valid`` are
 --------------------------------------
 
 The register bus is an AXI4-Lite slave with 12-bit byte addresses and 32-bit
-data. ``axi_wstrb`` is honored per byte for RW, WO and W1C registers, so a
-bit takes a write only if its byte's strobe is 1. Responses are OKAY
-except for a descriptor read while the core is in reset, which gives SLVERR.
-Reads of unmapped addresses return 0, and writes to them or to RO registers
-are ignored, both with OKAY. The slave takes one write and one read at a time.
-``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE are both 1.
+data. Address bits 1:0 are ignored. ``axi_wstrb`` is honored per byte for RW,
+WO and W1C registers, so a bit takes a write only if its byte's strobe is 1.
+Responses are OKAY except for a descriptor read while the core is in reset,
+which gives SLVERR. Reads of unmapped addresses return 0, and writes to them
+or to RO registers are ignored, both with OKAY. The slave takes one write and
+one read at a time. ``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE
+are both 1.
 
 Ports: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``,
 ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
@@ -304,7 +312,8 @@ that has no reset.
 4 Registers
 ===========
 
-The registers are listed below. Reset values hold after ``rst_reg_n``.
+The registers are listed below. Reset values hold after ``rst_reg_n``. Bits
+outside the listed fields read as 0, and writes to them are ignored.
 
 ======= ============== ==== =========================================================== ============
 Offset  Name           Type Fields                                                      Reset
@@ -312,8 +321,8 @@ Offset  Name           Type Fields                                              
 0x000   ID             RO   31:0 identification                                         0x524D4301
 0x004   CTRL           RW   0 enable (recording armed)                                  0x00000000
 0x008   CMD            WO   0 flush; writing 1 requests a flush, reads 0                0x00000000
-0x00C   STATUS         RO   0 core_ready, 1 flush_busy, 2 flush_done, 3 recording,      see text
-                            4 stop
+0x00C   STATUS         RO   0 core_ready, 1 flush_busy, 2 flush_done, 3 recording (a    see text
+                            segment is open), 4 stop (the free-count stop of 3.1)
 0x010   SEG_ROWS       RW   15:0 rows per segment (0 acts as 1)                         0x00000400
 0x014   STOP_LEVEL     RW   9:0 free rows at which acq_stop rises                       0x00000010
 0x018   COMMITTED      RO   28:0 DRAM byte address below which every WRITE is issued    0x00000000
@@ -331,7 +340,8 @@ Offset  Name           Type Fields                                              
 STATUS, COMMITTED, WRITE_ADDR, DESC_COUNT and DROPPED show core state. They
 read 0 while the core is in reset, and DROPPED and DESC_COUNT restart at 0
 after a core reset. A read returns a value that the core held within the last
-four clk_core cycles.
+four clk_core cycles, except that flush_busy is 1 and flush_done 0 from the
+write of CMD.flush.
 
 4.1 DRAM timing
 ---------------
@@ -424,9 +434,10 @@ Word   Bits      Field
 1      63:50     0
 ====== ========= ==============================================================
 
-A descriptor is written once the drain has placed the segment's last row.
-DESC_COUNT then increments and IRQ_STATUS bit 0 is set. Entries not yet written
-since a core reset read as whatever the macro holds.
+A segment with no stored row has length 0 and the address where its first row
+would have gone. A descriptor is written once the drain has placed the
+segment's last row. DESC_COUNT then increments and IRQ_STATUS bit 0 is set.
+Entries not yet written since a core reset read as whatever the macro holds.
 
 5 Behaviour
 ===========
@@ -457,9 +468,9 @@ later segment) starts at the next 2 KB boundary. Rows of a segment still open
 are not flushed, so a segment always lies contiguous in DRAM. STATUS.flush_busy
 is 1 from the write of CMD.flush until every WRITE of the flushed rows has been
 issued. STATUS.flush_done then rises and IRQ_STATUS bit 1 is set.
-flush_done falls at the next write of CMD.flush. A flush with nothing to write
-completes at once. A flush requested while one is busy starts when that one
-ends.
+flush_done falls at the next write of 1 to CMD.flush. A flush with nothing to
+write completes at once. A flush requested while one is busy starts when that
+one ends, and its target is the newest segment ended when it starts.
 
 5.3 Committed address
 ---------------------

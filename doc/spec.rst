@@ -54,10 +54,11 @@ DFI to read staging to host    256      one beat per cycle
 Drain to descriptor macro      64       two words per segment
 ============================== ======== =========================================
 
-During a full-rate burst the drain takes two rows every three cycles, less the
-refresh overhead of section 5.6 (0.647 row per cycle). Tier one then fills at
-0.353 row per cycle, so a burst that starts with tier one empty runs for about
-2,850 rows (23.8 us) before ``acq_stop`` rises at the reset value of
+During a full-rate burst the drain takes 0.611 row per cycle, two rows every
+three cycles at the measured write efficiency of 91.6% (section 5.6). Its
+first block starts once tier one holds 43 rows, and tier one then fills at
+0.389 row per cycle, so a burst that starts with tier one empty runs for about
+2,500 rows (21 us) before ``acq_stop`` rises at the reset value of
 STOP_LEVEL.
 
 1.2 Units
@@ -714,10 +715,40 @@ A refresh timer raises a request every tREFI cycles. While the request waits,
 no ACT, no READ and no first WRITE of a block is issued, and the block write
 in progress completes. PREA follows once tWR, tRTP and tRAS allow, then REF
 after tRP. Every bank is closed at each refresh, so no row stays open longer
-than tRAS max (9 x tREFI). The scheduler's development run measured a mean
-REFRESH interval of 936 cycles and a longest gap of 1,001 cycles
-(tREFI + 65), inside the bound of tREFI + 80 in the interface specification,
-section 3.2.
+than tRAS max (9 x tREFI).
+
+The longest wait is for a full block whose first WRITE is issued in the cycle
+before the request is raised. During a block the drain reads at least one row
+in every two cycles while it has staging room, because all of the block's rows
+are in tier one before it starts, and an ingress write takes the drain's group
+for one cycle only, the next write going to the other group. Two rows give
+three beats, so the 64 WRITEs come at no less than three in four cycles
+(section 5.4) and span at most 86 cycles, counting none of the beats staged
+when the block starts. The wait is listed below in cycles from that first
+WRITE, with tWR at 5 and tRP at 2, as in the reset values and the 133 MHz
+grade's words.
+
+================================================= =====
+Step                                              Cycle
+================================================= =====
+First WRITE of the block                          0
+Refresh request raised                            1
+Last WRITE, 64 WRITEs at three in four            85
+PREA, after tWR                                   90
+REF, after tRP                                    92
+================================================= =====
+
+REF thus comes at most 91 cycles after its request. The earliest REF comes
+two cycles after its request, when every bank is closed. Requests come exactly
+tREFI apart, so two REFRESH commands are at most tREFI + 91 - 2 =
+tREFI + 89 cycles apart, the bound of the interface specification, section
+3.2. Each cycle by which tWR or tRP is programmed higher adds one cycle. tRAS
+and tRTP do not reach the bound, because no ACT or READ is issued after the
+request, so without a block in progress REF follows the request within
+tRAS + tRP cycles. The drain hands at most one ended segment to the
+descriptor writer in two cycles, so a segment that ends inside the block with
+no stored row can hold the drain two cycles more. At most eight segments are
+pending, so such segments add up to 14 cycles.
 
 COMMITTED advances by 32 with each WRITE, and jumps to the next 2 KB boundary
 after the last WRITE of a short block.
@@ -1077,7 +1108,7 @@ spans a core reset is made up as listed below.
 ============================================================ ======================
 Part of the interval                                         Cycles
 ============================================================ ======================
-Last REF to the pin falling, at most the bound of the        936 + 80
+Last REF to the pin falling, at most the bound of the        936 + 89
 interface specification, section 3.2
 Core reset, pin low                                          *T*
 Pin rising to the core leaving reset, with the sampling      4 + 1
@@ -1086,10 +1117,11 @@ Release to the first REF (counters at their programmed       24
 values with tRFC the longest, PREA, tRP)
 ============================================================ ======================
 
-The sum must not exceed 8,424 cycles, so *T* <= 7,379 cycles (61.5 us). The
-specified maximum of 60 us (7,200 cycles) leaves 1.5 us of margin. The limit
-assumes that ``dfi_init_complete`` stays 1 through the core reset, since the
-PHY is not reset with the block.
+The sum must not exceed 8,424 cycles, so *T* <= 7,370 cycles (61.4 us). The
+specified maximum of 60 us (7,200 cycles) leaves 1.4 us of margin, and 1.3 us
+if segments without a stored row end inside the last block (section 4.3).
+The limit assumes that ``dfi_init_complete`` stays 1 through the core reset,
+since the PHY is not reset with the block.
 
 After release the eight REFRESH commands tRFC apart make up the refreshes
 missed during the reset, which are at most eight for a reset within the
@@ -1525,13 +1557,13 @@ The ECO revision is not built on this grade.
 8.4 Longest core reset
 ----------------------
 
-The longest core reset of section 5.7 is 7,379 cycles, 55.3 us at 7.5 ns,
-while DRAM_TIMING1 holds its reset tREFI of 936 cycles, and 8,209 cycles
-(61.6 us) once the boot rule has written tREFI as 1,040. Section 5.7 counts
+The longest core reset of section 5.7 is 7,370 cycles, 55.3 us at 7.5 ns,
+while DRAM_TIMING1 holds its reset tREFI of 936 cycles, and 8,200 cycles
+(61.5 us) once the boot rule has written tREFI as 1,040. Section 5.7 counts
 the bound in cycles of the programmed tREFI. The part itself allows
 9 x 7.8 us, or 70.2 us, between two REFRESH commands at either rate, so at
 the reset values the grade keeps the DRAM contents over a core reset of up
-to 62.4 us (70.2 us less 1,045 cycles of 7.5 ns). The interface
+to 62.3 us (70.2 us less 1,054 cycles of 7.5 ns). The interface
 specification keeps the stricter bound of section 5.7, a maximum of 60 us
 with the boot rule's values.
 
