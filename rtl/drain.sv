@@ -52,7 +52,8 @@ module drain #(
   output logic         event_desc_written,
   output logic [15:0]  desc_count,
   output logic [28:0]  write_addr,
-  output logic [23:0]  write_reach_beat
+  output logic         straddle_next,
+  output logic [17:0]  straddle_block
 );
 
   // The gearbox parks beats while the staging FIFO is full. Together with
@@ -423,22 +424,12 @@ module drain #(
 
   assign write_addr = {position_q, 4'd0};
 
-  // WRITE_ADDR after the next row read, rounded up to a beat. The scheduler
-  // registers its hold check a cycle before the READ, so it compares with
-  // the furthest value that WRITE_ADDR can take in that cycle.
-  logic [24:0] position_reach;
-
-  always_comb begin
-    if (idle) begin
-      position_reach = jump_q ? here_boundary : position_q;
-    end else if (rows_left_q == 6'd1 && block_short_q) begin
-      position_reach = step_boundary;
-    end else begin
-      position_reach = position_step;
-    end
-  end
-
-  assign write_reach_beat = position_reach[24:1] + 24'(position_reach[0]);
+  // The next row read ends in the block after this one, whose first beat
+  // then holds bytes that no block command covers. The scheduler's hold
+  // check is registered a cycle before the READ, so it needs this one cycle
+  // before WRITE_ADDR shows it.
+  assign straddle_next  = ~idle & (position_q[6:1] == 6'h3f);
+  assign straddle_block = here_boundary[24:7];
 
   // ==========================================================================
   // Descriptors

@@ -42,7 +42,9 @@ module dram_sched
 
   // status
   output logic [DRAM_ADDR_BITS-1:0] committed_addr,
-  input  logic [BEAT_ADDR_BITS-1:0] write_reach_beat,
+  input  logic [BEAT_ADDR_BITS:0]   write_unit,
+  input  logic                      straddle_next,
+  input  logic [17:0]               straddle_block,
   output logic                      core_ready,
 
   // DFI
@@ -544,7 +546,9 @@ module dram_sched
     .blk_valid      (blk_valid),
     .blk_addr       (blk_addr),
     .committed_beat (committed_q[DRAM_ADDR_BITS-1:5]),
-    .reach_beat     (write_reach_beat),
+    .write_unit     (write_unit),
+    .straddle_next  (straddle_next),
+    .straddle_block (straddle_block),
     .read_pick      (col_read),
     .pick_last      (pick_last),
     .head_clear     (read_clear)

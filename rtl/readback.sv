@@ -24,7 +24,7 @@ module readback
 
   // uncommitted range
   input  logic [BEAT_ADDR_BITS-1:0] committed_beat,
-  input  logic [BEAT_ADDR_BITS-1:0] write_beat,
+  input  logic [BEAT_ADDR_BITS:0]   write_unit,
 
   // read entries to the command queue
   output logic                      rd_entry_valid,
@@ -101,6 +101,8 @@ module readback
   // one in that range, the beats before it go on as a piece of their own.
   // The distances are registered, so the rule sees COMMITTED and WRITE_ADDR
   // as they were two cycles earlier, and each new piece waits one cycle.
+  // The range is kept in 16-byte units, because a row can end halfway into
+  // a beat, and that beat is held too.
   logic                      hold_valid_q;
   logic [BEAT_ADDR_BITS-1:0] hold_addr_q;
   logic [6:0]                hold_beats_q;
@@ -109,7 +111,7 @@ module readback
 
   logic [BEAT_ADDR_BITS-1:0] ahead_q;
   logic [BEAT_ADDR_BITS-1:0] behind_q;
-  logic [BEAT_ADDR_BITS-1:0] range_q;
+  logic [BEAT_ADDR_BITS:0]   range_q;
 
   // distances on the 2^24 beat circle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +122,7 @@ module readback
     end else begin
       ahead_q  <= hold_addr_q - committed_beat;
       behind_q <= committed_beat - hold_addr_q;
-      range_q  <= write_beat - committed_beat;
+      range_q  <= write_unit - {committed_beat, 1'b0};
     end
   end
 
@@ -131,7 +133,7 @@ module readback
   logic [6:0] release_beats;
   logic       release_last;
 
-  assign first_held = (ahead_q < range_q);
+  assign first_held = ({ahead_q, 1'b0} < range_q);
   assign tail_held  = (range_q != '0)
                     & (behind_q != '0)
                     & (behind_q[BEAT_ADDR_BITS-1:7] == '0)

@@ -243,8 +243,8 @@ module rmc_top
   logic [6:0]                  blk_beats;
   logic [DRAM_ADDR_BITS-1:0]   committed_addr;
   logic [DRAM_ADDR_BITS-1:0]   write_addr;
-  logic [BEAT_ADDR_BITS-1:0]   write_beat;
-  logic [BEAT_ADDR_BITS-1:0]   write_reach_beat;
+  logic                        straddle_next;
+  logic [17:0]                 straddle_block;
   logic                        desc_wr_valid;
   logic [7:0]                  desc_wr_addr;
   logic [63:0]                 desc_wr_data;
@@ -297,11 +297,9 @@ module rmc_top
     .event_desc_written (event_desc_written),
     .desc_count         (desc_count),
     .write_addr         (write_addr),
-    .write_reach_beat   (write_reach_beat)
+    .straddle_next      (straddle_next),
+    .straddle_block     (straddle_block)
   );
-
-  // A row can end 16 bytes into a beat, and that beat is not in DRAM yet
-  assign write_beat = write_addr[DRAM_ADDR_BITS-1:5] + BEAT_ADDR_BITS'(|write_addr[4:0]);
 
   desc_store u_desc (
     .clk                (clk_core),
@@ -370,7 +368,7 @@ module rmc_top
     .host_rd_data     (host_rd_data),
     .host_rd_last     (host_rd_last),
     .committed_beat   (committed_addr[DRAM_ADDR_BITS-1:5]),
-    .write_beat       (write_beat),
+    .write_unit       (write_addr[DRAM_ADDR_BITS-1:4]),
     .rd_entry_valid   (rd_entry_valid),
     .rd_entry_ready   (rd_entry_ready),
     .rd_entry_addr    (rd_entry_addr),
@@ -410,7 +408,9 @@ module rmc_top
     .rd_issue_last     (rd_issue_last),
     .rd_slot_free      (rd_slot_free),
     .committed_addr    (committed_addr),
-    .write_reach_beat  (write_reach_beat),
+    .write_unit        (write_addr[DRAM_ADDR_BITS-1:4]),
+    .straddle_next     (straddle_next),
+    .straddle_block    (straddle_block),
     .core_ready        (core_ready),
     .dfi_init_complete (dfi_init_complete),
     .dfi_cs_n          (dfi_cs_n),

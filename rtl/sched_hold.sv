@@ -16,7 +16,9 @@ module sched_hold
   input  logic                                       blk_valid,
   input  logic [BEAT_ADDR_BITS-7:0]                  blk_addr,
   input  logic [BEAT_ADDR_BITS-1:0]                  committed_beat,
-  input  logic [BEAT_ADDR_BITS-1:0]                  reach_beat,
+  input  logic [BEAT_ADDR_BITS:0]                    write_unit,
+  input  logic                                       straddle_next,
+  input  logic [BEAT_ADDR_BITS-7:0]                  straddle_block,
   input  logic                                       read_pick,
   input  logic                                       pick_last,
 
@@ -64,10 +66,11 @@ module sched_hold
 
   // A beat is held while it lies in a queued block at or after that block's
   // next WRITE, in the block command on offer, or in [COMMITTED, WRITE_ADDR).
-  // The last term covers the part of a row that straddles the end of the
-  // last block, which no block command holds yet. WRITE_ADDR is taken as
-  // the drain will have it after its next row read, because the result is
-  // used in the next cycle.
+  // The range covers the part of a row that straddles the end of the last
+  // block, which no block command holds yet. The result is used a cycle
+  // later, when WRITE_ADDR can have moved by one row. Inside a block the
+  // block terms cover that row. A row that ends in the next block puts its
+  // first beat in the range, so that beat is held from the cycle before.
   logic [BLOCK_BITS-1:0] read_block;
   logic [5:0]            read_low;
   logic [6:0]            next_low;
@@ -91,20 +94,23 @@ module sched_hold
     assign next_behind[i] = same_block[i] & (next_low >= {1'b0, slot_beat[i][5:0]});
   end
 
-  // uncommitted range on the 2^24 beat circle
-  logic [BEAT_ADDR_BITS-1:0] range;
+  // uncommitted range in 16-byte units, on the 2^25 unit circle
+  logic [BEAT_ADDR_BITS:0]   range;
   logic [BEAT_ADDR_BITS-1:0] beat_ahead;
   logic [BEAT_ADDR_BITS-1:0] next_ahead;
   logic                      beat_in_range;
   logic                      next_in_range;
+  logic                      straddle_beat;
 
-  assign range         = reach_beat - committed_beat;
+  assign range         = write_unit - {committed_beat, 1'b0};
   assign beat_ahead    = beat_q - committed_beat;
-  assign next_ahead    = beat_ahead + 1'b1;
-  assign beat_in_range = (beat_ahead < range);
-  assign next_in_range = (next_ahead < range);
+  assign next_ahead    = beat_q - committed_beat + 1'b1;
+  assign beat_in_range = ({beat_ahead, 1'b0} < range);
+  assign next_in_range = ({next_ahead, 1'b0} < range);
+  assign straddle_beat = straddle_next & (read_block == straddle_block) & (read_low == 6'd0);
 
-  assign beat_held      = offered_block | |beat_behind | beat_in_range;
+  // a read never crosses a 2 KB boundary, so its next beat is never a first beat
+  assign beat_held      = offered_block | |beat_behind | beat_in_range | straddle_beat;
   assign next_beat_held = offered_block | |next_behind | next_in_range;
 
   // a READ picked now moves the oldest read to its next beat
