@@ -53,7 +53,8 @@ module drain #(
   output logic [15:0]  desc_count,
   output logic [28:0]  write_addr,
   output logic         straddle_next,
-  output logic [17:0]  straddle_block
+  output logic [17:0]  straddle_block,
+  output logic         jump_next
 );
 
   // The gearbox parks beats while the staging FIFO is full. Together with
@@ -430,6 +431,9 @@ module drain #(
   // before WRITE_ADDR shows it.
   assign straddle_next  = ~idle & (position_q[6:1] == 6'h3f);
   assign straddle_block = here_boundary[24:7];
+
+  // WRITE_ADDR can jump to the next 2 KB boundary after a short block
+  assign jump_next = (~idle & (rows_left_q == 6'd1) & block_short_q) | jump_q;
 
   // ==========================================================================
   // Descriptors

@@ -45,6 +45,7 @@ module dram_sched
   input  logic [BEAT_ADDR_BITS:0]   write_unit,
   input  logic                      straddle_next,
   input  logic [17:0]               straddle_block,
+  input  logic                      jump_next,
   output logic                      core_ready,
 
   // DFI
@@ -549,6 +550,7 @@ module dram_sched
     .write_unit     (write_unit),
     .straddle_next  (straddle_next),
     .straddle_block (straddle_block),
+    .jump_next      (jump_next),
     .read_pick      (col_read),
     .pick_last      (pick_last),
     .head_clear     (read_clear)

@@ -245,6 +245,7 @@ module rmc_top
   logic [DRAM_ADDR_BITS-1:0]   write_addr;
   logic                        straddle_next;
   logic [17:0]                 straddle_block;
+  logic                        jump_next;
   logic                        desc_wr_valid;
   logic [7:0]                  desc_wr_addr;
   logic [63:0]                 desc_wr_data;
@@ -298,7 +299,8 @@ module rmc_top
     .desc_count         (desc_count),
     .write_addr         (write_addr),
     .straddle_next      (straddle_next),
-    .straddle_block     (straddle_block)
+    .straddle_block     (straddle_block),
+    .jump_next          (jump_next)
   );
 
   desc_store u_desc (
@@ -411,6 +413,7 @@ module rmc_top
     .write_unit        (write_addr[DRAM_ADDR_BITS-1:4]),
     .straddle_next     (straddle_next),
     .straddle_block    (straddle_block),
+    .jump_next         (jump_next),
     .core_ready        (core_ready),
     .dfi_init_complete (dfi_init_complete),
     .dfi_cs_n          (dfi_cs_n),

@@ -19,6 +19,7 @@ module sched_hold
   input  logic [BEAT_ADDR_BITS:0]                    write_unit,
   input  logic                                       straddle_next,
   input  logic [BEAT_ADDR_BITS-7:0]                  straddle_block,
+  input  logic                                       jump_next,
   input  logic                                       read_pick,
   input  logic                                       pick_last,
 
@@ -68,9 +69,11 @@ module sched_hold
   // next WRITE, in the block command on offer, or in [COMMITTED, WRITE_ADDR).
   // The range covers the part of a row that straddles the end of the last
   // block, which no block command holds yet. The result is used a cycle
-  // later, when WRITE_ADDR can have moved by one row. Inside a block the
-  // block terms cover that row. A row that ends in the next block puts its
-  // first beat in the range, so that beat is held from the cycle before.
+  // later, when WRITE_ADDR can have moved by one row or jumped to a 2 KB
+  // boundary. Inside a block the block terms cover that row. The beats that
+  // a row ending in the next block or a jump would add are held from the
+  // cycle before: the first beat of the next block, or the beats of this
+  // block from WRITE_ADDR on.
   logic [BLOCK_BITS-1:0] read_block;
   logic [5:0]            read_low;
   logic [6:0]            next_low;
@@ -101,6 +104,9 @@ module sched_hold
   logic                      beat_in_range;
   logic                      next_in_range;
   logic                      straddle_beat;
+  logic                      write_block;
+  logic                      jump_beat;
+  logic                      jump_next_beat;
 
   assign range         = write_unit - {committed_beat, 1'b0};
   assign beat_ahead    = beat_q - committed_beat;
@@ -109,9 +115,13 @@ module sched_hold
   assign next_in_range = ({next_ahead, 1'b0} < range);
   assign straddle_beat = straddle_next & (read_block == straddle_block) & (read_low == 6'd0);
 
+  assign write_block    = (read_block == write_unit[BEAT_ADDR_BITS:7]);
+  assign jump_beat      = jump_next & write_block & ({1'b0, read_low, 1'b0} >= {1'b0, write_unit[6:0]});
+  assign jump_next_beat = jump_next & write_block & ({next_low, 1'b0} >= {1'b0, write_unit[6:0]});
+
   // a read never crosses a 2 KB boundary, so its next beat is never a first beat
-  assign beat_held      = offered_block | |beat_behind | beat_in_range | straddle_beat;
-  assign next_beat_held = offered_block | |next_behind | next_in_range;
+  assign beat_held      = offered_block | |beat_behind | beat_in_range | straddle_beat | jump_beat;
+  assign next_beat_held = offered_block | |next_behind | next_in_range | jump_next_beat;
 
   // a READ picked now moves the oldest read to its next beat
   always_ff @(posedge clk or negedge rst_n) begin
