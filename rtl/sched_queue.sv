@@ -204,9 +204,11 @@ module sched_queue
   // --------------------------------------------------------------------------
 
   // Registered a cycle early. A slot that leaves in that cycle only delays a
-  // command by one cycle, and a new slot is always younger than every slot
-  // it could hold back.
+  // command by one cycle, and a new slot is not picked before its flags are
+  // valid.
   logic [SLOTS-1:0][SLOTS-1:0] ahead;
+  logic [SLOTS-1:0]            oldest_read;
+  logic [SLOTS-1:0]            claim;
   logic [SLOTS-1:0]            owner_q;
   logic [SLOTS-1:0]            first_write_q;
   logic [SLOTS-1:0]            first_read_q;
@@ -215,7 +217,18 @@ module sched_queue
     for (int i = 0; i < SLOTS; i++) begin
       ahead[i] = valid_q & earlier_q[i];
     end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest_read[i] = valid_q[i] & ~write_q[i] & ~|(ahead[i] & ~write_q);
+    end
   end
+
+  // Blocks and the oldest read claim their banks, and the oldest claimant of
+  // a bank owns it. A younger read owns its bank only while nothing claims
+  // it, because it could otherwise keep out the PRE of a block whose WRITEs
+  // the held oldest read waits for. A new block or a new oldest read takes
+  // over its bank a cycle late, so the entry that owned the bank can still
+  // issue one row command. The flags and masks keep that command legal.
+  assign claim = valid_q & (write_q | oldest_read);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +237,8 @@ module sched_queue
       first_read_q  <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        owner_q[i]       <= ~|(ahead[i] & same_bank_q[i]);
+        owner_q[i]       <= claim[i] ? ~|(ahead[i] & same_bank_q[i] & claim)
+                                     : ~|((ahead[i] | claim) & same_bank_q[i]);
         first_write_q[i] <= ~|(ahead[i] & write_q);
         first_read_q[i]  <= ~|(ahead[i] & ~write_q);
       end
