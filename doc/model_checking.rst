@@ -44,7 +44,7 @@ one beat.
 ============== ================================================= ==================================
 Agent          State                                             Sends
 ============== ================================================= ==================================
-drain          next block, beats left, WRITE_ADDR                block command (length 1 or 2
+drain          next block, beats left, WRITE_ADDR, leftover      block command (length 1 or 2
                                                                  beats), staged beats
 write staging  FIFO of beats with address, version, last flag    head beat to the DRAM at a WRITE
 readback       host beats in order, hold at queue entry          read entry
@@ -62,12 +62,18 @@ closed by a flush, after which WRITE_ADDR and COMMITTED move to the next block
 boundary. The drain may stage the beats of a block before the scheduler has
 accepted its block command, as the staging credit loop allows.
 
+Between blocks the drain may keep a leftover, the bytes of a row that
+straddles the end of its last block command. WRITE_ADDR then lies inside the
+first beat of the next block, which no block command covers yet, and that
+beat counts as taken. The next block's first staged beat carries the
+leftover. Every hold range ends at WRITE_ADDR rounded up to a beat.
+
 2.2 Size
 --------
 
 The model has 2 blocks of 2 beats, a queue of 3 entries, write staging of 2
 beats, read staging of 2 entries, 3 host beats at any of the 4 addresses and
-one refresh at any time. A state is 145 bits. Idle fields (empty queue and
+one refresh at any time. A state is 147 bits. Idle fields (empty queue and
 FIFO slots, finished host beats, an accepted block command) are undefined, so
 they never tell states apart.
 
@@ -103,8 +109,13 @@ detection is off, because the finished state has no successor.
 DRAM timing and cycle counts, multi-beat host requests (a request of n beats
 behaves as n requests of one beat), address wrap, byte masks, the flush
 handshake with the register file and the core reset sequence are not modelled.
-Liveness is shown as reachability of completion from every state, so
-starvation under one fixed pick priority is not covered.
+A WRITE_ADDR inside a beat is modelled only for the leftover. Inside a block
+whose command has been issued, such a beat is held by that block's terms of
+5.10 in the same way as a whole beat. The hold at the pick is evaluated in
+the same step as the READ, so the registration of the read's beat one cycle
+before its pick is not covered. Liveness is shown as reachability of
+completion from every state, so starvation under one fixed pick priority is
+not covered.
 
 3 Cycle model
 =============
@@ -130,12 +141,14 @@ eligible under these rules:
   previous cycle. After any column command it stops PREA.
 * tRRD, tWTR, tRTW and tRFC are checked against live counters, which already
   hold the previous cycle's command.
-* ACT and PRE are issued only for the oldest queue entry of their bank.
+* ACT and PRE are issued only for the owner of their bank under 5.6. The
+  owner is registered with the flags, from the queue of the previous cycle.
 * WRITE goes to the oldest block and READ to the oldest read. Either may pass
   the other kind.
 * Once a block's first WRITE is issued, the column slot belongs to that block
   until its last WRITE.
-* A READ whose beat lies in [COMMITTED, WRITE_ADDR) is not eligible.
+* A READ of a block's last burst is not eligible from the time the block
+  is queued or taken by the drain until the block's last WRITE.
 * While refresh is due, no ACT, no READ and no first WRITE of a block are
   issued. PREA follows once no block is in progress, and REF follows once the
   flags show every bank closed and tRP met.
@@ -150,13 +163,15 @@ PREA and REF decisions use the same registered bank view as the entries.
 --------
 
 The model has 2 banks, 2 rows, a queue of 3 entries of which reads may take
-2, block writes of 2 WRITE bursts and 3 host reads. Bank and row of every
-request are chosen freely on arrival, except that the first block is placed
-at bank 0, row 0 (banks and rows are symmetric). A read may be a read of the
-first block's last burst, the read that collides with a write. The drain
-stages a whole block at once, at any time before or after its block command.
-One refresh falls due at any time. A state is 143 bits, with undefined row
-and timer fields in closed banks and empty queue slots.
+2, 2 block writes of 2 WRITE bursts each and 3 host reads. The first block is
+placed at bank 0, row 0, and the second either in that row or at row 0 of
+bank 1. Consecutive 2 KB blocks never lie in two rows of one bank, because
+the bank is taken from address bits 14:12, and the rows of bank 1 are
+symmetric. Bank and row of every read are chosen freely on arrival. A read
+may be a read of either block's last burst, the read that collides with a
+write. The drain stages a whole block at once, at any time before or after
+its block command. One refresh falls due at any time. A state is 157 bits,
+with undefined row and timer fields in closed banks and empty queue slots.
 
 The timing values of the model are given below in clk_core cycles.
 
@@ -217,6 +232,14 @@ keep them with live counters. Read staging credits, DFI data latencies, the
 core reset sequence and repeated refresh are not modelled. A pick that idles
 while a command is eligible is not covered.
 
+The RTL also holds a PRE while another entry of its bank, the oldest of its
+kind, hits the open row. The model leaves that wait out. It could only stop a
+PRE for good if a held oldest read hit a row of a bank whose older block
+needs another row. The block that the read waits for then lies in another
+row of the same bank, at most four blocks after the older one, which the
+address map excludes. A third block, a leftover in the cycle model and
+ownership in the message model are not modelled either.
+
 4 Runs and results
 ==================
 
@@ -234,27 +257,37 @@ run of the target.
 ======================== =============================== ===================== ========= ======
 Run                      Change                          Result                States    Time
 ======================== =============================== ===================== ========= ======
-messages                 none                            no error              381,132   6 s
-messages_no_pick_hold    no hold at the pick             READ of uncommitted   381,132   4 s
+messages                 none                            no error              547,464   10 s
+messages_no_pick_hold    no hold at the pick             READ of uncommitted   547,464   7 s
                                                          bytes
-messages_full_blocks     same, no short blocks           READ of uncommitted   165,312   2 s
+messages_full_blocks     same, no short blocks           READ of uncommitted   234,357   3 s
                                                          bytes
-messages_no_reserve      no entry kept for blocks        liveness violated     456,996   8 s
-messages_read_order      READs in any order              READ out of host      381,132   4 s
+messages_no_range        no range term at the pick       READ of uncommitted   547,464   3 s
+                                                         bytes
+messages_no_leftover     same, no leftover               no error              381,132   7 s
+messages_no_reserve      no entry kept for blocks        liveness violated     650,436   14 s
+messages_read_order      READs in any order              READ out of host      547,464   5 s
                                                          order
-messages_write_order     WRITEs in any order             WRITE data out of     381,132   3 s
+messages_write_order     WRITEs in any order             WRITE data out of     547,464   4 s
                                                          order
-pipeline                 none                            no error              681,481   44 s
-pipeline_fast_timing     every timing parameter 1        no error              264,640   20 s
-pipeline_no_mask         no row-command mask             four errors, MC-1 to  600,152   14 s
+pipeline                 none                            no error              742,486   57 s
+pipeline_fast_timing     every timing parameter 1        no error              320,957   27 s
+pipeline_no_mask         no row-command mask             four errors, MC-1 to  668,439   16 s
                                                          MC-4
-pipeline_no_mask_rrd1    no mask, tRRD 1                 ACT to an open bank   13,221    1 s
-pipeline_no_pre_block    no PRE block                    PRE inside write      681,481   10 s
+pipeline_no_mask_rrd1    no mask, tRRD 1                 ACT to an open bank   23,595    1 s
+pipeline_no_pre_block    no PRE block                    PRE inside write      742,486   12 s
                                                          recovery, tRTP
-pipeline_rank_flags      rank limits from registered     ACT inside tRRD,      652,526   11 s
+pipeline_rank_flags      rank limits from registered     ACT inside tRRD,      706,261   11 s
                          flags                           WRITE inside tRTW
-pipeline_no_reserve      no entry kept for blocks        liveness violated     1,581,806 111 s
+pipeline_no_reserve      no entry kept for blocks        liveness violated     1,880,783 169 s
+pipeline_read_owners     oldest entry of a bank owns it  liveness violated     736,270   56 s
 ======================== =============================== ===================== ========= ======
+
+The longest run, pipeline_no_reserve, takes 169 s of its 300 s limit. The
+target took 7 min 47 s in all, with rumur 2025.02.02.
+
+messages_no_leftover shows that the block terms of 5.10 alone cover every
+uncommitted beat when the drain keeps no leftover.
 
 With rank limits taken from registered flags, no tWTR error was found,
 because a block is at least two back-to-back WRITEs and the first one already
@@ -288,10 +321,15 @@ flags.
 (phase 2) are issued per cycle, never to the same bank, and no column command
 is issued with PREA or REF. PRE is never issued to a closed bank.
 
-5.6 Bank ownership. ACT and PRE are issued only for the oldest queue entry of
-their bank. A younger entry may use an open row with its column command. This
-keeps one bank from being opened and closed in turn by two entries. No run
-was made without this rule, so it rests on that reason alone.
+5.6 Bank ownership. ACT and PRE are issued only for the owner of their bank.
+Block writes and the oldest read claim their banks, and the oldest claimant
+of a bank owns it. Another read owns its bank only while it is the oldest
+entry of that bank and no claimant is queued for the bank. Ownership is
+registered with the flags, so a new block or a new oldest read takes over its
+bank one cycle late. A younger entry may use an open row with its column
+command. The rule keeps one bank from being opened and closed in turn by two
+entries. A read that owned a bank with a claimant queued for it could keep
+out a block's PRE while a held oldest read waits for a later block (MC-16).
 
 5.7 Order. WRITE is issued only for the oldest block and READ only for the
 oldest read. Once a block's first WRITE is issued, only its WRITEs use the
@@ -304,15 +342,19 @@ under 5.2 and 5.3.
 5.9 Hold at entry. A host beat in [COMMITTED, WRITE_ADDR) waits outside the
 queue and keeps every later beat waiting.
 
-5.10 Hold at the pick. A queued READ whose beat address lies in
-[COMMITTED, WRITE_ADDR) is not issued until COMMITTED passes it. The compare
-uses the COMMITTED and WRITE_ADDR of the same cycle. A beat can enter that
-range after it was queued, when it was requested at or above WRITE_ADDR and
-the drain then takes its block (MC-11). Without this rule a READ addresses
-bytes whose WRITE has not been issued, which the ordering rules of the
-interface specification (section 3.2) exclude. With it, a read of a beat at
-or above WRITE_ADDR returns the old contents if its READ comes first, and the
-new data if the drain takes the block first.
+5.10 Hold at the pick. The oldest read is not issued while its beat lies in
+a queued block at or after that block's next WRITE, in the block command on
+offer, or in [COMMITTED, WRITE_ADDR rounded up to a beat). The compare uses
+the COMMITTED and WRITE_ADDR of the same cycle. A beat can enter the range
+after it was queued, when it was requested at or above WRITE_ADDR and the
+drain then takes its block (MC-11) or keeps it as a leftover (MC-15). The
+block terms also hold beats of a queued block that the drain has not reached
+yet. A read held for a leftover waits for the short block or the next full
+block that carries it, and 5.11 keeps an entry free for that block. Without
+this rule a READ addresses bytes whose WRITE has not been issued, which the
+ordering rules of the interface specification (section 3.2) exclude. With
+it, a read of a beat at or above WRITE_ADDR returns the old contents if its
+READ comes first, and the new data if the drain takes the block first.
 
 5.11 Write reserve. A read enters the queue only while at least two entries
 are free. Reads held under 5.10 otherwise fill the queue and keep out the
@@ -424,12 +466,12 @@ write) and WRITE for W0 in cycle 4 break tRTW.
 6.9 MC-10, reads fill the queue (cycle model, no reserve)
 ---------------------------------------------------------
 
-R0 reads the last burst of the next block (bank 0 row 0) before the drain
-has taken it, so it is not held. ACT bank 0 row 0 is issued in cycle 1. R1,
-a second read of that block, and R2 to bank 0 row 1 enter, and the queue holds
-three reads. The drain then takes the block. R0 is held at the pick, R1 and
-R2 wait behind it, and the block command finds no free entry, so no further
-command is issued and ``host_rd_valid`` never rises.
+R0 reads the last burst of the first block (bank 0 row 0) before the drain
+has taken it, so it is not held. R1 and R2 read bank 1 row 0, and the queue
+holds three reads. The drain then takes the block. R0 is held at the pick, R1
+and R2 wait behind it, and the block command finds no free entry. Refresh
+falls due, REF is issued, and ACTs open bank 0 row 0 for R0 and bank 1 row 0
+for R1. No further command is issued and ``host_rd_valid`` never rises.
 
 6.10 MC-11, READ of uncommitted bytes (no hold at the pick)
 -----------------------------------------------------------
@@ -444,11 +486,11 @@ a one-beat block closed by a flush.
 6.11 MC-12, reads fill the queue (message model, no reserve)
 ------------------------------------------------------------
 
-Block B0 is queued with its first beat staged. The host requests a beat of
-the next block B1 and then two beats of B0. The drain stages B0's second beat
-(WRITE_ADDR reaches B1) and commits B1, whose block command waits for a queue
-entry. The read of B1 enters, not held. Both WRITEs of B0 are issued, so
-COMMITTED reaches B1, and the drain stages both beats of B1. The two reads of
+The drain commits short block B0 and stages its beat. B0's block command
+enters the queue, and the drain commits B1, whose block command is offered. The host requests
+the first beat of B1 and then the beat of B0 twice. The read of B1 enters,
+not held, because WRITE_ADDR is still at B1's start. The drain stages B1's
+first beat and B0's WRITE is issued, so COMMITTED reaches B1. The two reads of
 B0 enter and fill the queue. The read of B1 is now held at the pick, the reads
 of B0 wait behind it in host order, and B1's block command never enters.
 
@@ -465,6 +507,34 @@ receives the second request's beat. This is design review case DR-11.
 The drain commits two short blocks B0 and B1, stages B0's beat, and both block
 commands enter the queue. The WRITE for B1 is issued first and takes B0's beat
 from the staging FIFO, so B0's data are written at B1's address.
+
+6.14 MC-15, READ of a leftover (no range term at the pick)
+----------------------------------------------------------
+
+With COMMITTED and WRITE_ADDR at the start of a block, the host requests the
+block's first beat, which is not held, and the read enters the queue. The
+drain then keeps a leftover, so WRITE_ADDR moves inside that beat while no
+block command covers it. Neither block term holds the read, and its READ
+returns the old contents of bytes that the drain has taken. In a directed
+test, the read is queued behind a long read that fills the read staging while
+``host_rd_ready`` is 0, and the drain then writes a full block and keeps the
+32 bytes of the next row that lie beyond it.
+
+6.15 MC-16, a read keeps a block from its bank (cycle model, read owners)
+-------------------------------------------------------------------------
+
+The second block B lies at bank 1 row 0. R0 and R1 read B's last burst and
+enter before the drain has taken B, and the drain takes the first block A.
+ACT bank 1 row 0 and a READ serve R0. R2 to bank 0 row 1 and A's block command
+(bank 0 row 0) enter and fill the queue, and the drain takes B, so R1 is held
+at the pick. R2, the oldest entry of bank 0, opens row 1. A cannot precharge
+bank 0 because it does not own it, B's block command finds no free entry, and
+R2 waits behind R1. Refresh falls due at the end of the trace, and PREA and
+REF leave A without ownership, so no WRITE or READ can follow. In a directed
+test, R1 is a 64-beat read that fills the read staging while
+``host_rd_ready`` is 0, R2 is a one-beat read to another row of the next
+short block's bank, and that short block and a full block in R1's bank
+follow.
 
 7 Running the models
 ====================

@@ -83,6 +83,8 @@ run() {
 run messages                sched_messages pass
 run messages_no_pick_hold   sched_messages "READ of uncommitted bytes" HOLD_AT_PICK=false
 run messages_full_blocks    sched_messages "READ of uncommitted bytes" HOLD_AT_PICK=false SHORT_BLOCKS=false
+run messages_no_range        sched_messages "READ of uncommitted bytes" RANGE_AT_PICK=false
+run messages_no_leftover     sched_messages pass RANGE_AT_PICK=false LEFTOVERS=false
 run messages_no_reserve     sched_messages "violated" WRITE_RESERVE=false
 run messages_read_order     sched_messages "READ out of host order" READ_ORDER=false
 run messages_write_order    sched_messages "WRITE data out of order" WRITE_ORDER=false
@@ -95,5 +97,6 @@ run pipeline_no_mask_rrd1   sched_pipeline "ACT to an open bank" ROW_MASK=false 
 run pipeline_no_pre_block   sched_pipeline "PRE inside write recovery" PRE_BLOCK=false
 run pipeline_rank_flags     sched_pipeline "ACT inside tRRD" RANK_LIVE=false
 run pipeline_no_reserve     sched_pipeline "violated" WRITE_RESERVE=false
+run pipeline_read_owners    sched_pipeline "violated" READS_YIELD=false
 
 exit $failed

@@ -14,10 +14,12 @@ const
 
   -- rule switches, each one cleared by one expected-fail run
   HOLD_AT_PICK  : true;
+  RANGE_AT_PICK : true;
   WRITE_RESERVE : true;
   READ_ORDER    : true;
   WRITE_ORDER   : true;
   SHORT_BLOCKS  : true;
+  LEFTOVERS     : true;
 
 type
   beat_t    : 0..BEATS-1;
@@ -66,6 +68,7 @@ var
   drain_block   : blocks_t;
   drain_left    : left_t;
   write_addr    : addr_t;
+  write_part    : boolean;
   taken         : array [beat_t] of boolean;
   block_valid   : boolean;
   block_id      : block_t;
@@ -99,9 +102,18 @@ var
 -- Helpers
 -- ============================================================================
 
+-- WRITE_ADDR rounded up to a beat
+function write_end() : addr_t;
+begin
+  if write_part then
+    return write_addr + 1;
+  end;
+  return write_addr;
+end;
+
 function uncommitted(addr : beat_t) : boolean;
 begin
-  return committed <= addr & addr < write_addr;
+  return committed <= addr & addr < write_end();
 end;
 
 function block_start(block : block_t) : beat_t;
@@ -124,6 +136,25 @@ begin
     end;
   end;
   return false;
+end;
+
+-- Hold terms of the oldest read at the pick: a queued block at or after its
+-- next WRITE, the block command on offer, and [COMMITTED, WRITE_ADDR).
+function held_at_pick(addr : beat_t) : boolean;
+begin
+  for s : slot_t do
+    if s < queue_fill then
+      if queue[s].write & addr / BLOCK_BEATS = queue[s].block & addr >= queue[s].next then
+        return true;
+      end;
+    end;
+  end;
+  if block_valid then
+    if addr / BLOCK_BEATS = block_id then
+      return true;
+    end;
+  end;
+  return RANGE_AT_PICK & uncommitted(addr);
 end;
 
 function first_of_kind(slot : slot_t) : boolean;
@@ -180,6 +211,7 @@ begin
   drain_block := 0;
   drain_left := 0;
   write_addr := 0;
+  write_part := false;
   block_valid := false;
   undefine block_id;
   undefine block_length;
@@ -231,6 +263,16 @@ ruleset length : length_t do
   end;
 end;
 
+-- The drain holds bytes of a row that straddles the end of the last block
+-- command, so WRITE_ADDR lies inside the next block's first beat.
+rule "drain keeps a leftover"
+  LEFTOVERS & drain_block < BLOCKS & drain_left = 0 & !block_valid & !write_part
+==>
+begin
+  write_part := true;
+  taken[write_addr] := true;
+end;
+
 -- Beats may reach the staging FIFO before the block command is accepted.
 rule "drain stages a beat"
   drain_left > 0 & stage_fill < STAGE_DEPTH
@@ -242,6 +284,7 @@ begin
   stage_fill := stage_fill + 1;
   taken[write_addr] := true;
 
+  write_part := false;
   drain_left := drain_left - 1;
   if drain_left = 0 then
     write_addr := (write_addr / BLOCK_BEATS + 1) * BLOCK_BEATS;
@@ -385,7 +428,7 @@ ruleset slot : slot_t do
     & !block_in_progress()
     & refresh != REFRESH_DUE
     & ret_fill < READ_STAGE
-    & (HOLD_AT_PICK -> !uncommitted(queue[slot].next))
+    & (HOLD_AT_PICK -> !held_at_pick(queue[slot].next))
   ==>
   var
     beat : beat_t;

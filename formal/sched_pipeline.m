@@ -28,7 +28,9 @@ const
   PRE_BLOCK     : true;
   RANK_LIVE     : true;
   WRITE_RESERVE : true;
+  READS_YIELD   : true;
 
+  NO_BLOCK      : WRITES;
   NO_SLOT       : QUEUE_DEPTH;
   NO_ROW        : QUEUE_DEPTH;
   PICK_PREA     : QUEUE_DEPTH + 1;
@@ -40,6 +42,8 @@ type
   slot_t     : 0..QUEUE_DEPTH-1;
   fill_t     : 0..QUEUE_DEPTH;
   seq_t      : 0..READS-1;
+  block_t    : 0..WRITES-1;
+  target_t   : 0..WRITES;
   writes_t   : 0..WRITES;
   reads_t    : 0..READS;
   bursts_t   : 0..BLOCK_BURSTS;
@@ -57,6 +61,11 @@ type
     wr   : timer_t;
     rtp  : timer_t;
     rp   : timer_t;
+  end;
+
+  position_t : record
+    bank : bank_t;
+    row  : row_t;
   end;
 
   -- registered bank view, which an entry's row turns into its flags
@@ -79,9 +88,10 @@ type
     seq     : seq_t;
     bank    : bank_t;
     row     : row_t;
-    collide : boolean;
+    collide : target_t;
     bursts  : bursts_t;
     flagged : boolean;
+    owner   : boolean;
   end;
 
 var
@@ -97,6 +107,9 @@ var
   rank_flags   : rank_flags_t;
   row_touched  : touched_t;
   col_touched  : touched_t;
+
+  -- block positions, fixed at reset
+  block        : array [block_t] of position_t;
 
   -- queue, oldest entry in slot 0
   queue        : array [slot_t] of entry_t;
@@ -131,12 +144,31 @@ begin
   return NO_SLOT;
 end;
 
+-- Blocks and the oldest read claim their banks.
+function claims(slot : slot_t) : boolean;
+begin
+  return queue[slot].write | oldest(false) = slot;
+end;
+
+-- The oldest claimant of a bank owns it. A younger read owns its bank only
+-- while nothing claims it. Without READS_YIELD the oldest entry of a bank
+-- owns it.
 function owner(slot : slot_t) : boolean;
 begin
   for s : slot_t do
-    if s < slot then
+    if used(s) & s != slot then
       if queue[s].bank = queue[slot].bank then
-        return false;
+        if !READS_YIELD then
+          if s < slot then
+            return false;
+          end;
+        elsif claims(slot) then
+          if s < slot & claims(s) then
+            return false;
+          end;
+        elsif s < slot | claims(s) then
+          return false;
+        end;
       end;
     end;
   end;
@@ -154,10 +186,23 @@ begin
   return queue[w].bursts < BLOCK_BURSTS;
 end;
 
--- hold range covering the first block
-function first_block_uncommitted() : boolean;
+-- Hold range [COMMITTED, WRITE_ADDR) over a block that the drain has taken
+function uncommitted(k : target_t) : boolean;
 begin
-  return writes_taken >= 1 & writes_done = 0;
+  if k = NO_BLOCK then
+    return false;
+  end;
+  return writes_taken > k & writes_done <= k;
+end;
+
+-- Hold at the pick, which also covers a queued block before the drain
+-- reaches the read's burst
+function held(k : target_t) : boolean;
+begin
+  if k = NO_BLOCK then
+    return false;
+  end;
+  return (writes_taken > k | writes_in > k) & writes_done <= k;
 end;
 
 function masked(b : bank_t) : boolean;
@@ -259,7 +304,7 @@ begin
   if !used(pick) then
     return false;
   end;
-  if !queue[pick].flagged | !owner(pick) | hit(pick) then
+  if !queue[pick].flagged | !queue[pick].owner | hit(pick) then
     return false;
   end;
   b := queue[pick].bank;
@@ -309,7 +354,7 @@ begin
   if block_started() | refresh = REFRESH_DUE then
     return false;
   end;
-  if queue[s].collide & first_block_uncommitted() then
+  if held(queue[s].collide) then
     return false;
   end;
   return rank_read_ok();
@@ -475,7 +520,7 @@ begin
     if queue[s].seq != reads_done then
       error "READ out of host order";
     end;
-    if queue[s].collide & first_block_uncommitted() then
+    if uncommitted(queue[s].collide) then
       error "READ of uncommitted bytes";
     end;
   end;
@@ -515,6 +560,7 @@ begin
   for s : slot_t do
     if used(s) then
       queue[s].flagged := true;
+      queue[s].owner := owner(s);
     end;
   end;
 end;
@@ -620,8 +666,16 @@ end;
 -- Start
 -- ============================================================================
 
+-- The first block is placed at bank 0, row 0 and the second at its row or
+-- at row 0 of bank 1. Consecutive 2 KB blocks never lie in two rows of one
+-- bank, and the rows of bank 1 are symmetric.
+ruleset second : bank_t do
 startstate "reset"
 begin
+  block[0].bank := 0;
+  block[0].row := 0;
+  block[1].bank := second;
+  block[1].row := 0;
   for b : bank_t do
     undefine bank[b];
     bank[b].open := false;
@@ -652,35 +706,32 @@ begin
   reads_done := 0;
   refresh := REFRESH_IDLE;
 end;
+end;
 
 -- ============================================================================
 -- Requests
 -- ============================================================================
 
--- The first block is placed at bank 0, row 0 without loss of generality.
-ruleset b : bank_t; r : row_t do
-  rule "block command enters the queue"
-    writes_in < WRITES & queue_fill < QUEUE_DEPTH
-    & (writes_in = 0 -> b = 0 & r = 0)
-  ==>
-  begin
-    queue[queue_fill].write := true;
-    queue[queue_fill].seq := writes_in;
-    queue[queue_fill].bank := b;
-    queue[queue_fill].row := r;
-    queue[queue_fill].bursts := BLOCK_BURSTS;
-    queue[queue_fill].flagged := false;
-    queue_fill := queue_fill + 1;
-    writes_in := writes_in + 1;
-  end;
+rule "block command enters the queue"
+  writes_in < WRITES & queue_fill < QUEUE_DEPTH
+==>
+begin
+  queue[queue_fill].write := true;
+  queue[queue_fill].seq := writes_in;
+  queue[queue_fill].bank := block[writes_in].bank;
+  queue[queue_fill].row := block[writes_in].row;
+  queue[queue_fill].bursts := BLOCK_BURSTS;
+  queue[queue_fill].flagged := false;
+  queue_fill := queue_fill + 1;
+  writes_in := writes_in + 1;
 end;
 
--- A colliding read addresses the last burst of the first block.
-ruleset b : bank_t; r : row_t; collide : boolean do
+-- A colliding read addresses the last burst of a block.
+ruleset b : bank_t; r : row_t; collide : target_t do
   rule "read enters the queue"
     reads_in < READS & queue_fill < QUEUE_DEPTH
     & (WRITE_RESERVE -> queue_fill + 1 < QUEUE_DEPTH)
-    & (collide -> b = 0 & r = 0 & !first_block_uncommitted())
+    & (collide != NO_BLOCK -> b = block[collide].bank & r = block[collide].row & !uncommitted(collide))
   ==>
   begin
     queue[queue_fill].write := false;
