@@ -342,19 +342,21 @@ under 5.2 and 5.3.
 5.9 Hold at entry. A host beat in [COMMITTED, WRITE_ADDR) waits outside the
 queue and keeps every later beat waiting.
 
-5.10 Hold at the pick. The oldest read is not issued while its beat lies in
-a queued block at or after that block's next WRITE, in the block command on
+5.10 Hold at the pick. The oldest read is not issued while its beat lies in a
+queued block at or after that block's next WRITE, in the block command on
 offer, or in [COMMITTED, WRITE_ADDR rounded up to a beat). The compare uses
-the COMMITTED and WRITE_ADDR of the same cycle. A beat can enter the range
+the COMMITTED and WRITE_ADDR of the same cycle. The RTL registers the check in
+the cycle before the READ and adds the beats that WRITE_ADDR can reach in that
+cycle (Ipiales-RMC specification, section 4.4). A beat can enter the range
 after it was queued, when it was requested at or above WRITE_ADDR and the
 drain then takes its block (MC-11) or keeps it as a leftover (MC-15). The
 block terms also hold beats of a queued block that the drain has not reached
 yet. A read held for a leftover waits for the short block or the next full
 block that carries it, and 5.11 keeps an entry free for that block. Without
 this rule a READ addresses bytes whose WRITE has not been issued, which the
-ordering rules of the interface specification (section 3.2) exclude. With
-it, a read of a beat at or above WRITE_ADDR returns the old contents if its
-READ comes first, and the new data if the drain takes the block first.
+ordering rules of the interface specification (section 3.2) exclude. With it,
+a read of a beat at or above WRITE_ADDR returns the old contents if its READ
+comes first, and the new data if the drain takes the block first.
 
 5.11 Write reserve. A read enters the queue only while at least two entries
 are free. Reads held under 5.10 otherwise fill the queue and keep out the

@@ -698,9 +698,13 @@ leave one in-order FIFO and read data return to the host with no tag. A READ
 may pass a WRITE to another block, and a WRITE may pass a READ. Row commands
 for younger entries may go early to other banks, which is how the scheduler
 works around bank conflicts and opens the next block's bank during the current
-block. ACT and PRE are issued only for the oldest entry of their bank, so two
-entries never open and close one bank in turn, and a started block's bank is
-not precharged before its last WRITE.
+block. ACT and PRE are issued only for the owner of their bank. Block writes
+and the oldest read claim their banks, and the oldest claimant of a bank owns
+it. Any other read owns its bank only while it is the oldest entry of that
+bank and no claimant is queued for it, so a read waiting behind the oldest
+read never keeps a block from its row. Two entries therefore never open and
+close one bank in turn, and a started block's bank is not precharged before
+its last WRITE.
 
 A block's first WRITE is issued once its row is open, the write staging FIFO
 is full or holds the whole of a short block, and no WRITE was picked in the
@@ -776,13 +780,15 @@ the hold again at the pick. The oldest read is held while its beat falls in a
 queued block at or after that block's next WRITE, in the block command on
 offer, or in the range above. The last term covers the leftover of a row that
 straddles the end of the last block, which no block command holds yet. The
-check is registered in the cycle before the READ, so it takes WRITE_ADDR as
-the drain will have it after its next row read. A held read keeps only the
-reads behind it waiting, because the entry kept for block writes lets the
-block that writes its beat into the queue. A READ picked before the drain
-offers the block returns the old contents, and one held at the pick returns
-the drain's data. A READ thus never addresses bytes whose WRITE has not been
-issued.
+check is registered in the cycle before the READ, so it also holds the beats
+that WRITE_ADDR can reach in that cycle: the first beat of the next block when
+the next row read ends in that block, and the rest of the block when
+WRITE_ADDR jumps to the next 2 KB boundary after a short block. A held read
+keeps only the reads behind it waiting, because the entry kept for block
+writes lets the block that writes its beat into the queue. A READ picked
+before the drain offers the block returns the old contents, and one held at
+the pick returns the drain's data. A READ thus never addresses bytes whose
+WRITE has not been issued.
 
 The leftover of a row that straddles the last full block stays in the drain
 until a later row or a flush completes its block. A host read of it is held
