@@ -277,6 +277,16 @@ eco-rtl:
 	  design["model"] = src + "/" + design["model"]; \
 	  json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
 
+# bench, coverage and mutants of the ECO revision, on the patched copy
+.PHONY: eco-bench eco-bench-stage
+
+eco-bench: eco-rtl
+	$(MAKE) --no-print-directory eco-bench-stage
+
+eco-bench-stage:
+	signoff run signoff/$(DESIGN)_eco.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff_bench_eco
+
 # synthesis of the patched RTL, for its cell and flop counts and as the
 # reference of the graft
 ECO_BUILD := build/eco/$(DESIGN)
@@ -370,8 +380,11 @@ bench-12-compare:
 	[[ $$count -eq 12 ]] || { echo "$$count runs of release 1.2 where 12 were expected"; status=1; }; \
 	exit $$status
 
+# cores of each bench run, all of the machine's unless given
+BENCH_JOBS ?= $(shell nproc)
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_bench
+	signoff run $(CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Global placement and the checks that CI holds it to: floorplan and scan
 # targets, legal macros, connected supplies, then every constraint against
@@ -383,11 +396,11 @@ ci-flow: place-netlist
 	$(MAKE) cases
 
 # The 133 MHz grade in CI: its design file against design.json, its design
-# entry and lock, and its own placement held to the same floorplan checks and
-# early sign-off.
+# entry, lock and bench at 7.5 ns, and its own placement held to the same
+# floorplan checks and early sign-off.
 ci-grade:
 	python3 scripts/grade_design.py design.json designs/rmc_top_133.json
-	signoff run signoff/rmc_top_133.toml --only lock,design --out build/signoff_design_133
+	signoff run signoff/rmc_top_133.toml -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff_bench_133
 	$(MAKE) GRADE=133 place
 	$(MAKE) GRADE=133 ci-place-check
 
@@ -397,17 +410,31 @@ ci-place-check:
 	  openroad -python -exit -no_init scripts/check_floorplan.py
 	$(STAGE_ENV) INPUT=$(BUILD_DIR)/5_place.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_place.tcl
-	signoff run $(CONFIG) --early $(BUILD_DIR)/5_place.odb
+	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD_DIR)/5_place.odb
 
-# The grade's placement runs beside the bench, so its checks find it built.
+# Three streams run beside the base placement and its checks, with thread
+# counts pinned so that together they take the 15 cores of the CI machine:
+# the base bench (4), the ECO revision's bench (4) and the grade's bench,
+# placement and checks (3), against ci-flow's 4. The ECO revision's sources
+# are patched first, so that a patch that no longer applies stops CI at once.
+CI_LOGS := build/ci_bench.log build/ci_eco_bench.log build/ci_grade.log
+
 ci:
 	mkdir -p build
+	$(MAKE) eco-rtl
 	status=0; \
-	$(MAKE) GRADE=133 place > build/ci_grade_place.log 2>&1 & grade=$$!; \
-	$(MAKE) bench ci-flow || status=1; \
-	wait $$grade || { tail -n 40 build/ci_grade_place.log; status=1; }; \
-	[[ $$status == 0 ]] || exit 1; \
-	$(MAKE) ci-grade
+	$(MAKE) BENCH_JOBS=4 bench > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) BENCH_JOBS=4 eco-bench-stage > build/ci_eco_bench.log 2>&1 & eco=$$!; \
+	$(MAKE) BENCH_JOBS=3 THREADS=3 ci-grade > build/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) THREADS=4 ci-flow || status=1; \
+	wait $$bench || status=1; \
+	wait $$eco || status=1; \
+	wait $$grade || status=1; \
+	for log in $(CI_LOGS); do \
+	  echo "==== $$log"; \
+	  cat $$log; \
+	done; \
+	exit $$status
 
 # Every stage whose script exists, then the whole sign-off run.
 FLOW_STAGES := $(foreach name,synth floorplan scan pdn place cts route repair fix finish,\
