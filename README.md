@@ -150,9 +150,9 @@ sign-off command and judges every check of section 5 of the requirements.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of CI: bench, coverage and mutants; the flow through placement with its checks and the early sign-off run, for `rmc_top` and then for `rmc_top_133` |
+| `make ci` | the test command of CI: the ECO revision's sources (`make eco-rtl`), then side by side the lock, design, bench, coverage and mutants checks of `rmc_top` and of its ECO revision, the lock, design and bench checks of `rmc_top_133`, and each grade's flow through placement with its checks and the early sign-off run |
 | `make GRADE=133 TARGET` | any flow, check or view target for the 133 MHz grade, in build/rmc_top_133 (`GRADE=120`, the default, is `rmc_top`) |
-| `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `make bench` | `signoff run --only lock,design,bench,mutants,coverage` on `BENCH_JOBS` cores (all by default) |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
 | `make signoff` | both grades to GDS side by side, then for each `signoff run --record`, the own checks and the views; for `rmc_top` also the ECO revision's graft, sign-off, scan shift, four-state simulation and views, and for `rmc_top_133` the comparison with `rmc_top` (`make GRADE=133 grade-compare`) |
 | `make GRADE=133 grade-compare` | the grade's design file against design.json (only clocks and flow SDC may differ), its floorplan and power-grid databases against `rmc_top`'s (cmp), the feed points on both final databases' TopMetal1 straps, and the RTL against release 1.1's |
@@ -163,6 +163,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
 | `make model` | the Murphi models |
 | `make eco-rtl` | the ECO revision's RTL and bench: rtl/, tb/ and model/ with the patches in eco/ applied, in build/eco/src with its own design.json |
+| `make eco-bench` | `make eco-rtl`, then the bench run of `make bench` on signoff/rmc_top_eco.toml |
 | `make eco-synth` | synthesis of the ECO revision's RTL in build/eco/rmc_top |
 | `make eco-finish` | the ECO graft on the base's repaired routed database, then fill, netlist, SPEF and GDS in build/eco/rmc_top |
 
