@@ -268,6 +268,7 @@ module drain #(
   logic        last_short_q;
   logic        flush_active_q;
   logic        flush_target_q;
+  logic        flush_passed_q;
   logic [10:0] flush_end_ptr_q;
 
   logic [10:0] available;
@@ -304,7 +305,9 @@ module drain #(
   // A short block ends at a segment end: the rows left before it, with the
   // units of the block they would fill. The values are registered and used
   // only after a cycle without a read or a commit, when they are current.
-  assign short_wanted  = flush_active_q & flush_target_q;
+  // Once the drain has read past the end there is nothing to cut, and the
+  // 11-bit gap would alias 2,048 rows on.
+  assign short_wanted  = flush_active_q & flush_target_q & ~flush_passed_q;
   assign short_end_ptr = flush_end_ptr_q;
   assign short_gap     = short_end_ptr - read_ptr_q;
   assign short_units   = 8'(block_fill) + 8'(short_gap[5:0]) * 8'd3;
@@ -440,6 +443,7 @@ module drain #(
   logic [63:0] desc_word1_q;
   logic        seg_any_q;
   logic [10:0] last_end_ptr_q;
+  logic        last_end_passed_q;
   logic [28:0] last_end_addr_q;
 
   assign take         = head_valid & (read_ptr_q == head_end_ptr) & ~desc_second_q;
@@ -451,17 +455,18 @@ module drain #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_start_q     <= '0;
-      start_fixed_q   <= 1'b0;
-      desc_second_q   <= 1'b0;
-      desc_finish_q   <= 1'b0;
-      desc_entry_q    <= '0;
-      desc_wr_valid   <= 1'b0;
-      desc_wr_addr    <= '0;
-      desc_count      <= '0;
-      seg_any_q       <= 1'b0;
-      last_end_ptr_q  <= '0;
-      last_end_addr_q <= '0;
+      seg_start_q       <= '0;
+      start_fixed_q     <= 1'b0;
+      desc_second_q     <= 1'b0;
+      desc_finish_q     <= 1'b0;
+      desc_entry_q      <= '0;
+      desc_wr_valid     <= 1'b0;
+      desc_wr_addr      <= '0;
+      desc_count        <= '0;
+      seg_any_q         <= 1'b0;
+      last_end_ptr_q    <= '0;
+      last_end_passed_q <= 1'b0;
+      last_end_addr_q   <= '0;
     end else begin
       // segment start
       if (read_go) begin
@@ -492,9 +497,13 @@ module drain #(
         desc_count <= desc_count + 16'd1;
       end
 
+      // last segment taken, and whether a row beyond its end has been read
       if (take) begin
-        seg_any_q      <= 1'b1;
-        last_end_ptr_q <= head_end_ptr;
+        seg_any_q         <= 1'b1;
+        last_end_ptr_q    <= head_end_ptr;
+        last_end_passed_q <= read_go;
+      end else if (read_go) begin
+        last_end_passed_q <= 1'b1;
       end
       if (desc_second_q) begin
         last_end_addr_q <= seg_end_addr;
@@ -523,6 +532,9 @@ module drain #(
   // entry, or the last segment taken when the queue is empty. It is complete
   // when that segment has been taken, none of its units wait in the gearbox
   // outside a committed block, and COMMITTED has passed its last byte.
+  // Whether the read pointer has passed the target's end is kept as a flag,
+  // because a target taken long before the request may lie any number of
+  // rows behind it.
   logic        flush_pending_q;
   logic [3:0]  takes_left_q;
   logic        flush_settled_q;
@@ -530,14 +542,16 @@ module drain #(
   logic [28:0] flush_end_addr_q;
   logic        activate;
   logic [3:0]  takes_left;
+  logic        target_reached;
   logic        rows_settled;
   logic        committed_passed;
   logic        complete;
 
   assign activate         = (flush_pending_q | flush_start) & ~flush_active_q;
   assign takes_left       = activate ? boundary_count : takes_left_q;
+  assign target_reached   = (takes_left == 4'd0) | (take & (takes_left == 4'd1));
   assign rows_settled     = (takes_left_q == 4'd0) & ~target_taken_q & idle
-                          & ((read_ptr_q != flush_end_ptr_q) | (block_fill == 7'd0));
+                          & (flush_passed_q | (block_fill == 7'd0));
   assign committed_passed = (committed_addr - flush_end_addr_q) < 29'h1000_0000;
   assign complete         = flush_active_q & (~flush_target_q | (flush_settled_q & committed_passed));
 
@@ -546,6 +560,7 @@ module drain #(
       flush_pending_q  <= 1'b0;
       flush_active_q   <= 1'b0;
       flush_target_q   <= 1'b0;
+      flush_passed_q   <= 1'b0;
       flush_end_ptr_q  <= '0;
       flush_end_addr_q <= '0;
       takes_left_q     <= '0;
@@ -580,6 +595,13 @@ module drain #(
         flush_active_q <= 1'b0;
       end else if (rows_settled) begin
         flush_settled_q <= 1'b1;
+      end
+
+      // a read once the target has been taken passes its end
+      if (activate) begin
+        flush_passed_q <= ((boundary_count == 4'd0) & last_end_passed_q) | (read_go & target_reached);
+      end else if (read_go && target_reached) begin
+        flush_passed_q <= 1'b1;
       end
 
       // the end address of the target segment follows its take
