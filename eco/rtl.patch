@@ -1,10 +1,12 @@
 --- a/rtl/drain.sv
 +++ b/rtl/drain.sv
-@@ -304,8 +304,11 @@
+@@ -305,10 +305,11 @@
    // A short block ends at a segment end: the rows left before it, with the
    // units of the block they would fill. The values are registered and used
    // only after a cycle without a read or a commit, when they are current.
--  assign short_wanted  = flush_active_q & flush_target_q;
+-  // Once the drain has read past the end there is nothing to cut, and the
+-  // 11-bit gap would alias 2,048 rows on.
+-  assign short_wanted  = flush_active_q & flush_target_q & ~flush_passed_q;
 -  assign short_end_ptr = flush_end_ptr_q;
 +  // Every ended segment gets one. The units of its last row that a full
 +  // block leaves in the gearbox go out alone, because the values registered
@@ -14,7 +16,7 @@
    assign short_gap     = short_end_ptr - read_ptr_q;
    assign short_units   = 8'(block_fill) + 8'(short_gap[5:0]) * 8'd3;
    assign short_fits    = short_wanted
-@@ -330,9 +333,27 @@
+@@ -333,9 +334,27 @@
      end
    end
  
