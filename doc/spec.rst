@@ -806,12 +806,17 @@ moves to the next 2 KB boundary and the gearbox restarts with the next row. No
 block therefore crosses a DRAM row or bank.
 
 A flush ends at the final row of the newest segment that has ended when the
-core sees the request. The boundary queue gives that row. Rows of a segment
-still open are not flushed, and the next segment starts at a new 2 KB
-boundary, so a segment always lies contiguous in DRAM and its descriptor can
-describe it. A second flush request while one is busy is kept and started when
-the first ends. The flush rule itself is stated in the interface
-specification, section 5.2.
+core sees the request. The boundary queue gives that row or, when the queue is
+empty, the last segment that the drain has taken. The drain keeps a flag that
+is set once it reads a row beyond that segment's end, because the 11-bit row
+pointers cannot show how far it has read past it. With the flag set every row
+of the target lies in a committed block, so the flush cuts no short block and
+ends once COMMITTED has passed the target's last byte. Rows of a segment still
+open are not flushed, and the next segment starts at a new 2 KB boundary, so a
+segment always lies contiguous in DRAM and its descriptor can describe it. A
+second flush request while one is busy is kept and started when the first
+ends. The flush rule itself is stated in the interface specification, section
+5.2.
 
 The drain writes each descriptor with the DRAM start address and the length
 that it actually used. The descriptor macro gives the drain priority, and a
