@@ -18,7 +18,10 @@ build, by one reviewer with the requirements and the plan alone, and added
 R6-1 to R6-6, while SG-1 to SG-5 are the review of its requirements. SG-6
 is a fault of the testbench at the grade's DRAM rate, found after release
 1.2 from the grade's failing gate-level review run and the checker's
-source. The table below gives each failing case, its severity, the fix now in the design or the reason for
+source. RF-1 to RF-4 are faults of the RTL found after release 1.3 from the
+ports, each with its failing case, and their mends changed the hold rule, the
+bank ownership of the scheduler (model-checking appendix, 5.6 and 5.10), the
+stop threshold and the flush target. The table below gives each failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification.
 
@@ -220,19 +223,20 @@ R6-5   An RTL fix for the grade alone would       medium   A grade-only RTL chan
 R6-6   The grade draws 11% more current on a      low      Release 1.1 has 0.14% and 0.17% of drop, so    signoff ir on the grade's final database
        frozen grid, with no drop figure.                   the grade's figure is about 0.2% of the 3%
                                                            limit.
-SG-1   A fix in the shared RTL or scripts for     high     A change that only the grade needs sits        cmp of the head's rmc_top databases with those
-       the grade changes rmc_top's netlist,                behind ``GRADE=133``, and rmc_top's            of the release 1.1 build, recorded in
-       placement and tree, so its handed-over              databases stay byte-identical to release       runs/twelfth_pass.rst
-       database no longer rebuilds.                        1.1's.
+SG-1   A fix in the shared RTL or scripts for     high     A change that only the grade needs sits        cmp of rmc_top's databases of releases 1.2
+       the grade changes rmc_top's netlist,                behind ``GRADE=133``, and rmc_top's            and 1.3 with those of the release 1.1 build
+       placement and tree, so its handed-over              databases stayed byte-identical to release     (runs/twelfth_pass.rst,
+       database no longer rebuilds.                        1.1's until the repairs RF-1 to RF-4 changed   runs/fourteenth_pass.rst)
+                                                           the RTL of both grades.
 SG-2   A grade target that three versions miss    medium   The grade may end SIGNOFF OPEN with only its   release runs of rmc_top, rmc_top_eco and
        could never reach the release's PASS.               listed misses, and the README says that it is  rmc_top_133
                                                            not signed off. rmc_top and its ECO revision
                                                            must pass.
 SG-3   The cells setting of 62,000 reads as a     low      The setting is the planned size as for         signoff size on the grade (24,872 cells
        ceiling of twice the estimate.                      rmc_top, and the limits file says so.          synthesized)
-SG-4   One register added on a port-to-port path  medium   The grade's RTL is that of release 1.1, file   make signoff (the grade's RTL against release
-       passes the locked bench, which has a                for file. A grade-only RTL change would be a   1.1's), the equivalence proof where a patch
-       valid/ready host and a random PHY latency.          patch proved sequentially equivalent (R6-5).   exists
+SG-4   One register added on a port-to-port path  medium   The grade's RTL is rmc_top's, file for file.   make signoff and CI (the grade's design file
+       passes the locked bench, which has a                A grade-only RTL change would be a patch       against design.json), the equivalence proof
+       valid/ready host and a random PHY latency.          proved sequentially equivalent (R6-5).         where a patch exists
 SG-5   At 7.5 ns the reset tRFC of 20 cycles is   medium   The reset values stay. After any register      interface specification 2.2 and 4.1.1,
        150 ns against 160 ns, so a joint reset             reset, rst_core_n is held low until            integration notes section 10, every bench run
        starts PREA and eight REFs too close.               DRAM_TIMING0/1 hold the DDR3-1066 values.      at 7.5 ns (from release 1.3)
@@ -243,6 +247,23 @@ SG-6   The DDR3 checker's minima and tREFI were   medium   The checker derives e
        gap at 63.2 us, and no run at 7.5 ns                before each core release that the boot rule    fails on the gap), make bench-12-compare (the
        followed the boot rule.                             holds back. At 8.333 ns the runs are           twelve runs at 8.333 ns against release 1.2)
                                                            unchanged.
+RF-1   A row that ends 16 or 32 bytes into the    high     The entry hold compares in 16-byte units, and  bench run review (case_hold_at_entry,
+       next block leaves bytes that no block               the pick-time hold adds [COMMITTED,            case_hold_at_pick), model run messages and
+       command covers, and a host read of them             WRITE_ADDR) and the beats that WRITE_ADDR can  messages_no_range (MC-15)
+       got the old DRAM contents, at entry and             reach in the cycle before the READ (4.4).
+       at the pick.
+RF-2   A read held at the pick and a younger read high     Blocks and the oldest read claim their banks,  bench run review
+       that owns a bank deadlock the scheduler:            and another read owns its bank only while      (case_held_read_and_bank_owner), model runs
+       the held read waits for block B, B                  nothing claims it (4.3, model-checking         pipeline and pipeline_read_owners (MC-16)
+       follows block A, and A needs a PRE that             appendix 5.6).
+       only the younger read could issue.
+RF-3   A STOP_LEVEL of 982 to 1,023 raises stop   high     The stop threshold never falls below the 43    bench run review
+       before tier one holds a block, and the              rows of a block, so these values act as 981    (case_recording_at_stop_level)
+       drain never starts one.                             (5.3, interface specification 4).
+RF-4   A flush whose target ended 2,006 to 2,048  high     A flag that the drain has read past the        bench run review (case_flush_of_old_segment)
+       rows earlier aliased on the 11-bit row              target's end replaces the pointer compare in
+       pointers and cut the open segment with a            settling and stops the short block (4.5).
+       short block.
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary
