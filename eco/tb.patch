@@ -141,7 +141,7 @@
      read_low_history[0] = rows_read_low();
 --- a/tb/rmc_tb.sv
 +++ b/tb/rmc_tb.sv
-@@ -699,20 +699,22 @@
+@@ -724,20 +724,22 @@
        end
      endtask
  
@@ -166,7 +166,7 @@
        u_frontend.rate_percent = rate;
      endtask
  
-@@ -1587,8 +1589,9 @@
+@@ -1638,8 +1640,9 @@
      if (model.dropped_triggers != 1 || model.ended_segments() != 8)
        fail($sformatf("model: %0d segments, %0d triggers dropped", model.ended_segments(), model.dropped_triggers));
      regs.check(DROPPED, 32'h0001_0000);
@@ -178,7 +178,7 @@
      regs.flush_and_wait();
      regs.check(DESC_COUNT, 32'h8);
      regs.check(IRQ_STATUS, 32'h3, 32'h3);
-@@ -2088,6 +2091,156 @@
+@@ -2139,6 +2142,156 @@
                     u_checker.commands_seen[3], reads_total, writes_total));
    endtask
  
@@ -335,15 +335,38 @@
    task automatic test_review();
      host_traffic = 1'b0;
      case_flush_during_recording();
-@@ -2097,6 +2250,7 @@
+@@ -2148,6 +2301,7 @@
      case_uncommitted_read();
      case_reset_at_edge();
      case_long_core_reset();
 +    test_markers();
+     test_repairs();
      finish_traffic(4);
    endtask
+@@ -2189,13 +2343,19 @@
+     cycles(2);
+   endtask
  
-@@ -2274,7 +2428,7 @@
+-  // Ended segments to DRAM: a flush in the base revision
++  // Ended segments to DRAM: each segment end starts its short block, so
++  // nothing is requested
+   task automatic start_write_out();
+-    regs.start_flush();
+   endtask
+ 
+   task automatic end_write_out(input int limit = 4000);
+-    regs.end_flush(limit);
++    longint start;
++    start = longint'(cycle);
++    while (!model.stream_error && model.rows_written() < model.newest_ended_row() && longint'(cycle) - start < limit)
++      cycles(1);
++    if (model.rows_written() < model.newest_ended_row())
++      fail($sformatf("%0d of %0d rows of the ended segments in DRAM %0d cycles after their end", model.rows_written(),
++                     model.newest_ended_row(), limit));
+   endtask
+ 
+   task automatic wait_addresses(input longint committed, input longint write_address, input int limit,
+@@ -2818,7 +2978,7 @@
        "resets":       begin cycle_limit =  80000; power_up(); test_resets(); end
        "reset_cycles": begin cycle_limit = 120000; power_up(); test_reset_cycles(); end
        "registers":    begin cycle_limit =  80000; power_up(); test_registers(); end
