@@ -159,7 +159,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
-| `make bench-12-compare` | the twelve bench runs of release 1.2 and of the head at 8.333 ns, log against log |
+| `make bench-12-compare` | the twelve bench runs of release 1.2 and of the head at 8.333 ns, log against log; it passes at commit f5dd990 (release 1.3), and from the RTL repairs of release 1.4 on the logs differ by design, so it stays out of the build and CI |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/rmc_top/views |
 | `make model` | the Murphi models |
 | `make eco-rtl` | the ECO revision's RTL and bench: rtl/, tb/ and model/ with the patches in eco/ applied, in build/eco/src with its own design.json |
