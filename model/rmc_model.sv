@@ -599,6 +599,10 @@ module rmc_model;
   // Per cycle: stop level
   // =========================================================================
 
+  function automatic longint effective_stop_level();
+    return (stop_level > STOP_LEVEL_TOP) ? STOP_LEVEL_TOP : stop_level;
+  endfunction
+
   function automatic void tick(input bit stop, input bit check);
     longint low;
     longint high;
@@ -631,17 +635,17 @@ module rmc_model;
     all_full = 1'b1;
     all_free = 1'b1;
     for (int i = 1; i < 7; i++) begin
-      if (free_high_history[i] > stop_level)
+      if (free_high_history[i] > effective_stop_level())
         all_full = 1'b0;
-      if (free_low_history[i] <= stop_level)
+      if (free_low_history[i] <= effective_stop_level())
         all_free = 1'b0;
     end
     if (all_full && !stop)
-      fail($sformatf("acq_stop low with at most %0d free rows for six cycles, STOP_LEVEL %0d",
-                     free_high_history[1], stop_level));
+      fail($sformatf("acq_stop low with at most %0d free rows for six cycles, STOP_LEVEL %0d acting as %0d",
+                     free_high_history[1], stop_level, effective_stop_level()));
     if (all_free && stop)
-      fail($sformatf("acq_stop high with at least %0d free rows for six cycles, STOP_LEVEL %0d",
-                     free_low_history[1], stop_level));
+      fail($sformatf("acq_stop high with at least %0d free rows for six cycles, STOP_LEVEL %0d acting as %0d",
+                     free_low_history[1], stop_level, effective_stop_level()));
   endfunction
 
   // =========================================================================

@@ -16,6 +16,11 @@ package rmc_model_pkg;
   // Rows the drain can hold between its tier-one read and the WRITE
   localparam longint DRAIN_ROWS = 24;
 
+  // Rows of a block. A STOP_LEVEL above the top level acts as the top level,
+  // so that stop never rises before tier one holds a whole block.
+  localparam longint BLOCK_ROWS     = (BLOCK + ROW_BYTES - 1) / ROW_BYTES;
+  localparam longint STOP_LEVEL_TOP = TIER_ROWS - BLOCK_ROWS;
+
   // Cycles a descriptor write may trail the WRITE of its last row
   localparam int DESC_DELAY = 32;
 
