@@ -37,9 +37,14 @@ set ::env(ECO_DIFF_DIR) $diff_dir
 set ::env(ECO_DATABASE_NETS) $diff_dir/database_nets.txt
 exec yosys -q -l $::env(BUILD_DIR)/logs/eco_diff.log -c $::env(FLOW_DIR)/eco_diff.tcl >@ stdout 2>@ stderr
 
+# A register that the ECO netlist drops stays where it is, on its clock
+# leaf, reset and scan chain, which are frozen. The sweep below never
+# removes a register, so it keeps its input cone, and its output keeps only
+# its scan load once the cones that read it are rebuilt.
 set changed_pins {}
 set changed_nets_eco {}
 set new_registers {}
+set kept_registers {}
 set file [open $diff_dir/eco_diff.txt]
 foreach line [split [read $file] "\n"] {
   lassign $line kind name
@@ -47,11 +52,11 @@ foreach line [split [read $file] "\n"] {
     changed { lappend changed_pins $name }
     net     { lappend changed_nets_eco $name }
     new     { lappend new_registers $name }
-    removed { error "eco: register $name is gone from the ECO netlist, which this stage does not handle" }
+    removed { lappend kept_registers $name }
   }
 }
 close $file
-puts "eco: [llength $changed_pins] register pins and [llength $changed_nets_eco] nets changed, [llength $new_registers] new registers"
+puts "eco: [llength $changed_pins] register pins and [llength $changed_nets_eco] nets changed, [llength $new_registers] new registers, [llength $kept_registers] registers dropped and kept"
 
 # ----------------------------------------------------------------------------
 # ECO netlist
@@ -842,6 +847,7 @@ set report [open $report_dir/eco.rpt w]
 puts $report [format "%-36s %10d" "registers changed" [llength $changed_pins]]
 puts $report [format "%-36s %10d" "named nets rebuilt" [llength $changed_nets_eco]]
 puts $report [format "%-36s %10d" "registers added" [llength $new_registers]]
+puts $report [format "%-36s %10d" "registers dropped, kept in place" [llength $kept_registers]]
 puts $report [format "%-36s %10d" "cells added" $cells_added]
 puts $report [format "%-36s %10d" "cells moved" $cells_moved]
 puts $report [format "%-36s %10d" "cells added and moved (limit 400)" [expr {$cells_added + $cells_moved}]]
@@ -881,6 +887,10 @@ foreach name $changed_nets_eco {
 puts $report "\nnew registers, scan chain (previous, new, next)"
 foreach link $scan_links {
   puts $report "  [join $link {  }]"
+}
+puts $report "\nregisters dropped by the ECO netlist, kept in place"
+foreach name $kept_registers {
+  puts $report "  $name"
 }
 puts $report "\nspare cells used"
 foreach inst $spares_used {
