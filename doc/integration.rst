@@ -10,7 +10,7 @@ DDR3 memory through an external DFI 4:1 PHY. It is one level with 13 SRAM
 macros. The die is 2,910.24 x 1,942.92 um, with a keep-out of
 582.24 x 487.62 um at its northwest corner (x 0 to 582.24 um, y 1,455.30 to
 1,942.92 um) for the chip's process and temperature monitor. In the final
-database of release 1.1 the keep-out is a placement blockage and carries
+databases of release 1.4 the keep-out is a placement blockage and carries
 routing obstructions on Metal1 to TopMetal2.
 
 The ports, registers and their behaviour are specified in the Ipiales-RMC
@@ -20,11 +20,14 @@ block's boundary and what it can rely on.
 The block is built in two speed grades from the same RTL, with the same
 outline, pins and macros. ``rmc_top`` runs clk_core at 8.333 ns (120 MHz) and
 ``rmc_top_133`` at 7.5 ns (133 MHz). Sections 2 to 9 give the figures of
-``rmc_top``, and section 10 gives what differs in ``rmc_top_133``. The
-figures of ``rmc_top`` are those of the release 1.1 runs. Releases 1.2 and
-1.3 rebuilt its databases and those of its ECO revision byte for byte, so its
-GDS is unchanged, and the release runs of 1.3, signoff_release13 and
-signoff_eco_release13, gave the same figures.
+``rmc_top``, and section 10 gives what differs in ``rmc_top_133``. Release
+1.4 repairs four faults of the RTL, so both grades were placed, clocked and
+routed again with the floorplan, pins, macros and power grid of the earlier
+releases. The figures of both grades are those of release 1.4, from the
+``make signoff`` build of commit 331a2c1, and each names the sign-off run,
+check or flow report it comes from. The ECO revision has
+not been rebuilt on this base, so its figures in section 9.4 are those of
+release 1.1.
 
 2 Pins
 ======
@@ -34,8 +37,8 @@ the part of the cycle left to the logic outside the block, counted from the
 mean clock arrival at the block's registers. For an input it is the latest
 arrival after the clock edge, and for an output the time needed before the
 next edge. Hold is met with 0 ns outside. The counts and edges are those of
-the pins in the final database of release 1.1, which holds 1,457 signal
-pins and the two supply pins.
+the pins in the final databases of the ``make signoff`` build of 331a2c1.
+Both grades have the same pins, 1,457 signal pins and the two supply pins.
 
 ======================= ================== ==== ============================== ======== =======
 Interface               Prefix             Pins Edge                           Clock    Budget
@@ -51,7 +54,7 @@ Test                    ``scan_``,         34   south                          s
 ======================= ================== ==== ============================== ======== =======
 
 The pin layers and the span of the pin centres along each edge are listed
-below in die coordinates, from the same database.
+below in die coordinates, from the same databases.
 
 ======================= ========= ============================================
 Pins                    Layer     Centres
@@ -94,16 +97,22 @@ would find edges 1 ps apart between the domains. In the shift mode both clock
 pins carry the 40 ns tester clock.
 
 The mean clock arrival at the registers, counted from the pin, is listed
-below for the func mode in run signoff_release11, the release run of
-release 1.1. The shift mode has the same arrivals, and the ECO revision's
-differ by at most 2 ps (run signoff_eco_release11).
+below for the func mode, from the clocks check of the sign-off run of
+``rmc_top`` in the ``make signoff`` build of 331a2c1. The shift mode has the
+same arrivals.
 
 ============ ================== ================== ==================
 Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
 ============ ================== ================== ==================
-clk_core     2.180 ns           1.398 ns           0.947 ns
-clk_reg      2.183 ns           1.377 ns           0.918 ns
+clk_core     2.529 ns           1.632 ns           1.116 ns
+clk_reg      2.530 ns           1.583 ns           1.051 ns
 ============ ================== ================== ==================
+
+The clock report of the same build (``make clocks``, on the flow's own
+extraction) gives a clk_core mean insertion delay of 2.528 ns at the slow
+corner. This misses the target of at most 2.5 ns in the Ipiales-RMC
+specification, section 2.1, by 28 ps. The 133 MHz grade meets it
+(section 10.3).
 
 4 Resets
 ========
@@ -196,7 +205,8 @@ block is held while acquisition is idle, until a flush commits it.
 
 The block's supply pins (VDD, VSS) are its TopMetal1 straps, 2.20 um wide at
 a pitch of 100.8 um. Each net has 28 straps, listed below from the final
-database of release 1.1. The grid carries no supply wiring inside the
+databases of the ``make signoff`` build of 331a2c1, in which both grades
+have the same straps. The grid carries no supply wiring inside the
 keep-out. TopMetal2 is left empty for the chip, whose TopMetal2 rails must
 run across the straps and feed them through TopVia2 at the crossings.
 
@@ -217,15 +227,14 @@ are 201.6 um apart (the first VDD rail at y = 110.88 um, the first VSS rail
 at y = 211.68 um). Each strap is fed where a rail of its net crosses it, which
 gives 265 VDD and 242 VSS feed points (``scripts/feed_points.py`` writes them
 into the sign-off configurations). The chip must feed the straps at least at
-these points. Run signoff_release11 (the release run on the final database
-of release 1.1) gave the results below with the power of the workload
-run.
+these points. The ir check of the sign-off run of ``rmc_top`` in that build
+gave the results below with the power of the workload run.
 
 ==== =============== ================================ ======================= ==================
 Rail Worst drop      Cell                             Location                Left of 3% (36 mV)
 ==== =============== ================================ ======================= ==================
-VDD  1.67 mV (0.14%) clkbuf_0_u_lane[5].capture_clk   1,869.08, 1,231.83 um   34.3 mV (2.86%)
-VSS  2.09 mV (0.17%) hold15982                        12.20, 1,198.05 um      33.9 mV (2.83%)
+VDD  2.37 mV (0.20%) clock_centre                     1,442.64, 733.83 um     33.6 mV (2.80%)
+VSS  2.10 mV (0.18%) clock_centre                     1,442.64, 736.71 um     33.9 mV (2.82%)
 ==== =============== ================================ ======================= ==================
 
 The chip's TopMetal2 rails and the TopVia2 cuts take their drop from the
@@ -234,23 +243,23 @@ supply, the drop up to the feed points must stay within the figures in the
 last column.
 
 The power of the workload run (bench run workload, seed 1, func mode,
-typical corner 1.20 V 25 C) in run signoff_release11 is listed below.
-Activity comes from a run without cell delays, so glitch power is left out.
-All of the 147,519 pins were annotated.
+typical corner 1.20 V 25 C) is listed below, from the power check of the
+same sign-off run. Activity comes from a run without cell delays, so glitch
+power is left out. All of the 152,919 pins were annotated.
 
 =============================== ==========
 Quantity                        Value
 =============================== ==========
-Total power                     113.2 mW
-Internal                        89.2 mW
-Switching                       24.0 mW
-Leakage                         0.018 mW
-Clock network                   19.2 mW
-Registers                       39.6 mW
-Combinational logic             16.2 mW
+Total power                     114.8 mW
+Internal                        90.2 mW
+Switching                       24.7 mW
+Leakage                         0.019 mW
+Clock network                   19.7 mW
+Registers                       39.5 mW
+Combinational logic             17.4 mW
 SRAM macros                     38.2 mW
-Mean supply current at 1.20 V   94 mA
-Workload length, energy         153.5 us, 17.4 uJ
+Mean supply current at 1.20 V   96 mA
+Workload length, energy         153.5 us, 17.6 uJ
 =============================== ==========
 
 8 Scan
@@ -259,27 +268,30 @@ Workload length, energy         153.5 us, 17.4 uJ
 Every register is scanned, in 16 chains that never mix the two clocks.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*. The chain lengths
 are listed below as the scan shift simulation (``scripts/scan_shift.py``)
-measured them on the final netlists of release 1.1, 10,052 flops in the
-base and 10,054 in the ECO revision, whose two new flops joined chain 4.
+of the ``make signoff`` build of 331a2c1 measured them on the final netlist,
+10,055 flops in all. The eight spare flops have every input tied and are on
+no chain.
 
-=================================== ======== ===== ============
-Chains                              Clock    Base  ECO revision
-=================================== ======== ===== ============
-0                                   clk_core 659   659
-1                                   clk_core 655   655
-3, 5, 6, 8, 10, 11, 13              clk_core 657   657
-2, 7, 9, 12, 14                     clk_core 656   656
-4                                   clk_core 656   658
-15                                  clk_reg  203   203
-=================================== ======== ===== ============
+=================================== ======== ======
+Chains                              Clock    Flops
+=================================== ======== ======
+0                                   clk_core 659
+1                                   clk_core 655
+2, 3, 5, 6, 7, 8, 10, 11, 12, 13    clk_core 657
+4, 9, 14                            clk_core 656
+15                                  clk_reg  203
+=================================== ======== ======
+
+In the ECO revision of release 1.1 two new flops joined chain 4.
 
 While shifting, ``test_mode`` and ``scan_en`` are 1, both reset pins are held
 at 1 and both clock pins carry the 40 ns tester clock. A full load or unload
 takes 659 shift cycles (26.36 us), and each shorter chain is padded with
 leading bits (456 on chain 15) to be loaded in the same pass. A quarter of
 the shift period (10 ns) is left to the tester at each end of a chain. In
-run signoff_release11 the shift mode has a worst setup slack of 27.521 ns at
-the slow corner and a worst hold slack of +0.065 ns at the fast corner.
+the slack check of the sign-off run of ``rmc_top`` the shift mode has a worst
+setup slack of +27.619 ns at the slow corner and a worst hold slack of
++0.056 ns at the fast corner.
 
 9 Channel congestion and timing margin
 ======================================
@@ -296,49 +308,50 @@ the column gap.
 9.1 Channel use
 ---------------
 
-The global route of the route stage of release 1.1 ended with no overflow
-on any layer. Its use of the routing resource left by the layer adjustments and
-blockages is listed below for the whole block.
+The global route of the route stage in the ``make signoff`` build of
+331a2c1 ended with no overflow on any layer. Its use of the routing resource
+left by the layer adjustments and blockages is listed below for the whole
+block, from the congestion report in the route stage's log.
 
 ======= ====== ====== ====== ====== =====
 Layer   Metal2 Metal3 Metal4 Metal5 Total
 ======= ====== ====== ====== ====== =====
-Use     40.4%  46.0%  15.9%  17.4%  25.9%
+Use     42.8%  46.8%  16.5%  17.8%  26.7%
 ======= ====== ====== ====== ====== =====
 
-The channels are listed below for the final database of release 1.1.
-Utilization and tie cells come from ``scripts/target_report.tcl`` (standard
-cells over the channel's rows, fill excluded). Track use comes from
-``scripts/channel_congestion.tcl``, which reroutes the database globally with
-the route stage's layer adjustments and reads the router's cells (7.2 um
-square) whose centre lies in the channel. The router counts the tracks that
-the adjustments take (half of Metal3, 65% of Metal2) as used, so the Metal3
-column reads at least 50% in an empty channel. A full cell has no track left
-and is not an overflow.
+The channels are listed below for the final database of the same build.
+Utilization and tie cells come from its target report
+(``scripts/target_report.tcl``, standard cells over the channel's rows, fill
+excluded). Track use comes from ``scripts/channel_congestion.tcl``, run on
+the same final database, which reroutes it globally with the route stage's
+layer adjustments and reads the router's cells (7.2 um square) whose centre
+lies in the channel. The router counts the tracks that the adjustments take
+(half of Metal3, 65% of Metal2) as used, so the Metal3 column reads at least
+50% in an empty channel. A full cell has no track left and is not an
+overflow.
 
 ==== ========= ============ ============ ============= ================ ============
 Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
                                          cell          M4 / M5
 ==== ========= ============ ============ ============= ================ ============
-0    83        31.8%        72.7%        94.1%         6 / 0 / 0        0
-1    79        31.0%        77.0%        100.0%        113 / 109 / 69   0
-2    82        31.1%        73.0%        94.1%         112 / 109 / 0    0
-3    81        32.1%        74.4%        94.1%         1 / 0 / 0        0
-4    82        30.4%        76.2%        100.0%        116 / 109 / 72   0
-5    80        30.3%        75.5%        94.1%         111 / 109 / 0    0
+0    81        32.8%        73.5%        94.1%         5 / 0 / 3        0
+1    81        31.7%        79.5%        100.0%        115 / 109 / 71   0
+2    79        30.6%        73.8%        94.4%         113 / 109 / 1    0
+3    81        31.7%        74.9%        94.4%         6 / 0 / 1        0
+4    77        30.6%        74.8%        100.0%        118 / 109 / 69   0
+5    80        30.3%        74.5%        94.1%         110 / 109 / 0    0
 ==== ========= ============ ============ ============= ================ ============
 
-The ECO revision changes no cell in the channels, and the same reroute of
-its final database gave the same figures in every lane.
+The ECO revision of release 1.1 changed no cell in the channels.
 
 In lanes 1, 2, 4 and 5 the full cells are almost all in one row of router
 cells that straddles the lower edge of the macro above the channel. The
 macro blocks that row on Metal2 to Metal4, and its centre falls inside the
 channel only in these lanes. With half of Metal3 taken by the adjustment,
-wires take about 23% to 27% of the Metal3 tracks in the channels (about 43
-to 51 of 189), against 88 horizontal signals planned at about 50% use. No
-channel runs out of tracks at the global route, and detailed routing ended
-with no violation.
+wires take about 24% to 30% of the Metal3 tracks in the channels (about 44
+to 56 of 189), against 88 horizontal signals planned at about 50% use. No
+channel runs over capacity at the global route, and detailed routing ended
+with no violation (routing check of the sign-off run).
 
 A change of the channel height moves every channel of a column together,
 because the pair pitch sets the array. The cost of one row per channel is
@@ -350,8 +363,8 @@ Quantity per row, each channel          Value
 Height                                  3.78 um
 Tracks on Metal3 and on Metal5          9 each (189 become 198 or 180)
 Row area                                2,965 um2
-Utilization of the fullest channel      30.5% with 20 rows, 33.9% with 18
-(lane 3, about 18,090 um2 of cells)
+Utilization of the fullest channel      31.2% with 20 rows, 34.6% with 18
+(lane 0, about 18,480 um2 of cells)
 Column height (three channels)          11.34 um (array top 1,458.00 um moves
                                         to 1,469.34 or 1,446.66 um)
 ======================================= ======================================
@@ -364,39 +377,54 @@ again.
 -----------------
 
 The setup slack of the scheduler pick path and the stop path at the slow
-corner (func mode, 1.08 V 125 C, extracted wires) is listed below, from
-``scripts/target_report.tcl`` on the final databases of release 1.1.
+corner (func mode, 1.08 V 125 C, extracted wires) is listed below, from the
+target report (``scripts/target_report.tcl``) on the final database of the
+``make signoff`` build of 331a2c1. The ECO revision's figures of release 1.1
+are given in section 9.4.
 
-================================================= ============ ============
-Path                                              Base         ECO revision
-================================================= ============ ============
-Scheduler pick, through the row and column pick   +0.616 ns    +0.545 ns
-Free count to the stop register                   +5.331 ns    +5.331 ns
-Stop register to ``acq_stop`` (3.75 ns budget)    +2.314 ns    +2.314 ns
-================================================= ============ ============
+================================================= ============
+Path                                              Slack
+================================================= ============
+Scheduler pick, through the row and column pick   +0.626 ns
+Free count to the stop register                   +4.634 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +2.583 ns
+================================================= ============
 
-Release 1.2 reported the same margins on the same databases. The
-scheduler's pick and bank-state update take one cycle. The worst setup
-slack of the whole block in run signoff_release11 is +0.251 ns at the slow
-corner, on another path. The stop path has two register edges of latency
-against the four that the front end's skid allows, and ``acq_stop`` is driven
-from its stop register through one OR gate with the reset pin.
+The scheduler's pick and bank-state update take one cycle. The worst setup
+slack of the whole block in the slack check of the sign-off run is
++0.365 ns at the slow corner, on another path (``acq_valid`` to its input
+register). The stop path has two register edges of latency against the four
+that the front end's skid allows, and ``acq_stop`` is driven from its stop
+register through one OR gate with the reset pin.
 
 9.3 Open items at the boundary
 ------------------------------
 
-Run signoff_release11 signed the base of release 1.1 off on the databases
-that ``make signoff`` built from a fresh clone of commit 270f901, and run
-signoff_eco_release11 the ECO revision. No item of either is open at the
-boundary. The clock targets of the specification are met on the final
-database: the register arrival spread is 0.311 ns at the slow corner
-against 0.4 ns, the port registers' skew from the mean is 0.174 ns in the
-func mode and 0.091 ns in the shift mode, within 0.5 ns and 1.2 ns, and
-the pin budgets of section 2 count from the mean. The macro clock advance
-is 0.441 to 0.572 ns at the slow corner, and hold at the macro inputs
-passes with +0.065 ns at the fast corner.
+The sign-off runs of both grades in the ``make signoff`` build of commit
+331a2c1 leave no item open at the boundary. Their timing, electrical,
+routing, antenna, DRC, LVS, grid and IR-drop checks pass. The clock
+targets of the Ipiales-RMC specification, section 2.1, are listed below for
+``rmc_top`` from the clock report of that build (``make clocks``).
 
-The block carries no metal fill. The sign-off run checked the kit's DRC
+========================================== ============== =================
+Target                                     Limit          ``rmc_top``
+========================================== ============== =================
+clk_core register arrival spread, slow     at most 0.4 ns 0.335 ns
+clk_core mean insertion delay, slow        at most 2.5 ns 2.528 ns, missed
+clk_reg mean arrival from clk_core's, slow within 0.03 ns +0.001 ns
+Macro clock advance, slow, every macro     0.4 to 0.6 ns  0.439 to 0.571 ns
+Clock-pin slew, slow / fast                below 150 ps   136 / 53 ps
+========================================== ============== =================
+
+The insertion delay target is the project's own. The pin budgets of
+section 2 count from the mean arrival of section 3, and every port path
+passes in the slack check of the sign-off run. The port registers' skew
+from the mean is at most 0.220 ns in the func mode and 0.087 ns in the
+shift mode, within 0.5 ns and 1.2 ns (clocks check of the sign-off run).
+Hold at the macro inputs passes with +0.058 ns at the fast corner (slack
+check of the sign-off run).
+
+The block carries no metal fill. The sign-off runs checked the kit's DRC
 rules without the density rules, so metal and active density must be
 filled and checked at the chip level.
 
@@ -438,11 +466,10 @@ feed points are those of ``rmc_top``, so the chip's floorplan, power feed
 and routing over the block take either grade without change. Its placement,
 clock distribution and routing are its own, so its GDS, netlist and timing
 views differ from those of ``rmc_top``. The ECO revision is built on
-``rmc_top`` only. The figures of this section are from run
-signoff_133_release13, the release run on the grade's final database of
-the ``make signoff`` build of release 1.3, which is byte-identical to that
-of release 1.2. The grade is signed off from release 1.3. Release 1.2 left
-it open on the gate-level review run of section 10.2.
+``rmc_top`` only. The figures of this section are those of release 1.4,
+from the grade's sign-off run in the ``make signoff`` build of commit
+331a2c1, which ended SIGNOFF PASS, and from the flow's reports of that
+build.
 
 10.1 Clocks and budgets
 -----------------------
@@ -460,13 +487,14 @@ clk_reg      15.0 ns   clk_core divided by 2, edges aligned within 0.1 ns
 The pin budgets of section 2 are external delays in ns and are the same in
 both grades, because the parts outside the block are the same. The mean
 clock arrival at the registers, from the pin, is listed below for the func
-mode. The shift mode has the same arrivals.
+mode, from the clocks check of the grade's sign-off run. The shift mode has
+the same arrivals.
 
 ============ ================== ================== ==================
 Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
 ============ ================== ================== ==================
-clk_core     2.257 ns           1.446 ns           0.980 ns
-clk_reg      2.285 ns           1.440 ns           0.957 ns
+clk_core     2.306 ns           1.480 ns           1.007 ns
+clk_reg      2.295 ns           1.425 ns           0.946 ns
 ============ ================== ================== ==================
 
 10.2 Resets and DRAM timing
@@ -513,7 +541,8 @@ testbench's DDR3 checker derives each JEDEC minimum and tREFI from the
 part's values in ns and the run's DRAM clock. It bounds the gap between two
 REFRESH commands by 9 x tREFI, 37,440 DRAM clocks or 70.2 us. The review
 run's core reset of 59 us, with tREFI at 1,040 cycles, passes on the RTL and
-at the gate level from every start (run signoff_133_release13). In release
+at the gate level from every start (bench and gatesim checks of the grade's
+sign-off run). In release
 1.2 the checker's constants were those of 960 MT/s, which gave a bound of
 63.2 us at 1066 MT/s and let a tRFC of 144 ns pass, and no run wrote
 these words.
@@ -545,53 +574,55 @@ each boundary, so this split is an estimate from the run's totals.
 ------------------
 
 The setup and hold slack of the grade's final database is listed below, at
-each corner in the func mode, from run signoff_133_release13 with extracted
-wires and 5% OCV.
+each corner in the func mode, from the slack check of the grade's sign-off
+run with extracted wires and 5% OCV.
 
 ============================== ============ ============ ============
 Slack                          Slow         Typical      Fast
 ============================== ============ ============ ============
-Setup                          +0.221 ns    +1.238 ns    +1.786 ns
-Hold                           +0.215 ns    n/a          +0.053 ns
+Setup                          +0.220 ns    +1.226 ns    +1.780 ns
+Hold                           +0.232 ns    +0.125 ns    +0.058 ns
 ============================== ============ ============ ============
 
-The shift mode has +27.406 ns of setup and +0.053 ns of hold. The port
-registers' skew from the mean is 0.155 ns (clk_core) and 0.159 ns (clk_reg)
-in the func mode at the slow corner, within 0.5 ns, and 0.069 ns in the
-shift mode, within 1.2 ns. The paths that the requirements name are listed
-below at the slow corner, from ``scripts/target_report.tcl`` on the flow's
-own extraction of the final database (``make GRADE=133 targets``), beside
-those of ``rmc_top``.
+The shift mode has +27.367 ns of setup and +0.058 ns of hold. The port
+registers' skew from the mean is 0.210 ns (clk_core) and 0.151 ns (clk_reg)
+in the func mode at the slow corner, within 0.5 ns, and at most 0.072 ns in
+the shift mode, within 1.2 ns (clocks check). The paths that the
+requirements name are listed below at the slow corner, from the target
+report (``scripts/target_report.tcl``, ``make GRADE=133 targets``) on the
+flow's own extraction of the final database, beside those of ``rmc_top``
+from section 9.2.
 
 ================================================= ============ ============
 Path                                              rmc_top_133  rmc_top
 ================================================= ============ ============
-Scheduler pick, through the row and column pick   +0.392 ns    +0.616 ns
-Free count to the stop register                   +4.559 ns    +5.331 ns
-Stop register to ``acq_stop`` (3.75 ns budget)    +1.428 ns    +2.314 ns
+Scheduler pick, through the row and column pick   +0.435 ns    +0.626 ns
+Free count to the stop register                   +4.232 ns    +4.634 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +0.825 ns    +2.583 ns
 ================================================= ============ ============
 
-The clock distribution meets the targets of the specification at 7.5 ns:
-the register arrival spread is 0.277 ns, the mean insertion delay 2.256 ns,
-clk_reg arrives 0.028 ns after clk_core, the macro clock advance is 0.448 to
-0.570 ns, and the clock-pin slew is at most 138 ps slow and 56 ps fast
-(``make GRADE=133 clocks``).
+The clock distribution meets every clock target of the specification at
+7.5 ns, the mean insertion delay of clk_core included (2.305 ns against
+2.5 ns, where ``rmc_top`` has 2.528 ns). The clock report
+(``make GRADE=133 clocks``) gives a register arrival spread of 0.294 ns, a
+macro clock advance of 0.498 to 0.567 ns and a clock-pin slew of at most
+113 ps slow and 48 ps fast, and clk_reg arrives 0.010 ns before clk_core.
 
 10.4 Power and IR drop
 ----------------------
 
-The workload run at 7.5 ns, typical corner, gives the power below. The
-charge per cycle is that of ``rmc_top``, so the power rises nearly with the
-clock frequency.
+The workload run at 7.5 ns, typical corner, gives the power below, from the
+power and ir checks of each grade's sign-off run. The charge per cycle is
+that of ``rmc_top``, so the power rises nearly with the clock frequency.
 
 =============================== ============ ============
 Quantity                        rmc_top_133  rmc_top
 =============================== ============ ============
-Total power                     125.7 mW     113.2 mW
-Clock network                   21.2 mW      19.2 mW
+Total power                     127.0 mW     114.8 mW
+Clock network                   21.2 mW      19.7 mW
 Macros                          42.4 mW      38.2 mW
-Worst static drop, VDD          0.18%        0.14%
-Worst static drop, VSS          0.21%        0.17%
+Worst static drop, VDD          0.17%        0.20%
+Worst static drop, VSS          0.21%        0.18%
 =============================== ============ ============
 
 The drop is analysed with the feed points of section 7, which are the same
@@ -600,31 +631,32 @@ in both grades.
 10.5 Layout
 -----------
 
-``make GRADE=133 grade-compare`` shows that the grade's design file differs
-from that of ``rmc_top`` only in the clocks and the flow's SDC, that its
-floorplan and power-grid databases equal those of ``rmc_top`` (``cmp``),
-that the feed points found on the TopMetal1 straps of both final databases
-are the same, and that the grade's RTL is that of release 1.1. The sign-off
-run's [frozen] check finds no change of pins, pin order or outline against
-``rmc_top``'s final database. The grade has 39,815 placed cells against
-39,629, and 52.1% utilization against 52.0%, in the sign-off command's
-counts.
+In the ``make signoff`` build of 331a2c1, ``make GRADE=133 grade-compare``
+shows that the grade's design file differs from that of ``rmc_top`` only in
+the clocks and the flow's SDC, so both grades are built from the same RTL
+files. It also shows that the floorplan and power-grid databases equal those
+of ``rmc_top`` (``cmp``) and that the feed points found on the TopMetal1
+straps of both final databases are the same. The sign-off run's [frozen]
+check finds no change of pins, pin order or outline against ``rmc_top``'s
+final database. The grade has 41,488 placed cells against 41,477, and 52.4%
+utilization in both, in the sign-off command's counts.
 
-The grade's channel use was measured as in section 9.1, on the same final
-database, and is listed below. The global route of its route stage used
-40.2%, 45.8%, 15.6% and 17.5% of Metal2 to Metal5 (25.8% in all) with no
-overflow, against 40.4%, 46.0%, 15.9% and 17.4% in ``rmc_top``.
+The grade's channel use was measured as in section 9.1, on its final
+database of the same build, and is listed below. The global route of its
+route stage used 41.9%, 46.2%, 16.5% and 17.7% of Metal2 to Metal5 (26.5% in
+all) with no overflow, against 42.8%, 46.8%, 16.5% and 17.8% in
+``rmc_top``.
 
 ==== ========= ============ ============ ============= ================ ============
 Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
                                          cell          M4 / M5
 ==== ========= ============ ============ ============= ================ ============
-0    82        31.7%        72.3%        94.4%         2 / 0 / 0        0
-1    81        31.5%        77.9%        94.1%         112 / 109 / 69   0
-2    78        31.1%        72.4%        94.1%         110 / 109 / 0    0
-3    81        32.2%        74.5%        94.4%         3 / 0 / 1        0
-4    80        29.9%        74.9%        100.0%        112 / 109 / 69   0
-5    82        31.6%        76.4%        94.4%         112 / 109 / 3    0
+0    82        33.3%        73.2%        94.1%         3 / 0 / 5        0
+1    81        31.5%        77.9%        94.1%         111 / 109 / 69   0
+2    79        31.6%        74.0%        94.4%         112 / 109 / 0    0
+3    81        32.0%        74.4%        94.4%         1 / 0 / 0        0
+4    76        30.0%        75.3%        94.1%         112 / 109 / 69   0
+5    79        30.2%        75.7%        94.1%         111 / 109 / 0    0
 ==== ========= ============ ============ ============= ================ ============
 
 The figures are within a few points of those of ``rmc_top``, and the full
