@@ -142,12 +142,13 @@ reason = "the register reset pin is asynchronous and enters a two-stage synchron
 # ----------------------------------------------------------------------------
 
 # The ECO starts from the base's repaired routed database, before fill.
-# Its two new registers take the first two spare flops, which join clock
-# leaves of the drain, so the clock tree gains exactly those sinks.
+# Its two new registers take the two spare flops nearest their cones, which
+# join clock leaves of the drain, so the clock tree gains exactly those
+# sinks. The graft's report names them.
 [frozen]
 start  = "build/rmc_top/7_fix.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_sg13g2_sdfrbpq_1_0", "spare_sg13g2_sdfrbpq_1_1"]
+except = ["spare_sg13g2_sdfrbpq_1_2", "spare_sg13g2_sdfrbpq_1_3"]
 reason = "the ECO's two new registers are spare flops hung on existing clock leaves of the drain, each leaf under the fanout limit of 8, with no clock buffer added or moved"
 
 # ----------------------------------------------------------------------------
