@@ -433,27 +433,29 @@ filled and checked at the chip level.
 
 The ECO revision is the base's routed database with the graft of
 ``make eco-finish`` (runs/eco.rst). Pins, pin order, outline, macros and
-the clock tree are those of the base, so sections 1 to 8 hold for it, apart
-from the scan chain lengths of section 8. Its figures are listed below
-beside the base's.
+the clock tree are those of the base, but for the two spare flops that the
+graft hangs on clock leaves of the drain, so sections 1 to 8 hold for it,
+apart from the scan chain lengths of section 8. The graft keeps the 22 flops
+of the two drain registers that the ECO netlist no longer reads, on their
+clock leaves and scan chains. Its figures are listed below beside the
+base's, from the make signoff build of 331a2c1 and the graft of c004e00 on
+it.
 
 ========================================== ============== ============== ==============
-Quantity                                   Source         Base, 1.1      ECO revision
+Quantity                                   Source         Base           ECO revision
 ========================================== ============== ============== ==============
 Signal pins                                final database 1,457          1,457
-Metal3 use, fullest channel                final database 77.0% (lane 1) 77.0% (lane 1)
-Over-capacity router cells in channels     final database 0              0
-Scheduler pick slack, slow                 final database +0.616 ns      +0.545 ns
-Stop register to ``acq_stop`` slack, slow  final database +2.314 ns      +2.314 ns
-Worst setup slack, slow                    sign-off run   +0.251 ns      +0.266 ns
-Worst hold slack, fast                     sign-off run   +0.065 ns      +0.065 ns
-Static IR drop, VDD                        sign-off run   0.14%          0.14%
-Static IR drop, VSS                        sign-off run   0.17%          0.17%
-Workload power                             sign-off run   113.2 mW       113.3 mW
+Scheduler pick slack, slow                 target report  +0.626 ns      +0.609 ns
+Stop register to ``acq_stop`` slack, slow  target report  +2.583 ns      +2.585 ns
+Worst setup slack, slow                    sign-off run   +0.365 ns      +0.186 ns
+Worst hold slack, fast                     sign-off run   +0.056 ns      +0.056 ns
+Static IR drop, VDD                        sign-off run   0.20%          0.20%
+Static IR drop, VSS                        sign-off run   0.18%          0.18%
+Workload power                             sign-off run   114.8 mW       114.9 mW
+Cells added and moved                      sign-off run   n/a            400 (limit 400)
 ========================================== ============== ============== ==============
 
-The base's sign-off run is signoff_release11 and the ECO revision's is
-signoff_eco_release11.
+The channel figures of section 9.1 were not measured on the ECO revision.
 
 10 133 MHz speed grade
 ======================

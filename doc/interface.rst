@@ -266,12 +266,14 @@ the first beat after power-up.
 A beat that holds a byte of the uncommitted range, from COMMITTED up to but
 not including WRITE_ADDR, is held until COMMITTED has passed it. As beat
 addresses the range runs from COMMITTED / 32 up to but not including
-WRITE_ADDR / 32 rounded up, modulo 2^24, because a row can end 16 bytes into
-a beat. All other beats proceed at once, including beats of
-old data above WRITE_ADDR and all beats after a core reset, when the range is
-empty. Held beats wait outside the command queue and keep every later beat of
-the host waiting too. One queue entry is always left free for block writes, so
-held reads never stop the drain.
+WRITE_ADDR / 32 rounded up, modulo 2^24, because a row can end 16 bytes into a
+beat. All other beats proceed at once, including beats of old data above
+WRITE_ADDR and all beats after a core reset, when the range is empty. Held
+beats wait outside the command queue and keep every later beat of the host
+waiting too. A beat that enters the range after its request was taken, when
+the drain reaches it, is held in the queue until COMMITTED has passed it, with
+every later beat behind it. One queue entry is always left free for block
+writes, so held reads never stop the drain.
 
 Data still in tier one or in the drain are not in DRAM. They reach DRAM when
 the drain completes their 2 KB block, or on a flush (section 5.2).

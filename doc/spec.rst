@@ -1545,14 +1545,14 @@ SRAM read capture                           Macro clock advance of    Listed as 
                                             section 5.8, unchanged
 =========================================== ========================= ==================================
 
-No RTL change is planned. The grade's RTL is that of release 1.1, file for
-file, so it needs no equivalence proof against it. If a class needs one, the
-change is a patch that ``make GRADE=133`` applies to a copy, as the ECO's
-patches are applied, so that ``rmc_top`` and its ECO revision keep their RTL.
-``make signoff`` then proves the patched RTL sequentially equivalent to that
-of release 1.1, and the proof is seen to fail on a copy with one register
-added on the read data path. A change that moves logic across a register is
-not made.
+No RTL change is planned for the grade alone. Its RTL is that of
+``rmc_top``, file for file, so it needs no equivalence proof against it. If a
+class needs one, the change is a patch that ``make GRADE=133`` applies to a
+copy, as the ECO's patches are applied, so that ``rmc_top`` and its ECO
+revision keep their RTL. ``make signoff`` then proves the patched RTL
+sequentially equivalent to that of ``rmc_top``, and the proof is seen to fail
+on a copy with one register added on the read data path. A change that moves
+logic across a register is not made.
 
 The die, core and keep-out are the values frozen at RTL freeze (section 3.6),
 and the floorplan, the power grid and the pins are made by scripts that do
@@ -1622,12 +1622,12 @@ start at 7.5 ns (run signoff_133_release13).
 8.5 Outcome
 -----------
 
-The first steps of the plan closed every class. The grade built with the
-unchanged scripts at 7.5 ns has +0.221 ns of setup slack at the slow corner
-and +0.053 ns of hold at the fast corner in sign-off, and +0.392 ns on the
-scheduler pick in the target report, so no next step of section 8.3 was
-taken and no RTL changed. The record is in the run records of the project
-(twelfth pass).
+The first steps of the plan closed every class. With the RTL of release
+1.4, which both grades share, the grade built with the unchanged scripts at
+7.5 ns has +0.220 ns of setup slack at the slow corner and +0.058 ns of hold
+at the fast corner in sign-off, and +0.435 ns on the scheduler pick in the
+target report, so no next step of section 8.3 was taken. The records are in
+the run records of the project (twelfth and fifteenth passes).
 
 9 Model checking
 ================

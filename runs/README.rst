@@ -89,6 +89,15 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-26 251accd  repair 2    +0.075     0.000      -0.012 fast  0          0         39,628   eleventh_pass.rst
 2026-12-26 270f901  sign-off 23 +0.251     0.000      +0.065 fast  0          0         39,629   eleventh_pass.rst
 2026-12-26 270f901  ECO s-o. 23 +0.266     0.000      +0.065 fast  0          0         39,578   eleventh_pass.rst
+2026-12-27 6ceb387  placement   +0.137     0.000      n/a          n/a        n/a       n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  clock tree  +0.084     0.000      +0.033 fast  n/a        n/a       n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  global rt.  +0.068     0.000      +0.037 fast  0          n/a       n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  route       +0.077     0.000      -0.298 fast  0          0         41,316   fifteenth_pass.rst
+2026-12-27 6ceb387  repair (6)  -0.302     -0.302     -0.055 fast  0          0         n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  repair 2    +0.230     0.000      +0.013 fast  0          0         n/a      fifteenth_pass.rst
+2026-12-27 331a2c1  sign-off 28 +0.365     0.000      +0.056 fast  0          0         41,477   fifteenth_pass.rst
+2026-12-27 c004e00  ECO 28      -0.034     -0.060     +0.013 fast  n/a        0         41,420   fifteenth_pass.rst
+2026-12-27 c004e00  ECO s-o. 28 +0.186     0.000      +0.056 fast  0          0         41,420   fifteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -242,6 +251,13 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-26 0783130  fix         n/a        n/a        +0.012 fast  0          0         n/a      twelfth_pass.rst
 2026-12-26 0783130  sign-off 26 +0.221     0.000      +0.053 fast  0          0         39,815   twelfth_pass.rst
 2026-12-27 c7a45e6  sign-off 27 +0.221     0.000      +0.053 fast  0          0         39,815   fourteenth_pass.rst
+2026-12-27 6ceb387  placement   -0.033     -8.1       n/a          n/a        n/a       n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  clock tree  +0.009     0.000      +0.023 fast  n/a        n/a       n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  global rt.  +0.029     0.000      +0.038 fast  0          n/a       n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  route       +0.063     0.000      -0.241 fast  0          0         n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  repair (6)  -0.024     -0.024     +0.036 fast  0          0         n/a      fifteenth_pass.rst
+2026-12-27 6ceb387  repair 2    +0.125     0.000      +0.025 fast  0          0         n/a      fifteenth_pass.rst
+2026-12-27 331a2c1  sign-off 28 +0.220     0.000      +0.058 fast  0          0         41,488   fifteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
 
 (25) The final database of release 1.1 timed at the grade's periods by
@@ -256,6 +272,17 @@ every database of version 1 byte for byte.
 (27) Release run signoff_133_release13 on the ``make signoff`` build of
 c7a45e6, which rebuilt the grade's databases of 0783130 byte for byte:
 SIGNOFF PASS, with the testbench of release 1.3.
+
+(28) ``make signoff`` of 331a2c1 on the stages that a fresh clone of 6ceb387
+had built, with the same RTL, scripts and constraints: ``rmc_top_133``
+SIGNOFF PASS with 29 checks, ``rmc_top`` SIGNOFF FAIL on one gate-level run
+of the random test, whose wait for idle host reads timed out while the
+test's own background reads went on. The testbench fault was mended in
+0d02c0e, and the release runs signoff_release14 and signoff_133_release14
+then passed with 30 and 31 checks (fifteenth_pass.rst, section 6). The ECO
+rows are the graft of c004e00 on that base, whose own extraction gives
+-0.034 ns where the sign-off extraction gives +0.186 ns, and its sign-off
+run, SIGNOFF PASS with 30 checks.
 
 History of the head's flow
 ==========================
@@ -306,6 +333,10 @@ d04f915 to 270f901  matching on the extracted design, clk_reg  release 1.1, both
 c7a45e6             no flow change; the testbench's DDR3       release 1.3, all three configurations        fourteenth_pass.rst
                     checker derived from the part, the boot    SIGNOFF PASS, every database byte-identical
                     rule in every run at 7.5 ns                to 0783130's
+331a2c1, c004e00    RTL repairs RF-1 to RF-4, new layout of    release 1.4, all three configurations        fifteenth_pass.rst
+                    both grades with the same flow; the ECO    SIGNOFF PASS (note 28)
+                    graft keeps registers that the ECO
+                    netlist drops (c004e00)
 =================== ========================================== ============================================ ================
 
 Since e2cbf2e the head's flow is no longer that of the release. It meets the
@@ -365,3 +396,9 @@ rule requires. At 8.333 ns the twelve runs give the logs of release 1.2.
 release 1.2 byte for byte, in 2 h 58 min and with exit status 0, and all
 three configurations passed sign-off there and in the release runs
 (fourteenth_pass.rst).
+
+Release 1.4 repairs four faults of the RTL and lays both grades and the ECO
+revision out again with the flow of release 1.3. Its graft keeps registers
+that the ECO netlist drops (c004e00), and the ECO count reaches its limit of
+400. The sign-off runs at the release's testbench passed for all three
+configurations (fifteenth_pass.rst).

@@ -13,54 +13,52 @@ at 133.33 MHz (7.5 ns) with the DDR3 channel at 1066 MT/s, with the outline,
 pins, memories, floorplan and power grid of `rmc_top`. The ECO revision is not
 built on that grade.
 
-![rmc_top after routing, releases 1.1 to 1.3: make signoff build of commit 270f901, which those of 0783130 and c7a45e6 equal; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
+![rmc_top after routing, release 1.4: make signoff build of commit 331a2c1; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). The figures are those of release 1.3.
-`make signoff` of commit c7a45e6 from a fresh clone rebuilt every database of
-both grades and of the ECO revision byte for byte as in release 1.2
-(runs/fourteenth_pass.rst, section 7), so the layout figures are those of
-release 1.2, which for `rmc_top` and its ECO revision are those of release
-1.1 (runs/eleventh_pass.rst, sections 4 and 5). The sign-off figures are
-from the release runs of 1.3 on that build (signoff_release13,
-signoff_eco_release13, signoff_133_release13), which ran the testbench of
-release 1.3. The own figures come from the target, clock, scan shift and
-four-state checks of the same build.
+[runs/README.rst](runs/README.rst). The figures are those of release 1.4,
+which repairs four faults of the RTL (doc/design_review.rst, RF-1 to RF-4)
+and lays both grades and the ECO revision out again. The layout figures come
+from `make signoff` of commit 331a2c1 and the ECO graft of c004e00 on its
+base (runs/fifteenth_pass.rst, sections 4 and 5). The sign-off figures are
+from the runs named in the last column on those databases, with the
+testbench of the release. The own figures come from the target, clock, scan
+shift and four-state checks of the same build.
 
 | Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` on the `make signoff` build of c7a45e6: signoff_release13, signoff_eco_release13, signoff_133_release13 (runs/fourteenth_pass.rst section 7) |
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 by the twelve runs alone) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 by the twelve runs alone) | `make signoff` of c7a45e6 and the release runs, which count the twelve runs alone |
-| Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.7% with the DDR3-1066 words (estimate 94.2%, doc/integration.rst 10.2) | release runs, bench run `workload` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` on the `make signoff` build of 331a2c1 and the ECO graft of c004e00: signoff_release14 and signoff_133_release14 at 0e4ab89, signoff_eco_release14 at a4f7bbb (runs/fifteenth_pass.rst section 6) |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 and 18 of 20 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 and 19 of 20 by the twelve runs alone) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 and 18 of 20 by the twelve runs alone) | `make signoff` of 331a2c1 and the runs of the first row |
+| Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.7% with the DDR3-1066 words (estimate 94.2%, doc/integration.rst 10.2) | bench run `workload` of the runs above |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
-| Scheduler ordering rules (Murphi) | no error; 10 expected failures fail | met | not run | not run (the RTL of the base) | 33fcd35, `make model` |
-| Cells (planned 31,000) | ceiling 62,000 | 24,872 synthesized; 39,629 routed without fill | 25,020 synthesized; 39,578 routed without fill | 24,872 synthesized; 39,815 routed without fill | release runs; by kind in doc/spec.rst, section 6 |
-| ECO cells added plus moved | <= 400 | n/a | 361 in the sign-off count (stage report: 310 added, 51 moved, 361 removed) | not built | release runs; runs/eleventh_pass.rst |
-| Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | release runs |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.251 ns slow) | pass (setup +0.266 ns slow) | pass (setup +0.221 ns slow) | release runs |
-| Hold, every mode and corner | >= 0 | pass (+0.065 ns fast) | pass (+0.065 ns fast) | pass (+0.053 ns fast) | release runs |
-| Port budgets | limits file | pass | pass | pass | release runs |
-| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.174 / 0.091 ns | 0.172 / 0.089 ns | 0.159 / 0.069 ns | release runs |
-| Clock-pin slew at typical | <= 150 ps | 78.6 ps | 78.6 ps | 87.1 ps | release runs |
-| Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | release runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.311 ns | clock tree frozen | 0.277 ns | `make clocks` in `make signoff` of 270f901, of 0783130 and of c7a45e6 |
-| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.179 ns | clock tree frozen | 2.256 ns | as above |
-| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.441 to 0.572 ns | clock tree frozen | 0.448 to 0.570 ns | as above |
-| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.003 ns | clock tree frozen | +0.028 ns | as above |
-| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 127 / 50 ps | clock tree frozen | 138 / 56 ps | as above |
-| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,884 (open, signoff/pending) | 2,884 | 2,879 (reported) | `scripts/target_report.tcl` on each final database |
-| Hold delay cells | 2,300 (release 1.1) | 1,092 | 1,092 | 1,130 (reported) | as above |
-| Stop path, pick path, slow corner | >= 0 | stop +5.331 and +2.314 ns, pick +0.616 ns | stop +5.331 and +2.314 ns, pick +0.545 ns | stop +4.559 and +1.428 ns, pick +0.392 ns | as above |
-| Utilization, core less keep-out | 53% at floorplan | 52.8% placed, 54.7% routed | 54.7% routed | 54.8% routed | `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of 270f901, 0783130 and c7a45e6; each repair, fix and ECO round |
-| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | release runs |
-| DRC (kit deck, main rules) | clean | pass | pass | pass | release runs |
-| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.14% VDD, 0.17% VSS | 0.14% VDD, 0.17% VSS | 0.18% VDD, 0.21% VSS | release runs |
-| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 113.2 mW / 19.2 mW | 113.3 mW / 19.2 mW | 125.7 mW / 21.2 mW (125.8 mW in release 1.2, before the boot rule's words) | release runs |
-| Scan shift, 16 chains | pass | pass, longest chain 659 | pass, chain 4 at 658 | pass, longest chain 657 | `scripts/scan_shift.py` on each final netlist |
+| Scheduler ordering rules (Murphi) | no error; 12 expected failures fail | met, 16 runs | not run | not run (the RTL of the base) | 331a2c1, `make model` (runs/fifteenth_pass.rst section 3) |
+| Cells (planned 31,000) | ceiling 62,000 | 26,014 synthesized; 41,477 routed without fill | 25,881 synthesized; 41,420 routed without fill | 26,014 synthesized; 41,488 routed without fill | sign-off runs; by kind in `scripts/target_report.tcl` on each final database |
+| ECO cells added plus moved | <= 400 | n/a | 400 in the sign-off count, at the limit (graft report: 345 added, 55 moved, 402 removed, 22 dropped flops kept in place) | not built | ECO sign-off run on the graft of c004e00; runs/fifteenth_pass.rst section 5 |
+| Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | sign-off runs |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.365 ns slow) | pass (setup +0.186 ns slow) | pass (setup +0.220 ns slow) | sign-off runs |
+| Hold, every mode and corner | >= 0 | pass (+0.056 ns fast) | pass (+0.056 ns fast) | pass (+0.058 ns fast) | sign-off runs |
+| Port budgets | limits file | pass | pass | pass | sign-off runs |
+| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.220 / 0.087 ns | 0.220 / 0.086 ns | 0.210 / 0.072 ns | sign-off runs |
+| Clock-pin slew at typical | <= 150 ps | 85.0 ps | 85.0 ps | 70.7 ps | sign-off runs |
+| Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off runs |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.335 ns | clock tree frozen | 0.294 ns | `make clocks` in `make signoff` of 331a2c1 |
+| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.528 ns (missed, signoff/pending) | clock tree frozen | 2.305 ns | as above |
+| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.439 to 0.571 ns | clock tree frozen | 0.498 to 0.567 ns | as above |
+| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.001 ns | clock tree frozen | -0.010 ns | as above |
+| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 136 / 53 ps | clock tree frozen | 113 / 48 ps | as above |
+| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,980 (open, signoff/pending) | 2,980 | 2,813 (reported) | `scripts/target_report.tcl` on each final database |
+| Hold delay cells | 2,300 (release 1.1) | 1,409 | 1,409 | 1,541 (reported) | as above |
+| Stop path, pick path, slow corner | >= 0 | stop +4.634 and +2.583 ns, pick +0.626 ns (1.3: +5.331, +2.314, +0.616) | stop +4.634 and +2.585 ns, pick +0.609 ns (1.3: +5.331, +2.314, +0.545) | stop +4.232 and +0.825 ns, pick +0.435 ns (1.3: +4.559, +1.428, +0.392) | as above |
+| Utilization, core less keep-out | 53% at floorplan | 55.1% routed | 55.1% routed | 55.1% routed | `scripts/target_report.tcl` |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of the build of 331a2c1; each repair, fix and ECO round |
+| Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes but the two spare flops named in its exception | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | sign-off runs |
+| DRC (kit deck, main rules) | clean | pass | pass | pass | sign-off runs |
+| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.20% VDD, 0.18% VSS | 0.20% VDD, 0.18% VSS | 0.17% VDD, 0.21% VSS | sign-off runs |
+| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 114.8 mW / 19.7 mW | 114.9 mW / 19.7 mW | 127.0 mW / 21.2 mW | sign-off runs |
+| Scan shift, 16 chains | pass | pass, longest chain 659 | pass, longest chain 659 | pass, longest chain 657 | `scripts/scan_shift.py` on each final netlist |
 | Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
 | Floorplan and scan targets | 8 checks | 8 pass | n/a | 8 pass at placement | CI, `scripts/check_floorplan.py` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | written | written | `make views`, `make eco-views` on the databases above |
@@ -76,6 +74,7 @@ they left open.
 | 1.1 (tag `1.1`) | 270f901 | base and ECO revision, SIGNOFF PASS in `make signoff` with 28 and 29 checks (lock and record not applicable in the clone), and the release runs, SIGNOFF PASS with 30 and 31 checks; every clock target of the specification met | the release target of 2,400 clock cells (2,884, signoff/pending), and one surviving mutant in each of the two samples | `make signoff` of 270f901 from a fresh clone, then `signoff run --release` on its databases ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) |
 | 1.2 (tag `1.2`) | 0783130 (flow and RTL; the records follow it up to the tag) | `rmc_top` and its ECO revision unchanged from 1.1 (databases byte-identical), SIGNOFF PASS in `make signoff` and in the release runs; `rmc_top_133` not signed off: SIGNOFF OPEN on one gate-level run | `rmc_top_133:gatesim` (the testbench's 59 us core reset against the grade's 55.3 us at the reset tREFI, signoff/pending), the 2,400 clock cells of 1.1, and one surviving mutant in each sample | `make signoff` of 0783130 from a fresh clone, then `signoff run --release` on its databases ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)) |
 | 1.3 (tag `1.3`) | c7a45e6 (testbench and checks; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in `make signoff` with 28, 29 and 29 checks and in the release runs with 30, 31 and 31 checks, with the testbench right at both DRAM rates; every database byte-identical to release 1.2's | the 2,400 clock cells of 1.1, and the surviving mutants (4 and 98 in `make signoff`, 4, 16 and 98 by the twelve runs alone) | `make signoff` of c7a45e6 from a fresh clone, then `signoff run --release` on its databases ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) |
+| 1.4 (tag `1.4`) | a4f7bbb (RTL repairs, testbench and flow; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in the release runs with 30, 31 and 31 checks and the release's testbench; in `make signoff` of 331a2c1 `rmc_top_133` passed and `rmc_top` failed one gate-level run on a testbench wait, mended in 0d02c0e | the 2,400 clock cells of 1.1, the clk_core insertion delay of `rmc_top` (2.528 ns against 2.5 ns), the surviving mutants, and the weaknesses listed under Status | `make signoff` of 331a2c1 from a fresh clone, the ECO graft of c004e00 on its base, then the sign-off runs at 0e4ab89 and a4f7bbb ([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) |
 
 The tags are references of the repository and not part of any commit, so a
 clone of main made without tags does not list them. This table is the record
@@ -83,17 +82,20 @@ of the releases.
 
 ## Status
 
-Release 1.3 signs off the 133 MHz grade, `rmc_top_133`, which release 1.2
-added. It is built by the same scripts with `make GRADE=133` (doc/spec.rst,
-section 8). Its RTL, floorplan, power grid, pins and macros are those of
-`rmc_top`; its placement, clock distribution and routing are its own, and
-every clock target of the specification is met at 7.5 ns. In release 1.3
-the testbench's DDR3 checker derives its minima and tREFI from the part and
-the run's clock, and every run at 7.5 ns follows the grade's boot rule with
-the DDR3-1066 words (doc/integration.rst, section 10.2). At 8.333 ns the
-twelve runs give the logs of release 1.2 (`make bench-12-compare`,
-runs/fourteenth_pass.rst). No database changed from release 1.2, and
-`rmc_top` and its ECO revision are unchanged from release 1.1.
+Release 1.4 repairs four faults of the RTL, each seen at the ports and each
+with a case of the testbench that fails on the RTL of release 1.3: the hold
+rule missed the bytes that the drain keeps beyond the last block command, a
+held read and a younger read that owned a bank could stop the scheduler, a
+STOP_LEVEL above 981 stopped recording for good, and a flush whose target
+had ended long before could cut the open segment (doc/design_review.rst,
+RF-1 to RF-4; runs/fifteenth_pass.rst). The scheduler's Murphi models check
+the new bank-ownership rule at two reads and two blocks. Both grades were
+laid out again from the repaired RTL with the same floorplan, pins, macros,
+power grid and flow, and the ECO revision was grafted again on the new base.
+The 133 MHz grade, `rmc_top_133`, keeps the RTL, floorplan, power grid, pins
+and macros of `rmc_top`, with its own placement, clock distribution and
+routing (doc/spec.rst, section 8), and every run at 7.5 ns follows the
+grade's boot rule (doc/integration.rst, section 10.2). All three configurations are SIGNOFF PASS on the new databases in the release runs with the release's testbench (runs/fifteenth_pass.rst, section 6). `make signoff` of 331a2c1 itself ended with `rmc_top` failing one gate-level run of the random test on a testbench wait, mended since, and with the clock report of `rmc_top` missing its insertion-delay target.
 
 Release 1.1 is the design of `rmc_top`. It replaces the tree builder's single
 clock tree by a distribution built by script: a matched tree from the
@@ -118,18 +120,35 @@ patches, graft and views, the integration notes (doc/integration.rst), the own
 scan shift, four-state, target and clock reports, and CI. The history of the
 flow is kept in [runs/README.rst](runs/README.rst).
 
-The following items are open. The first stands with its figure and cause
-in [signoff/pending](signoff/pending).
+The following items are open. The first two stand with their figures and
+causes in [signoff/pending](signoff/pending).
 
-- the release target of 2,400 clock cells (2,884), which the tree
-  builder's clustering in powers of two limits
-- mutants 4 and 98 survive (runs/third_pass.rst, section 7), and mutant 16
-  is caught only by the extra bench run faw, so the twelve runs alone, which
-  a release run counts, catch 28 of 30
+- the release target of 2,400 clock cells (2,980 in release 1.4), which the
+  tree builder's clustering in powers of two limits
+- the clk_core mean insertion delay of `rmc_top`, 2.528 ns against the
+  2.5 ns of doc/spec.rst section 2.1, new in release 1.4 and not analysed
+- mutants 4 and 98 survive (runs/third_pass.rst, section 7), and mutants 16
+  (sched_rank.sv, the tFAW count) and 99 (sched_pick.sv, the PRE-ready term
+  of entry 0) are caught only by the extra bench runs, so the twelve runs
+  alone, which a release run counts, catch 28 of 30 and 18 of 20
 - the tree stage's gate search skips groups behind `sg13g2_buf_1` trims in
   its later rounds, and the fanout split builds its own buffers
-  (runs/eleventh_pass.rst, section 8); the tree stage did not change in
-  releases 1.2 and 1.3
+  (runs/eleventh_pass.rst, section 8)
+- found by reading and not simulated: a segment with no stored row that
+  ends at the pointer of the segment before it can be read past without
+  being taken, so its descriptor and those after it would not be written
+- the locked DDR3 checker bounds the spacing of REFRESH commands at
+  tREFI + 80 cycles, below the tREFI + 89 cycles that the interface
+  specification, section 3.2, derives; no bench run has reached it
+- with host_rd_ready low, the oldest read keeps its bank from a younger
+  block's PRE, so a host that stops taking beats can stall the drain
+- sustained readback reaches about 0.3 beats per cycle at PHY read
+  latencies of 12 to 16 cycles, because six read staging entries bound the
+  reads in flight; the requirements' one beat per cycle is met by the
+  drain's writes, and the readback rate is not specified
+- `make ci` took 1,241 s on a clean clone of 3ecade4 with an empty HOME, with
+  a sign-off run of 8 threads beside it, over the aim of 20 minutes; it was
+  not measured alone
 
 ## Tools
 
@@ -155,7 +174,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` on `BENCH_JOBS` cores (all by default) |
 | `make place` | synthesis, floorplan, scan, power grid, placement |
 | `make signoff` | both grades to GDS side by side, then for each `signoff run --record`, the own checks and the views; for `rmc_top` also the ECO revision's graft, sign-off, scan shift, four-state simulation and views, and for `rmc_top_133` the comparison with `rmc_top` (`make GRADE=133 grade-compare`) |
-| `make GRADE=133 grade-compare` | the grade's design file against design.json (only clocks and flow SDC may differ), its floorplan and power-grid databases against `rmc_top`'s (cmp), the feed points on both final databases' TopMetal1 straps, and the RTL against release 1.1's |
+| `make GRADE=133 grade-compare` | the grade's design file against design.json (only clocks and flow SDC may differ), its floorplan and power-grid databases against `rmc_top`'s (cmp), and the feed points on both final databases' TopMetal1 straps |
 | `make fix` | the last-miss stage on the repaired routed database (build/rmc_top/7_fix.odb), which finish reads |
 | `make checks` | scan shift, four-state reset, target and clock reports on the final database |
 | `make cases` | each own check against its bad input in tests/cases |
