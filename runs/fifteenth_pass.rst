@@ -241,8 +241,9 @@ of entry 0 in sched_pick.sv) are caught only by the extra runs. No test was
 added for mutant 99 in this release.
 
 ``make ci`` ran on a clean clone of 3ecade4 with an empty HOME in 1,241 s
-(exit 0), with the ECO revision's sign-off run of 8 threads beside it. It
-now holds the ECO revision's and the grade's benches as well.
+(exit 0), with the ECO revision's sign-off run of 8 threads beside it, and
+on a clean clone of 3493954 with nothing else running in 1,239 s (exit 0).
+It now holds the ECO revision's and the grade's benches as well.
 
 7 Open and not checked
 ======================
@@ -252,8 +253,7 @@ now holds the ECO revision's and the grade's benches as well.
 - The ECO count is at its limit of 400, and the split of its growth from
   361 was not analysed. The channel figures were not measured on the ECO
   revision.
-- ``make ci`` took 1,241 s beside another run, over the aim of 20 minutes,
-  and was not measured alone.
+- ``make ci`` takes 1,239 s alone, 39 s over the aim of about 20 minutes.
 - Found by reading and not simulated: a segment with no stored row that
   ends at the pointer of the segment before it can be read past without
   being taken, so no descriptor after it is written.

@@ -146,9 +146,8 @@ causes in [signoff/pending](signoff/pending).
   latencies of 12 to 16 cycles, because six read staging entries bound the
   reads in flight; the requirements' one beat per cycle is met by the
   drain's writes, and the readback rate is not specified
-- `make ci` took 1,241 s on a clean clone of 3ecade4 with an empty HOME, with
-  a sign-off run of 8 threads beside it, over the aim of 20 minutes; it was
-  not measured alone
+- `make ci` takes 20 min 39 s (1,239 s) on a clean clone of 3493954 with an
+  empty HOME and nothing else running, 39 s over the aim of about 20 minutes
 
 ## Tools
 
