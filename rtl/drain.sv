@@ -235,6 +235,7 @@ module drain #(
   logic [47:0] head_time;
   logic        head_overflow;
   logic        head_truncated;
+  logic        next_same_end;
   logic [10:0] tail_end_ptr;
   logic [3:0]  boundary_count;
 
@@ -255,6 +256,7 @@ module drain #(
     .head_time      (head_time),
     .head_overflow  (head_overflow),
     .head_truncated (head_truncated),
+    .next_same_end  (next_same_end),
     .tail_end_ptr   (tail_end_ptr),
     .count          (boundary_count)
   );
@@ -356,8 +358,10 @@ module drain #(
 
   // The next row may open a new segment only after the previous segment has
   // been handed to the descriptor writer, which records its start address.
+  // Segments without a stored row end at the same pointer, so the read waits
+  // until the last of them is taken, or they would never be met again.
   assign group_free    = ~(write_next & (write_next_group == read_ptr_q[0]));
-  assign boundary_hold = head_valid & (read_ptr_q == head_end_ptr) & ~take;
+  assign boundary_hold = head_valid & (read_ptr_q == head_end_ptr) & (~take | next_same_end);
   assign read_go       = ~idle & credit_ok & group_free & ~boundary_hold;
   assign last_read     = read_go & (rows_left_q == 6'd1);
   assign short_end     = (last_read & block_short_q) | (commit & ~full_block_ready & (short_rows_q == 6'd0));

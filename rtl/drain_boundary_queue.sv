@@ -26,6 +26,7 @@ module drain_boundary_queue #(
   output logic [47:0] head_time,
   output logic        head_overflow,
   output logic        head_truncated,
+  output logic        next_same_end,
 
   // newest segment and fill level
   output logic [10:0] tail_end_ptr,
@@ -42,9 +43,15 @@ module drain_boundary_queue #(
   logic [COUNT_BITS-1:0] count_q;
   logic [WIDTH-1:0]      push_entry;
   logic [WIDTH-1:0]      entries [DEPTH];
+  logic [DEPTH-1:0]      same_end;
+  logic                  push_same_end;
 
   assign push_entry = {push_truncated, push_overflow, push_time, push_rows, push_end_ptr};
   assign tail_ptr   = write_ptr_q - PTR_BITS'(1);
+
+  // A segment that ends at the end pointer of the one queued before it has
+  // no stored row. Its flag is seen while the entry ahead is the head.
+  assign push_same_end = (count_q != '0) & (push_end_ptr == tail_end_ptr);
 
   // ==========================================================================
   // Entries
@@ -53,6 +60,7 @@ module drain_boundary_queue #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
+    logic             same_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -63,9 +71,11 @@ module drain_boundary_queue #(
 
     always_ff @(posedge entry_clk) begin
       entry_q <= push_entry;
+      same_q  <= push_same_end;
     end
 
-    assign entries[i] = entry_q;
+    assign entries[i]  = entry_q;
+    assign same_end[i] = same_q;
   end
 
   // ==========================================================================
@@ -91,6 +101,7 @@ module drain_boundary_queue #(
   assign head_valid     = (count_q != '0);
   assign {head_truncated, head_overflow, head_time, head_rows, head_end_ptr} = entries[read_ptr_q];
   assign tail_end_ptr   = entries[tail_ptr][10:0];
+  assign next_same_end  = (count_q > COUNT_BITS'(1)) & same_end[read_ptr_q + PTR_BITS'(1)];
   assign count          = count_q;
 
   // checks start one cycle after reset, clear of unknown start values
