@@ -193,8 +193,9 @@ the block. The PHY must program MR0 for a fixed burst length of 8, because
 column commands drive A12 at 0. ``dfi_init_complete`` must stay at 1 through a
 core reset, or the DRAM contents are not kept. REFRESH commands come every
 tREFI on average and, with the DRAM_TIMING words of either grade, never more
-than tREFI + 89 cycles apart (Ipiales-RMC interface specification, section
-3.2).
+than tREFI + 89 cycles apart, and up to 14 cycles more where segments with no
+stored row end inside the block in progress (Ipiales-RMC interface
+specification, section 3.2).
 
 The host must flush (CMD.flush, then STATUS.flush_done) before it reads the
 newest segment. A read of the leftover of a row that straddles the last full

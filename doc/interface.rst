@@ -273,7 +273,9 @@ beats wait outside the command queue and keep every later beat of the host
 waiting too. A beat that enters the range after its request was taken, when
 the drain reaches it, is held in the queue until COMMITTED has passed it, with
 every later beat behind it. One queue entry is always left free for block
-writes, so held reads never stop the drain.
+writes, and a read whose beats fill the read staging gives up its DRAM bank
+to a block, so neither held reads nor a host that keeps ``host_rd_ready`` at 0
+stop the drain.
 
 Data still in tier one or in the drain are not in DRAM. They reach DRAM when
 the drain completes their 2 KB block, or on a flush (section 5.2).

@@ -700,11 +700,19 @@ for younger entries may go early to other banks, which is how the scheduler
 works around bank conflicts and opens the next block's bank during the current
 block. ACT and PRE are issued only for the owner of their bank. Block writes
 and the oldest read claim their banks, and the oldest claimant of a bank owns
-it. Any other read owns its bank only while it is the oldest entry of that
-bank and no claimant is queued for it, so a read waiting behind the oldest
-read never keeps a block from its row. Two entries therefore never open and
-close one bank in turn, and a started block's bank is not precharged before
-its last WRITE.
+it. The oldest read does not claim while the read staging is full of beats
+that the host has not taken, so a host that stops taking beats never keeps a
+block from its row. Any other read owns its bank only while it is the oldest
+entry of that bank and no claimant is queued for it, so a read waiting behind
+the oldest read never keeps a block from its row either. A started block's
+bank is not precharged before its last WRITE.
+
+A PRE waits while another entry of its bank is the oldest of its kind and hits
+the open row, because that entry may take a column command in the same cycle.
+The oldest read does not hold a PRE while the read staging is full, because it
+cannot take a READ then. Holding the column command for the PRE instead could
+deadlock, because a held oldest read can wait for the WRITEs of a younger
+block on the same row.
 
 A block's first WRITE is issued once its row is open, the write staging FIFO
 is full or holds the whole of a short block, and no WRITE was picked in the
@@ -819,7 +827,11 @@ ends. The flush rule itself is stated in the interface specification, section
 5.2.
 
 The drain writes each descriptor with the DRAM start address and the length
-that it actually used. The descriptor macro gives the drain priority, and a
+that it actually used. It takes a segment from the boundary queue in a cycle
+in which its read pointer stands at the segment's end, and writes the two
+descriptor words in that cycle and the next. A segment with no stored row ends
+at the end pointer of the segment before it, so the drain reads no further row
+until the last segment that ends at its read pointer has been taken. The descriptor macro gives the drain priority, and a
 register-bus read waits while the drain writes.
 
 5 Sizes and margins

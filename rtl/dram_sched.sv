@@ -39,6 +39,7 @@ module dram_sched
   output logic                      rd_issue,
   output logic                      rd_issue_last,
   input  logic                      rd_slot_free,
+  input  logic                      rd_stage_full,
 
   // status
   output logic [DRAM_ADDR_BITS-1:0] committed_addr,
@@ -262,8 +263,6 @@ module dram_sched
 
   logic [SLOTS-1:0]                    row_pick;
   logic [SLOTS-1:0]                    col_pick;
-  logic [STAGE_DEPTH-1:0]              credit_q;
-  logic                                read_clear;
 
   logic [BANKS-1:0]                    bank_open;
   logic [BANKS-1:0][ROW_ADDR_BITS-1:0] bank_row;
@@ -291,8 +290,7 @@ module dram_sched
     .row_pick         (row_pick),
     .rank_row_pick    (prea_issue | ref_issue),
     .col_pick         (col_pick),
-    .read_credit      (credit_q[0]),
-    .read_clear       (read_clear),
+    .read_stage_full  (rd_stage_full),
     .slot_valid       (slot_valid),
     .slot_write       (slot_write),
     .slot_started     (slot_started),
@@ -415,8 +413,10 @@ module dram_sched
 
   logic write_q1;
   logic write_q2;
+  logic read_clear;
   logic stage_beat;
   logic stage_settled;
+  logic [STAGE_DEPTH-1:0] credit_q;
 
   // WRITEs picked in the last two cycles are not yet popped from the
   // staging. A beat pushed in this cycle is in the FIFO before the pop of a

@@ -38,6 +38,7 @@ module readback
   input  logic                      rd_issue,
   input  logic                      rd_issue_last,
   output logic                      rd_slot_free,
+  output logic                      rd_stage_full,
 
   // DFI read data
   input  logic [BEAT_BITS-1:0]      dfi_rddata,
@@ -237,7 +238,6 @@ module readback
   logic                             stage_empty;
   logic                             stage_pop;
   logic [$clog2(STAGE_DEPTH+1)-1:0] unused_stage_count;
-  logic                             unused_stage_full;
 
   staging_fifo #(
     .WIDTH (BEAT_BITS + 1),
@@ -251,7 +251,7 @@ module readback
     .pop       (stage_pop),
     .pop_data  (stage_head),
     .count     (unused_stage_count),
-    .full      (unused_stage_full),
+    .full      (rd_stage_full),
     .empty     (stage_empty)
   );
 

@@ -30,9 +30,8 @@ module sched_queue
   input  logic                                          rank_row_pick,
   input  logic [QUEUE_DEPTH-1:0]                        col_pick,
 
-  // READ conditions of the oldest read
-  input  logic                                          read_credit,
-  input  logic                                          read_clear,
+  // read staging full of beats that the host has not taken
+  input  logic                                          read_stage_full,
 
   // slot contents
   output logic [QUEUE_DEPTH-1:0]                        slot_valid,
@@ -226,17 +225,15 @@ module sched_queue
     end
   end
 
-  // The oldest block of a bank owns it. The oldest read owns its bank only
-  // while no block is queued for it, because a read can wait for good (a
-  // full read staging, or the WRITEs of the block it is held for), and no
-  // block may wait for a read. Any other read owns its bank only while no
-  // block or oldest read claims it. A new block or a new oldest read takes
+  // Blocks and the oldest read claim their banks, and the oldest claimant of
+  // a bank owns it. The oldest read does not claim while the read staging is
+  // full, because a host that takes no beats would otherwise keep a younger
+  // block from its row for good. A younger read owns its bank only while
+  // nothing claims it, because it could otherwise keep out the PRE of a
+  // block whose WRITEs the held oldest read waits for. A new claimant takes
   // over its bank a cycle late, so the entry that owned the bank can still
   // issue one row command. The flags and masks keep that command legal.
-  logic [SLOTS-1:0] block;
-
-  assign block = valid_q & write_q;
-  assign claim = block | oldest_read;
+  assign claim = valid_q & (write_q | (oldest_read & {SLOTS{~read_stage_full}}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,32 +242,26 @@ module sched_queue
       first_read_q  <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (write_q[i]) begin
-          owner_q[i] <= ~|(ahead[i] & same_bank_q[i] & block);
-        end else if (oldest_read[i]) begin
-          owner_q[i] <= ~|(same_bank_q[i] & block);
-        end else begin
-          owner_q[i] <= ~|((ahead[i] | claim) & same_bank_q[i]);
-        end
+        owner_q[i]       <= claim[i] ? ~|(ahead[i] & same_bank_q[i] & claim)
+                                     : ~|((ahead[i] | claim) & same_bank_q[i]);
         first_write_q[i] <= ~|(ahead[i] & write_q);
         first_read_q[i]  <= ~|(ahead[i] & ~write_q);
       end
     end
   end
 
-  // A PRE waits while another slot of its bank is the oldest of its kind,
-  // hits the open row and may take a column command in the same cycle.
-  // Holding the column command instead could deadlock: an older read held by
-  // the hold rule waits for the WRITEs of a younger block on the same row. A
-  // read without a free read staging entry or held by the hold rule cannot
-  // take its READ, so it does not hold the PRE.
+  // A PRE waits while another slot of its bank is the oldest of its kind
+  // and hits the open row, because that slot may take a column command in
+  // the same cycle. Holding the column command instead could deadlock: an
+  // older read held by the hold rule waits for the WRITEs of a younger block
+  // on the same row. A full read staging leaves no READ to wait for.
   logic [SLOTS-1:0] column_ready;
   logic [SLOTS-1:0] pre_blocked_now;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       column_ready[i] = valid_q[i] & hit_q[i]
-                      & (write_q[i] ? first_write_q[i] : first_read_q[i] & read_credit & read_clear);
+                      & (write_q[i] ? first_write_q[i] : first_read_q[i] & ~read_stage_full);
     end
     for (int i = 0; i < SLOTS; i++) begin
       pre_blocked_now[i] = |(column_ready & same_bank_q[i] & ~(SLOTS'(1) << i));
