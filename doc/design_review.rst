@@ -264,6 +264,16 @@ RF-4   A flush whose target ended 2,006 to 2,048  high     A flag that the drain
        rows earlier aliased on the 11-bit row              target's end replaces the pointer compare in
        pointers and cut the open segment with a            settling and stops the short block (4.5).
        short block.
+RF-5   A segment with no stored row that ends at  high     The boundary queue flags an entry that ends    bench run review (case_empty_segments)
+       the end pointer of the segment before it            at the end pointer of the one before it, and
+       was read past in the take cycle of that             the drain does not read in the take cycle of
+       segment and never taken, so descriptors             a segment followed by such an entry.
+       and recording stopped.
+RF-6   With host_rd_ready low, the oldest read    high     The oldest block of a bank owns it, and the    bench run review (case_stalled_host)
+       kept its row open against the PRE of a              oldest read owns its bank only while no block
+       younger block, so a host that stopped               is queued for it. A read without a free read
+       taking beats stopped the drain at the               staging entry or held by the hold rule no
+       first block in that bank.                           longer holds a PRE.
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary
