@@ -21,7 +21,9 @@ is a fault of the testbench at the grade's DRAM rate, found after release
 source. RF-1 to RF-4 are faults of the RTL found after release 1.3 from the
 ports, each with its failing case, and their mends changed the hold rule, the
 bank ownership of the scheduler (model-checking appendix, 5.6 and 5.10), the
-stop threshold and the flush target. The table below gives each failing case, its severity, the fix now in the design or the reason for
+stop threshold and the flush target. RF-5 and RF-6 were found after release
+1.4 in the same way, and their mends changed the drain's segment take and the
+scheduler's bank ownership and PRE block. The table below gives each failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification.
 
@@ -269,11 +271,11 @@ RF-5   A segment with no stored row that ends at  high     The boundary queue fl
        was read past in the take cycle of that             the drain does not read in the take cycle of
        segment and never taken, so descriptors             a segment followed by such an entry.
        and recording stopped.
-RF-6   With host_rd_ready low, the oldest read    high     The oldest block of a bank owns it, and the    bench run review (case_stalled_host)
-       kept its row open against the PRE of a              oldest read owns its bank only while no block
-       younger block, so a host that stopped               is queued for it. A read without a free read
-       taking beats stopped the drain at the               staging entry or held by the hold rule no
-       first block in that bank.                           longer holds a PRE.
+RF-6   With host_rd_ready low, the oldest read    high     While the read staging is full, the oldest     bench run review (case_stalled_host), model
+       kept its row open against the PRE of a              read neither claims its bank nor holds a PRE   runs pipeline and its run with the rule of
+       younger block, so a host that stopped               (4.3, model-checking appendix 5.3 and 5.6).    release 1.4 (MC-17)
+       taking beats stopped the drain at the
+       first block in that bank.
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary
