@@ -1,6 +1,6 @@
 --- a/rtl/drain.sv
 +++ b/rtl/drain.sv
-@@ -305,10 +305,11 @@
+@@ -310,10 +310,11 @@
    // A short block ends at a segment end: the rows left before it, with the
    // units of the block they would fill. The values are registered and used
    // only after a cycle without a read or a commit, when they are current.
@@ -16,7 +16,7 @@
    assign short_gap     = short_end_ptr - read_ptr_q;
    assign short_units   = 8'(block_fill) + 8'(short_gap[5:0]) * 8'd3;
    assign short_fits    = short_wanted
-@@ -333,9 +334,27 @@
+@@ -338,9 +339,27 @@
      end
    end
  

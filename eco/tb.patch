@@ -1,6 +1,6 @@
 --- a/model/rmc_model_pkg.sv
 +++ b/model/rmc_model_pkg.sv
-@@ -19,6 +19,10 @@
+@@ -24,6 +24,10 @@
    // Cycles a descriptor write may trail the WRITE of its last row
    localparam int DESC_DELAY = 32;
  
@@ -11,7 +11,7 @@
    typedef struct {
      longint first_row;
      longint rows;
-@@ -27,6 +31,7 @@
+@@ -32,6 +36,7 @@
      bit     overflow;
      bit     truncated;
      bit     ended;
@@ -131,7 +131,7 @@
        expected[8*i +: 8] = rows[row][8*index +: 8];
        if (missing) begin
          lost[i] = 1'b1;
-@@ -605,6 +597,7 @@
+@@ -609,6 +601,7 @@
      bit     all_full;
      bit     all_free;
  
@@ -166,7 +166,7 @@
        u_frontend.rate_percent = rate;
      endtask
  
-@@ -1638,8 +1640,9 @@
+@@ -1652,8 +1654,9 @@
      if (model.dropped_triggers != 1 || model.ended_segments() != 8)
        fail($sformatf("model: %0d segments, %0d triggers dropped", model.ended_segments(), model.dropped_triggers));
      regs.check(DROPPED, 32'h0001_0000);
@@ -178,7 +178,7 @@
      regs.flush_and_wait();
      regs.check(DESC_COUNT, 32'h8);
      regs.check(IRQ_STATUS, 32'h3, 32'h3);
-@@ -2139,6 +2142,156 @@
+@@ -2153,6 +2156,156 @@
                     u_checker.commands_seen[3], reads_total, writes_total));
    endtask
  
@@ -335,7 +335,7 @@
    task automatic test_review();
      host_traffic = 1'b0;
      case_flush_during_recording();
-@@ -2148,6 +2301,7 @@
+@@ -2162,6 +2315,7 @@
      case_uncommitted_read();
      case_reset_at_edge();
      case_long_core_reset();
@@ -343,7 +343,7 @@
      test_repairs();
      finish_traffic(4);
    endtask
-@@ -2189,13 +2343,19 @@
+@@ -2208,13 +2362,19 @@
      cycles(2);
    endtask
  
@@ -366,7 +366,7 @@
    endtask
  
    task automatic wait_addresses(input longint committed, input longint write_address, input int limit,
-@@ -2818,7 +2978,7 @@
+@@ -3062,7 +3222,7 @@
        "resets":       begin cycle_limit =  80000; power_up(); test_resets(); end
        "reset_cycles": begin cycle_limit = 120000; power_up(); test_reset_cycles(); end
        "registers":    begin cycle_limit =  80000; power_up(); test_registers(); end
