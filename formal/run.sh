@@ -94,9 +94,15 @@ run pipeline                sched_pipeline pass
 run pipeline_fast_timing    sched_pipeline pass T_RCD=1 T_RP=1 T_RAS=1 T_WR=1 T_RTP=1 T_WTR=1 T_RTW=1 T_RRD=1 T_RFC=1
 run pipeline_no_mask        sched_pipeline "column command to a closed bank" ROW_MASK=false
 run pipeline_no_mask_rrd1   sched_pipeline "ACT to an open bank" ROW_MASK=false T_RRD=1
-run pipeline_no_pre_block   sched_pipeline "PRE inside write recovery" PRE_BLOCK=false
+run pipeline_no_pre_block   sched_pipeline "PRE inside tRTP" PRE_BLOCK=false
 run pipeline_rank_flags     sched_pipeline "ACT inside tRRD" RANK_LIVE=false
-run pipeline_no_reserve     sched_pipeline "violated" WRITE_RESERVE=false
+run pipeline_no_reserve     sched_pipeline "violated" WRITE_RESERVE=false READ_STAGING=0
 run pipeline_read_owners    sched_pipeline "violated" READS_YIELD=false
+
+# cycle model, host stopped for good
+run pipeline_host_stop      sched_pipeline pass HOST_STOPS=true
+run pipeline_rule_1_4       sched_pipeline "every block completes" HOST_STOPS=true FULL_YIELDS=false FULL_NO_WAIT=false
+run pipeline_read_claims    sched_pipeline "every block completes" HOST_STOPS=true FULL_YIELDS=false
+run pipeline_pre_wait_hit   sched_pipeline "every block completes" HOST_STOPS=true FULL_NO_WAIT=false
 
 exit $failed

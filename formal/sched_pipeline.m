@@ -11,6 +11,9 @@ const
   READS         : 3;
   BLOCK_BURSTS  : 2;
 
+  -- read staging entries, cut from 6, where 0 leaves the credits out
+  READ_STAGING  : 1;
+
   -- DRAM_TIMING reset values in clk_core cycles, tRFC cut from 20
   T_RCD         : 2;
   T_RP          : 2;
@@ -30,6 +33,13 @@ const
   WRITE_RESERVE : true;
   READS_YIELD   : true;
 
+  -- oldest read while the read staging is full
+  FULL_YIELDS   : true;
+  FULL_NO_WAIT  : true;
+
+  -- host may stop taking read beats for good
+  HOST_STOPS    : false;
+
   NO_BLOCK      : WRITES;
   NO_SLOT       : QUEUE_DEPTH;
   NO_ROW        : QUEUE_DEPTH;
@@ -48,6 +58,7 @@ type
   reads_t    : 0..READS;
   bursts_t   : 0..BLOCK_BURSTS;
   timer_t    : 0..TIMER_MAX;
+  staged_t   : 0..READ_STAGING;
   row_pick_t : 0..QUEUE_DEPTH+2;
   col_pick_t : enum { COL_NONE, COL_WRITE, COL_READ };
   touched_t  : array [bank_t] of boolean;
@@ -123,6 +134,11 @@ var
   reads_done   : reads_t;
   refresh      : refresh_t;
 
+  -- read staging, entries taken by READs and entries holding data
+  staged       : staged_t;
+  returned     : staged_t;
+  host_stopped : boolean;
+
 -- ============================================================================
 -- Queue view
 -- ============================================================================
@@ -144,15 +160,32 @@ begin
   return NO_SLOT;
 end;
 
--- Blocks and the oldest read claim their banks.
-function claims(slot : slot_t) : boolean;
+-- READ credit
+function staging_free() : boolean;
 begin
-  return queue[slot].write | oldest(false) = slot;
+  return READ_STAGING = 0 | staged < READ_STAGING;
 end;
 
--- The oldest claimant of a bank owns it. A younger read owns its bank only
--- while nothing claims it. Without READS_YIELD the oldest entry of a bank
--- owns it.
+-- Full flag of the staging FIFO. Entries whose data have not returned do
+-- not count.
+function staging_full() : boolean;
+begin
+  return READ_STAGING > 0 & returned = READ_STAGING;
+end;
+
+-- Blocks and the oldest read claim their banks, the read not while the
+-- staging is full.
+function claims(slot : slot_t) : boolean;
+begin
+  if queue[slot].write then
+    return true;
+  end;
+  return oldest(false) = slot & !(FULL_YIELDS & staging_full());
+end;
+
+-- The oldest claimant of a bank owns it. Any other read owns its bank only
+-- while it is the oldest entry there and nothing claims the bank. Without
+-- READS_YIELD the oldest entry owns the bank.
 function owner(slot : slot_t) : boolean;
 begin
   for s : slot_t do
@@ -260,6 +293,35 @@ begin
   return flags[queue[slot].bank].row = queue[slot].row;
 end;
 
+-- A PRE waits while another slot of its bank, the oldest of its kind, hits
+-- the open row. A held read still holds it, and a read with the staging full
+-- does not.
+function column_ready(slot : slot_t) : boolean;
+var
+  b : bank_t;
+begin
+  b := queue[slot].bank;
+  if !queue[slot].flagged | !hit(slot) | !flags[b].col_ok then
+    return false;
+  end;
+  if oldest(queue[slot].write) != slot then
+    return false;
+  end;
+  return queue[slot].write | !(FULL_NO_WAIT & staging_full());
+end;
+
+function pre_waits(pick : slot_t) : boolean;
+begin
+  for s : slot_t do
+    if used(s) & s != pick then
+      if queue[s].bank = queue[pick].bank & column_ready(s) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function row_ok(pick : row_pick_t) : boolean;
 var
   b : bank_t;
@@ -314,7 +376,7 @@ begin
   if !flags[b].open then
     return flags[b].act_ok & refresh != REFRESH_DUE & rank_act_ok();
   end;
-  return flags[b].pre_ok & !(PRE_BLOCK & col_touched[b]);
+  return flags[b].pre_ok & !(PRE_BLOCK & col_touched[b]) & !pre_waits(pick);
 end;
 
 function col_slot(pick : col_pick_t) : fill_t;
@@ -351,7 +413,7 @@ begin
     end;
     return rank_write_ok();
   end;
-  if block_started() | refresh = REFRESH_DUE then
+  if block_started() | refresh = REFRESH_DUE | !staging_free() then
     return false;
   end;
   if held(queue[s].collide) then
@@ -656,6 +718,9 @@ begin
     else
       bank[b].rtp := T_RTP - 1;
       rtw := T_RTW - 1;
+      if READ_STAGING > 0 then
+        staged := staged + 1;
+      end;
       reads_done := reads_done + 1;
       remove_entry(s);
     end;
@@ -705,6 +770,9 @@ begin
   reads_in := 0;
   reads_done := 0;
   refresh := REFRESH_IDLE;
+  staged := 0;
+  returned := 0;
+  host_stopped := false;
 end;
 end;
 
@@ -752,6 +820,30 @@ begin
   writes_taken := writes_taken + 1;
 end;
 
+rule "read data return"
+  returned < staged
+==>
+begin
+  returned := returned + 1;
+end;
+
+rule "host takes a read beat"
+  returned > 0 & !host_stopped
+==>
+begin
+  staged := staged - 1;
+  returned := returned - 1;
+end;
+
+-- A stop before the staging is full is left out. Until the staging fills,
+-- it behaves as a host that has not taken a beat yet.
+rule "host stops taking read beats"
+  HOST_STOPS & !host_stopped & staging_full()
+==>
+begin
+  host_stopped := true;
+end;
+
 rule "refresh falls due"
   refresh = REFRESH_IDLE
 ==>
@@ -779,4 +871,10 @@ end;
 -- ============================================================================
 
 liveness "every request completes"
-  writes_done = WRITES & reads_done = READS & refresh = REFRESH_DONE;
+  HOST_STOPS
+  | writes_done = WRITES & reads_done = READS & staged = 0 & refresh = REFRESH_DONE;
+
+-- With the host stopped, reads may wait for good but blocks and refresh
+-- must still complete.
+liveness "every block completes"
+  !HOST_STOPS | writes_done = WRITES & refresh = REFRESH_DONE;
