@@ -21,7 +21,8 @@ File                Model                      Checks
 =================== ========================== ===============================
 sched_messages.m    messages, no timing        data, order, ownership, deadlock
 sched_pipeline.m    clk_core cycles            DDR3 command legality, order,
-                                               back-to-back blocks, deadlock
+                                               back-to-back blocks, deadlock,
+                                               blocks with the host stopped
 =================== ========================== ===============================
 
 Each model holds its rules behind boolean constants. A run with one of them
@@ -143,8 +144,14 @@ eligible under these rules:
   hold the previous cycle's command.
 * ACT and PRE are issued only for the owner of their bank under 5.6. The
   owner is registered with the flags, from the queue of the previous cycle.
+* A PRE waits while another entry of its bank, the oldest of its kind, hits
+  the open row. The oldest read does not hold the PRE while the read staging
+  is full (5.3).
 * WRITE goes to the oldest block and READ to the oldest read. Either may pass
   the other kind.
+* A READ takes a free read staging entry. Its data return at any later
+  time, and the host frees the entry by taking the beat at any time after
+  that.
 * Once a block's first WRITE is issued, the column slot belongs to that block
   until its last WRITE.
 * A READ of a block's last burst is not eligible from the time the block
@@ -170,8 +177,15 @@ the bank is taken from address bits 14:12, and the rows of bank 1 are
 symmetric. Bank and row of every read are chosen freely on arrival. A read
 may be a read of either block's last burst, the read that collides with a
 write. The drain stages a whole block at once, at any time before or after
-its block command. One refresh falls due at any time. A state is 157 bits,
-with undefined row and timer fields in closed banks and empty queue slots.
+its block command. One refresh falls due at any time. The read staging has
+one entry. A state is 163 bits, with undefined row and timer fields in closed
+banks and empty queue slots.
+
+The runs with the host stopped let the host stop taking beats for good once
+the read staging is full. This covers a stop at any time, because until the
+staging is full such a host cannot be told from one that has not yet taken a
+beat. In these runs the reads may wait for good, and the liveness check asks
+only that the blocks and the refresh complete.
 
 The timing values of the model are given below in clk_core cycles.
 
@@ -220,25 +234,48 @@ Column commands of one kind in order            WRITE out of block order, READ o
 Block WRITEs back to back                       block WRITEs not back to back
 No READ of the uncommitted first block          READ of uncommitted bytes
 Every request and the refresh complete          liveness "every request completes"
+Blocks and refresh complete with the host       liveness "every block completes"
+stopped
 =============================================== ===============================================
 
 3.4 Left out
 ------------
 
-Eight banks, 14-bit rows and 64-burst blocks are cut to the sizes above. tFAW
-cannot bind at the reset values, because four tRRD gaps (8 cycles) exceed it,
-and tRC equals tRAS plus tRP. Both are programmable, so the RTL must still
-keep them with live counters. Read staging credits, DFI data latencies, the
-core reset sequence and repeated refresh are not modelled. A pick that idles
-while a command is eligible is not covered.
+Eight banks, 14-bit rows, 64-burst blocks, reads of up to 64 beats and the
+six read staging entries are cut to the sizes above. tFAW cannot bind at the
+reset values, because four tRRD gaps (8 cycles) exceed it, and tRC equals
+tRAS plus tRP. Both are programmable, so the RTL must still keep them with
+live counters. DFI data latencies are replaced by a return of the read data
+at any time after the READ. The core reset sequence and repeated refresh are
+not modelled. A pick that idles while a command is eligible is not covered.
 
-The RTL also holds a PRE while another entry of its bank, the oldest of its
-kind, hits the open row. The model leaves that wait out. It could only stop a
-PRE for good if a held oldest read hit a row of a bank whose older block
-needs another row. The block that the read waits for then lies in another
-row of the same bank, at most four blocks after the older one, which the
-address map excludes. A third block, a leftover in the cycle model and
+The read staging counts as full while its entry holds returned data that the
+host has not taken, as the full flag of the RTL staging FIFO does. An entry
+that a READ has taken before its data return is not full, so the oldest read
+claims its bank and holds a PRE in that time, although it has no free entry
+for its READ. The one entry gives each of the three combinations of the READ
+credit and the full flag that six entries can give: a free entry, every entry
+taken with data still to return, and every entry full.
+
+Liveness is shown as reachability of completion from every state, so
+starvation is not covered. A rule under which blocks always owned their bank
+over reads, and a read without a free staging entry or held under 5.10 held
+no PRE, passed both liveness checks of the cycle model. In the review run of the
+testbench it starved a 512-beat read at normal host speed (PHY latency 12,
+six staging entries). The read lacked a free entry in most cycles, so blocks
+took its row again and again, and its beats did not complete in 6,000 cycles.
+
+The RTL registers which entry is the oldest of its kind one cycle early. The
+model takes it from the current queue, for the column pick and for the PRE
+wait alike. A new oldest entry can then take its column command, or hold a
+PRE, one cycle earlier than in the RTL. This moves commands by a cycle but
+cannot stop one for good. A third block, a leftover in the cycle model and
 ownership in the message model are not modelled either.
+
+pipeline_no_reserve runs without the read staging (READ_STAGING 0). With the
+staging it took 336 s and 4,980,373 states in a run outside the target, over
+the five-minute limit. The reads that fill its queue need no staging entry to
+do so.
 
 4 Runs and results
 ==================
@@ -257,34 +294,44 @@ run of the target.
 ======================== =============================== ===================== ========= ======
 Run                      Change                          Result                States    Time
 ======================== =============================== ===================== ========= ======
-messages                 none                            no error              547,464   10 s
-messages_no_pick_hold    no hold at the pick             READ of uncommitted   547,464   7 s
+messages                 none                            no error              547,464   8 s
+messages_no_pick_hold    no hold at the pick             READ of uncommitted   547,464   6 s
                                                          bytes
-messages_full_blocks     same, no short blocks           READ of uncommitted   234,357   3 s
+messages_full_blocks     same, no short blocks           READ of uncommitted   234,357   2 s
                                                          bytes
-messages_no_range        no range term at the pick       READ of uncommitted   547,464   3 s
+messages_no_range        no range term at the pick       READ of uncommitted   547,464   2 s
                                                          bytes
-messages_no_leftover     same, no leftover               no error              381,132   7 s
-messages_no_reserve      no entry kept for blocks        liveness violated     650,436   14 s
+messages_no_leftover     same, no leftover               no error              381,132   5 s
+messages_no_reserve      no entry kept for blocks        liveness violated     650,436   11 s
 messages_read_order      READs in any order              READ out of host      547,464   5 s
                                                          order
-messages_write_order     WRITEs in any order             WRITE data out of     547,464   4 s
+messages_write_order     WRITEs in any order             WRITE data out of     547,464   5 s
                                                          order
-pipeline                 none                            no error              742,486   57 s
-pipeline_fast_timing     every timing parameter 1        no error              320,957   27 s
-pipeline_no_mask         no row-command mask             four errors, MC-1 to  668,439   16 s
+pipeline                 none                            no error              2,424,902 147 s
+pipeline_fast_timing     every timing parameter 1        no error              913,851   61 s
+pipeline_no_mask         no row-command mask             four errors, MC-1 to  1,315,185 19 s
                                                          MC-4
 pipeline_no_mask_rrd1    no mask, tRRD 1                 ACT to an open bank   23,595    1 s
-pipeline_no_pre_block    no PRE block                    PRE inside write      742,486   12 s
-                                                         recovery, tRTP
-pipeline_rank_flags      rank limits from registered     ACT inside tRRD,      706,261   11 s
+pipeline_no_pre_block    no PRE block                    PRE inside tRTP       2,424,902 33 s
+pipeline_rank_flags      rank limits from registered     ACT inside tRRD,      2,319,527 33 s
                          flags                           WRITE inside tRTW
-pipeline_no_reserve      no entry kept for blocks        liveness violated     1,880,783 169 s
-pipeline_read_owners     oldest entry of a bank owns it  liveness violated     736,270   56 s
+pipeline_no_reserve      no entry kept for blocks, no    liveness violated     1,879,179 142 s
+                         read staging
+pipeline_read_owners     oldest entry of a bank owns it  liveness violated     2,248,267 139 s
+pipeline_host_stop       host stops                      no error              3,216,143 167 s
+pipeline_rule_1_4        host stops, bank rule of        every block completes 2,983,032 161 s
+                         release 1.4                     violated
+pipeline_read_claims     host stops, oldest read claims  every block completes 2,984,400 164 s
+                         with the staging full           violated
+pipeline_pre_wait_hit    host stops, oldest read holds   every block completes 3,210,105 164 s
+                         a PRE with the staging full     violated
 ======================== =============================== ===================== ========= ======
 
-The longest run, pipeline_no_reserve, takes 169 s of its 300 s limit. The
-target took 7 min 47 s in all, with rumur 2025.02.02.
+The longest run, pipeline_host_stop, takes 167 s of its 300 s limit. The
+target took 22 min 5 s in all, with rumur 2025.02.02, on a machine that other
+jobs kept busy. The state counts of expected-fail runs can differ from one run
+of the target to the next, because the two threads meet the errors in another
+order.
 
 messages_no_leftover shows that the block terms of 5.10 alone cover every
 uncommitted beat when the drain keeps no leftover.
@@ -294,6 +341,22 @@ because a block is at least two back-to-back WRITEs and the first one already
 clears the registered tWTR flag. The rule in 5.4 applies to tWTR all the
 same. Without the mask, a second ACT to the bank just opened is found only
 when tRRD is 1, because the live tRRD counter stops it at the reset value.
+
+Without the PRE block only the PREA inside tRTP of MC-7 is found. MC-6 needs
+a PRE from another entry between the two WRITEs of a block, which the PRE
+wait of 5.3 now excludes, because the block's row hit holds that PRE. A PREA
+after a block's last WRITE is already stopped by the tWR flag registered
+after its first WRITE.
+
+The runs with the host stopped report MC-17 when the oldest read keeps either
+its claim or its PRE wait with the read staging full. Each of the two alone
+keeps a block from its bank, because under the ownership of release 1.4 the
+waiting read owns the bank, and under its PRE wait the read's row hit holds
+the block's PRE. With the rules of 5.3 and 5.6, pipeline_host_stop reports no
+error, and pipeline still passes while pipeline_read_owners still reports
+MC-16. Two more runs with the host stopped were made once outside the target,
+with every timing parameter 1 (1,209,393 states, 69 s) and with two read
+staging entries (2,902,177 states, 137 s). Neither reported an error.
 
 5 Rules for the specification
 =============================
@@ -312,6 +375,16 @@ PREA or REF.
 
 5.3 PRE block. PRE is not issued to a bank that took READ or WRITE in the
 previous cycle, and PREA is not issued in the cycle after any column command.
+A PRE also waits while another entry of its bank is the oldest of its kind
+and hits the open row, because that entry may take its column command in the
+same cycle and the row and column command of one cycle never address the same
+bank (5.5). Holding the column command instead could deadlock when a held
+oldest read waits for the WRITEs of a younger block in the same row. The
+oldest read does not hold the PRE while the read staging is full, that is,
+while every staging entry holds a beat that the host has not taken. Entries
+taken by a READ whose data have not returned do not count. Otherwise a read
+that waits for the host keeps a block from its row for as long as the host
+takes no beats (MC-17). A read held under 5.10 still holds the PRE.
 
 5.4 Rank limits. tRRD, tFAW, tWTR, tRTW and tRFC are checked against live
 counters that include the previous cycle's command, never against registered
@@ -323,13 +396,17 @@ is issued with PREA or REF. PRE is never issued to a closed bank.
 
 5.6 Bank ownership. ACT and PRE are issued only for the owner of their bank.
 Block writes and the oldest read claim their banks, and the oldest claimant
-of a bank owns it. Another read owns its bank only while it is the oldest
-entry of that bank and no claimant is queued for the bank. Ownership is
-registered with the flags, so a new block or a new oldest read takes over its
-bank one cycle late. A younger entry may use an open row with its column
-command. The rule keeps one bank from being opened and closed in turn by two
-entries. A read that owned a bank with a claimant queued for it could keep
-out a block's PRE while a held oldest read waits for a later block (MC-16).
+of a bank owns it. The oldest read does not claim while the read staging is
+full (5.3), and a read held under 5.10 claims as before. Another read owns its
+bank only while it is the oldest entry of that bank and no claimant is queued
+for the bank. Ownership is registered with the flags, so a new claimant takes
+over its bank one cycle late, and so does a block when the read staging fills.
+A younger entry may use an open row with its column command. The rule keeps
+one bank from being opened and closed in turn by two entries. A read that
+owned a bank with a claimant queued for it could keep out a block's PRE while
+a held oldest read waits for a later block (MC-16). An oldest read that
+claimed its bank with the read staging full would keep a younger block of
+that bank from its row for as long as the host takes no beats (MC-17).
 
 5.7 Order. WRITE is issued only for the oldest block and READ only for the
 oldest read. Once a block's first WRITE is issued, only its WRITEs use the
@@ -369,35 +446,38 @@ before its block command is accepted.
 6 Counterexamples
 =================
 
-Each counterexample below is the shortest trace that rumur reported. Cycle 0
-is the first cycle after the listed entries reach the queue. Block writes are
-produced by recording rows with the DRAM address map of the interface
-specification (bank in address bits 14:12, row in bits 28:15), reads by host
-requests to the same addresses. Because the testbench cannot place a queue
-entry in an exact cycle, each directed test sweeps the arrival of the last
-request over several cycles. The DDR3 timing checker and the order checks of
-the testbench catch the failure.
+Each counterexample below is the shortest trace that rumur reported. With two
+threads, another trace of the same length can be reported in another run.
+Cycle 0 is the first cycle after the listed entries reach the queue. Block
+writes are produced by recording rows with the DRAM address map of the
+interface specification (bank in address bits 14:12, row in bits 28:15), reads
+by host requests to the same addresses. Because the testbench cannot place a
+queue entry in an exact cycle, each directed test sweeps the arrival of the
+last request over several cycles. The DDR3 timing checker and the order checks
+of the testbench catch the failure.
 
 6.1 MC-1, column command after PRE (no mask)
 --------------------------------------------
 
-Read R0 to bank 0 row 1 and block write W0 to bank 0 row 0 are queued, with
-W0's data not yet staged. Read R1 to bank 0 row 1 enters before cycle 5. The
-commands are listed below.
+Read R0 to bank 0 row 0 and read R1 to bank 0 row 1 are queued. Block write
+W0 to bank 0 row 0, with its data staged, enters after cycle 5. The commands
+are listed below.
 
 ===== ============================ ==================================
 Cycle Phase 0                      Phase 2
 ===== ============================ ==================================
-1     ACT bank 0, row 1 (R0)
-3                                  READ bank 0, row 1 (R0)
-6     PRE bank 0 (W0)
-7                                  READ bank 0, row 1 (R1), bank closed
+1     ACT bank 0, row 0 (R0)
+3                                  READ bank 0, row 0 (R0)
+6     PRE bank 0 (R1)
+7                                  WRITE bank 0, row 0 (W0), bank closed
 ===== ============================ ==================================
 
-R1's flags from cycle 6 still show row 1 open. The mask holds R1 in cycle 7.
-This is design review case DR-3 with PRE in place of PREA. The PREA form
-cannot arise under 5.8, because no READ or first WRITE is issued while refresh
-is due and PREA waits for the block in progress.
+R1, the oldest read, is the oldest claimant of bank 0 and owns it. W0 has
+no valid flags in cycle 6, its first cycle in the queue, so its row hit does
+not yet hold R1's PRE. W0's flags from cycle 6 still show row 0 open. The mask
+holds W0 in cycle 7. This is design review case DR-3 with PRE in place of PREA. The PREA
+form cannot arise under 5.8, because no READ or first WRITE is issued while
+refresh is due and PREA waits for the block in progress.
 
 6.2 MC-2, REF after ACT (no mask)
 ---------------------------------
@@ -409,9 +489,9 @@ flags of cycle 1 show every bank closed.
 6.3 MC-3, PREA after ACT (no mask)
 ----------------------------------
 
-W0 to bank 0 row 0 is queued without data, and W1 to bank 1 row 0 enters
-before cycle 4. ACT bank 0 row 0 is issued in cycle 1 and ACT bank 1 row 0
-in cycle 5. Refresh falls due, and PREA in cycle 6 closes bank 1 one cycle
+W0 to bank 0 row 0 is queued without data, and R0 to bank 1 row 0 enters
+before cycle 4. ACT bank 0 row 0 is issued in cycle 1 and ACT bank 1 row 0 for
+R0 in cycle 5. Refresh falls due, and PREA in cycle 6 closes bank 1 one cycle
 after its ACT (tRAS is 5).
 
 6.4 MC-4, PRE twice (no mask)
@@ -445,7 +525,9 @@ Cycle Phase 0                      Phase 2
 ===== ============================ ==================================
 
 R1's flags come from cycle 5, before the WRITE. The PRE also cuts W0 between
-its two WRITEs.
+its two WRITEs. Under 5.3, W0's hit on the open row holds R1's PRE, so
+pipeline_no_pre_block no longer reports this trace. It stays as a directed
+test of the PRE block.
 
 6.7 MC-7, PREA inside tRTP (no PRE block)
 -----------------------------------------
@@ -468,12 +550,13 @@ write) and WRITE for W0 in cycle 4 break tRTW.
 6.9 MC-10, reads fill the queue (cycle model, no reserve)
 ---------------------------------------------------------
 
-R0 reads the last burst of the first block (bank 0 row 0) before the drain
-has taken it, so it is not held. R1 and R2 read bank 1 row 0, and the queue
-holds three reads. The drain then takes the block. R0 is held at the pick, R1
-and R2 wait behind it, and the block command finds no free entry. Refresh
-falls due, REF is issued, and ACTs open bank 0 row 0 for R0 and bank 1 row 0
-for R1. No further command is issued and ``host_rd_valid`` never rises.
+R0 reads the last burst of the first block (bank 0 row 0) and enters before
+the drain has taken the block, so it is not held on entry. The drain then
+takes the block, and R0 is held at the pick. Refresh falls due and REF is
+issued in cycle 0. R1 to bank 1 row 0 and R2 to bank 0 row 1 enter, and the
+queue holds three reads. R1 and R2 wait behind R0, and the first block's
+command finds no free entry. No READ or WRITE can follow, and
+``host_rd_valid`` never rises.
 
 6.10 MC-11, READ of uncommitted bytes (no hold at the pick)
 -----------------------------------------------------------
@@ -525,18 +608,59 @@ test, the read is queued behind a long read that fills the read staging while
 6.15 MC-16, a read keeps a block from its bank (cycle model, read owners)
 -------------------------------------------------------------------------
 
-The second block B lies at bank 1 row 0. R0 and R1 read B's last burst and
-enter before the drain has taken B, and the drain takes the first block A.
-ACT bank 1 row 0 and a READ serve R0. R2 to bank 0 row 1 and A's block command
-(bank 0 row 0) enter and fill the queue, and the drain takes B, so R1 is held
-at the pick. R2, the oldest entry of bank 0, opens row 1. A cannot precharge
-bank 0 because it does not own it, B's block command finds no free entry, and
-R2 waits behind R1. Refresh falls due at the end of the trace, and PREA and
-REF leave A without ownership, so no WRITE or READ can follow. In a directed
-test, R1 is a 64-beat read that fills the read staging while
-``host_rd_ready`` is 0, R2 is a one-beat read to another row of the next
-short block's bank, and that short block and a full block in R1's bank
-follow.
+The first block A lies at bank 0 row 0 and the second block B at bank 1 row 0.
+R0 to bank 1 row 1 and R1, which reads B's last burst, enter before the drain
+takes both blocks, so R1 is held at the pick. ACT bank 1 row 1 in cycle 1 and
+READ in cycle 3 serve R0. R2 to bank 0 row 1 enters after cycle 4. PRE bank 1
+is issued for R1 in cycle 6 and ACT bank 0 row 1 for R2 in cycle 7, and A's
+block command then takes the last entry. R2, the oldest entry of bank 0, owns
+the bank and keeps row 1 for itself, so A cannot precharge bank 0. B's block
+command finds no free entry, R1 waits for B, and R2 waits behind R1. A
+refresh, with its PREA and REF, does not change the owner, so no WRITE or READ
+can follow. In a directed test, R1 is a 64-beat read that fills the read
+staging while ``host_rd_ready`` is 0, R2 is a one-beat read to another row of
+the next short block's bank, and that short block and a full block in R1's
+bank follow.
+
+6.16 MC-17, a read waiting for the host keeps a block from its bank (host stopped)
+----------------------------------------------------------------------------------
+
+The first block A lies at bank 0 row 0. R0 to bank 1 row 0 is queued. The
+commands are listed below.
+
+===== ============================ ==================================
+Cycle Phase 0                      Phase 2
+===== ============================ ==================================
+1     ACT bank 1, row 0 (R0)
+3                                  READ bank 1, row 0 (R0)
+===== ============================ ==================================
+
+R0's data return and fill the read staging, and the host stops taking beats.
+R1 to bank 0 row 1 enters after cycle 4, ahead of A's block command. Under the
+rule of release 1.4, R1 is the oldest read and, ahead of A, the oldest
+claimant of bank 0. It owns the bank and opens row 1, although it cannot take
+a READ. Its hit on row 1 also holds the PRE that A needs for row 0. A and the
+block after it are never written. pipeline_rule_1_4 and pipeline_read_claims
+report this trace. In the trace of pipeline_pre_wait_hit, R0 and R1 read bank
+1 row 1 and the second block B lies at bank 1 row 0. R1 yields bank 1 to B,
+but its hit on row 1 still holds B's PRE. Under 5.3 and 5.6, R1 neither claims
+its bank nor holds a PRE while the staging is full, and the blocks are written
+while the host still takes no beats.
+
+The directed test is case_stalled_host of the testbench's review run. Recording
+is enabled with ``host_rd_ready`` held at 0, and the host requests 64 beats of
+old contents at bank 5 row 168 (DRAM address 168 x 2^15 + 5 x 2^12, which is
+0x545000). The read's first READs fill the read staging, and its entry stays
+the oldest read with row 168 of bank 5 open. Recording then runs at full rate.
+Block 10, at 0x5000, is the first block in bank 5 and lies at row 0. Under the
+rule of release 1.4, no PRE reaches bank 5 and the drain stops with COMMITTED
+at 0x5000 until ``host_rd_ready`` rises (design review case RF-6). Under 5.3
+and 5.6, block 10 takes bank 5 and is written. The test fails if COMMITTED has
+not passed blocks 10 and 11 (0x6000) 2,000 cycles after recording reaches
+DRAM, or if fewer than 0.567 rows per cycle, the write efficiency of 85% that
+the requirements set, are written in those cycles. Once ``host_rd_ready``
+rises, the 64 beats must return in order within 2,000 cycles. The read fills
+the staging before recording starts, so no sweep of its arrival is needed.
 
 7 Running the models
 ====================
