@@ -272,8 +272,8 @@ RF-5   A segment with no stored row that ends at  high     The boundary queue fl
        segment and never taken, so descriptors             a segment followed by such an entry.
        and recording stopped.
 RF-6   With host_rd_ready low, the oldest read    high     While the read staging is full, the oldest     bench run review (case_stalled_host), model
-       kept its row open against the PRE of a              read neither claims its bank nor holds a PRE   runs pipeline and its run with the rule of
-       younger block, so a host that stopped               (4.3, model-checking appendix 5.3 and 5.6).    release 1.4 (MC-17)
+       kept its row open against the PRE of a              read neither claims its bank nor holds a PRE   runs pipeline_host_stop and pipeline_rule_1_4
+       younger block, so a host that stopped               (4.3, model-checking appendix 5.3 and 5.6).    (MC-17)
        taking beats stopped the drain at the
        first block in that bank.
 ====== ========================================== ======== ============================================== ================================================
