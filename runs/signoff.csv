@@ -3,36 +3,36 @@ rmc_top,bench_burst_beats_per_cycle,1
 rmc_top,bench_cycles,18417
 rmc_top,bench_dram_write_efficiency_pct,91.6
 rmc_top,bench_ingress_rows_per_cycle,1
-rmc_top,cell_area_um2,1.01258e+06
+rmc_top,cell_area_um2,1.01016e+06
 rmc_top,core_area_um2,5.54965e+06
 rmc_top,die_area_um2,5.65436e+06
-rmc_top,excepted_endpoints,2793
+rmc_top,excepted_endpoints,2788
 rmc_top,exceptions,14
-rmc_top,hold_slack_ns,0.055855
+rmc_top,hold_slack_ns,0.050921
 rmc_top,max_delays_ns,28.999
 rmc_top,period_ns,8.333
-rmc_top,power_mw,114.836
-rmc_top,setup_slack_ns,0.365477
-rmc_top,synth_cells,26014
-rmc_top,timed_endpoints,43285
-rmc_top,wire_length_um,4.86513e+06
+rmc_top,power_mw,114.458
+rmc_top,setup_slack_ns,0.546746
+rmc_top,synth_cells,26134
+rmc_top,timed_endpoints,43328
+rmc_top,wire_length_um,4.93086e+06
 rmc_top_133,bench_burst_beats_per_cycle,1
 rmc_top_133,bench_cycles,18445
 rmc_top_133,bench_dram_write_efficiency_pct,91.7
 rmc_top_133,bench_ingress_rows_per_cycle,1
-rmc_top_133,cell_area_um2,1.01316e+06
+rmc_top_133,cell_area_um2,1.01221e+06
 rmc_top_133,core_area_um2,5.54965e+06
 rmc_top_133,die_area_um2,5.65436e+06
 rmc_top_133,excepted_endpoints,2787
 rmc_top_133,exceptions,14
-rmc_top_133,hold_slack_ns,0.058441
+rmc_top_133,hold_slack_ns,0.041348
 rmc_top_133,max_delays_ns,26.5
 rmc_top_133,period_ns,7.5
-rmc_top_133,power_mw,127.011
-rmc_top_133,setup_slack_ns,0.219504
-rmc_top_133,synth_cells,26014
-rmc_top_133,timed_endpoints,43264
-rmc_top_133,wire_length_um,4.81512e+06
+rmc_top_133,power_mw,126.948
+rmc_top_133,setup_slack_ns,0.116765
+rmc_top_133,synth_cells,26134
+rmc_top_133,timed_endpoints,43289
+rmc_top_133,wire_length_um,4.88522e+06
 rmc_top_eco,bench_burst_beats_per_cycle,1
 rmc_top_eco,bench_cycles,18417
 rmc_top_eco,bench_dram_write_efficiency_pct,91.6
