@@ -208,9 +208,6 @@ close $file
 # The logic behind the changed pins and nets, cut at the proved nets (as
 # NAME@i) and at the registers, is mapped again for area, because the
 # delay-driven mapping of the whole design makes it about half again as big.
-# The area script (choices, area mapping and don't-care resubstitution,
-# twice) gives 379 cells where abc's default script gave 430 on the same
-# cut, and every cell counts against the ECO's limit of 400.
 set file [open $out_dir/cut.sel w]
 foreach name [lsort [dict keys [wire_names eco]]] {
   if {[dict exists $base_wires $name] && $name ni $inner} {
@@ -258,9 +255,7 @@ set dont_use {
   sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_lgcp_1
   sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_tiehi sg13g2_tielo sg13g2_buf_16 sg13g2_inv_16
 }
-set area_script {+strash;dc2;dch,-f;map,-a;mfs2;strash;dch,-f;map,-a;mfs2;topo}
-abc -liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]] \
-  -script $area_script
+abc -liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 setundef -zero
 opt_clean -purge
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
