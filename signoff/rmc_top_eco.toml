@@ -148,7 +148,7 @@ reason = "the register reset pin is asynchronous and enters a two-stage synchron
 [frozen]
 start  = "build/rmc_top/7_fix.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_sg13g2_sdfrbpq_1_2", "spare_sg13g2_sdfrbpq_1_3"]
+except = ["spare_sg13g2_sdfrbpq_1_0", "spare_sg13g2_sdfrbpq_1_1"]
 reason = "the ECO's two new registers are spare flops hung on existing clock leaves of the drain, each leaf under the fanout limit of 8, with no clock buffer added or moved"
 
 # ----------------------------------------------------------------------------
