@@ -27,9 +27,9 @@ full. Both grades were therefore placed, clocked and routed again with the
 floorplan, pins, macros, power grid and flow of the earlier releases. The
 figures of both grades are those of release 1.5, from the ``make signoff``
 build of commit 43d7eef, and each names the sign-off run, check or flow
-report it comes from. In that build the graft of the ECO revision on the new
-``rmc_top`` went over its limit of cells and wrote no database, so section
-9.4 gives only the graft's own counts for the ECO revision.
+report it comes from. The ECO revision is grafted on that ``rmc_top`` by the
+graft of commit 41b6a5a, and section 9.4 gives its figures. Its count of
+cells added and moved is over the limit of 400, so it is not signed off.
 
 2 Pins
 ======
@@ -284,8 +284,8 @@ Chains                              Clock    Flops
 15                                  clk_reg  203
 =================================== ======== ======
 
-The chain lengths of the ECO revision were not measured in release 1.5,
-because its graft wrote no database (section 9.4).
+In the ECO revision the two new flops join chain 4, which then holds 659
+flops (scan shift simulation on its final netlist).
 
 While shifting, ``test_mode`` and ``scan_en`` are 1, both reset pins are held
 at 1 and both clock pins carry the 40 ns tester clock. A full load or unload
@@ -442,31 +442,29 @@ to 8 hold for it, apart from the scan chain lengths of section 8. The graft
 keeps the 22 flops of the two drain registers that the ECO netlist no longer
 reads, on their clock leaves and scan chains.
 
-In the ``make signoff`` build of commit 43d7eef the graft on the new base
-went over its limit. Its report counts 394 cells added and 61 moved, 455
-against the limit of 400, with no router violation and no base cell moved,
-so the stage wrote no database. The build therefore holds no final database
-or netlist of the ECO revision. The graft of release 1.4 counted 345 cells
-added and 55 moved, 400 in all. The ECO revision's sign-off run in that
-build passed the design, size, bench, coverage and mutants checks, which run
-on the patched RTL, but every check of the netlist and layout stopped on the
-missing database, so the run ended SIGNOFF FAIL with 5 checks passed. The
-base's figures are listed below beside the ECO revision's, from the same
-build. No figure of the ECO revision's layout was measured in release 1.5.
+The graft of commit 41b6a5a on the base of the ``make signoff`` build of
+43d7eef counts 394 cells added and 61 moved in its own report, with no
+router violation and no base cell moved. Its sign-off run (signoff_eco15)
+counts 451 cells added and moved against the limit of 400 and ends SIGNOFF
+OPEN on that goal alone, with every other check passing. The graft of
+release 1.4 counted 400. The ECO revision's figures are listed below beside
+the base's.
 
 ========================================== ============== ============== ================
 Quantity                                   Source         Base           ECO revision
 ========================================== ============== ============== ================
-Signal pins                                final database 1,457          not measured
-Scheduler pick slack, slow                 target report  +0.379 ns      not measured
-Stop register to ``acq_stop`` slack, slow  target report  +2.234 ns      not measured
-Worst setup slack, slow                    sign-off run   +0.547 ns      not measured
-Worst hold slack, fast                     sign-off run   +0.051 ns      not measured
-Static IR drop, VDD                        sign-off run   0.16%          not measured
-Static IR drop, VSS                        sign-off run   0.21%          not measured
-Workload power                             sign-off run   114.5 mW       not measured
-Cells added and moved                      graft report   n/a            455 (limit 400)
+Signal pins                                final database 1,457          1,457
+Scheduler pick slack, slow                 target report  +0.379 ns      +0.232 ns
+Stop register to ``acq_stop`` slack, slow  target report  +2.234 ns      +2.234 ns
+Worst setup slack, slow                    sign-off run   +0.547 ns      +0.347 ns
+Worst hold slack, fast                     sign-off run   +0.051 ns      +0.051 ns
+Static IR drop, VDD                        sign-off run   0.16%          0.16%
+Static IR drop, VSS                        sign-off run   0.21%          0.21%
+Workload power                             sign-off run   114.5 mW       114.6 mW
+Cells added and moved                      sign-off run   n/a            451 (limit 400)
 ========================================== ============== ============== ================
+
+The channel figures of section 9.1 were not measured on the ECO revision.
 
 10 133 MHz speed grade
 ======================

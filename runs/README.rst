@@ -98,6 +98,16 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-27 331a2c1  sign-off 28 +0.365     0.000      +0.056 fast  0          0         41,477   fifteenth_pass.rst
 2026-12-27 c004e00  ECO 28      -0.034     -0.060     +0.013 fast  n/a        0         41,420   fifteenth_pass.rst
 2026-12-27 c004e00  ECO s-o. 28 +0.186     0.000      +0.056 fast  0          0         41,420   fifteenth_pass.rst
+2026-12-27 05144d4  placement   +0.073     0.000      n/a          n/a        n/a       n/a      sixteenth_pass.rst
+2026-12-27 05144d4  clock tree  +0.069     0.000      +0.043 fast  n/a        n/a       n/a      sixteenth_pass.rst
+2026-12-27 05144d4  global rt.  +0.022     0.000      -0.014 fast  0          n/a       n/a      sixteenth_pass.rst
+2026-12-27 05144d4  route       +0.334     0.000      -0.166 fast  0          0         n/a      sixteenth_pass.rst
+2026-12-27 05144d4  repair (6)  +0.131     0.000      +0.007 fast  0          0         n/a      sixteenth_pass.rst
+2026-12-27 05144d4  repair 2    +0.171     0.000      +0.008 fast  0          0         n/a      sixteenth_pass.rst
+2026-12-27 43d7eef  sign-off 29 +0.547     0.000      +0.051 fast  0          0         41,338   sixteenth_pass.rst
+2026-12-27 43d7eef  ECO (30)    n/a        n/a        n/a          n/a        0         n/a      sixteenth_pass.rst
+2026-12-27 41b6a5a  ECO         +0.024     0.000      +0.017 fast  n/a        0         41,322   sixteenth_pass.rst
+2026-12-27 41b6a5a  ECO s-o.    +0.347     0.000      +0.051 fast  0          0         41,322   sixteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -258,6 +268,14 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-27 6ceb387  repair (6)  -0.024     -0.024     +0.036 fast  0          0         n/a      fifteenth_pass.rst
 2026-12-27 6ceb387  repair 2    +0.125     0.000      +0.025 fast  0          0         n/a      fifteenth_pass.rst
 2026-12-27 331a2c1  sign-off 28 +0.220     0.000      +0.058 fast  0          0         41,488   fifteenth_pass.rst
+2026-12-27 05144d4  placement   -0.595     -11.6      n/a          n/a        n/a       n/a      sixteenth_pass.rst
+2026-12-27 05144d4  clock tree  -0.832     -5.032     +0.041 fast  n/a        n/a       n/a      sixteenth_pass.rst
+2026-12-27 05144d4  global rt.  -0.069     -0.114     -0.015 fast  0          n/a       n/a      sixteenth_pass.rst
+2026-12-27 05144d4  route       +0.037     0.000      -0.167 fast  0          0         n/a      sixteenth_pass.rst
+2026-12-27 05144d4  repair (6)  +0.007     0.000      -0.032 fast  0          0         n/a      sixteenth_pass.rst
+2026-12-27 05144d4  repair 2    -0.041     -0.108     -0.034 fast  0          0         n/a      sixteenth_pass.rst
+2026-12-27 05144d4  fix         +0.043     0.000      -0.058 fast  0          0         41,478   sixteenth_pass.rst
+2026-12-27 43d7eef  sign-off 31 +0.117     0.000      +0.041 fast  0          0         41,478   sixteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
 
 (25) The final database of release 1.1 timed at the grade's periods by
@@ -283,6 +301,20 @@ then passed with 30 and 31 checks (fifteenth_pass.rst, section 6). The ECO
 rows are the graft of c004e00 on that base, whose own extraction gives
 -0.034 ns where the sign-off extraction gives +0.186 ns, and its sign-off
 run, SIGNOFF PASS with 30 checks.
+
+(29) ``make signoff`` from a fresh clone of 05144d4, brought forward to
+43d7eef while it ran, with no flow input changed: ``rmc_top`` SIGNOFF PASS
+with 28 checks. The release run signoff_release15 on the same database gave
+SIGNOFF PASS with 30 checks.
+
+(30) The graft of that build stopped at its limit with 455 cells added and
+moved and wrote no database. The graft of 41b6a5a writes its database over
+the limit and leaves the count to the sign-off goal. The rows below it are
+that graft and its sign-off run (sixteenth_pass.rst, section 5).
+
+(31) The grade in the same build: SIGNOFF PASS with 29 checks, and the
+release run signoff_133_release15 SIGNOFF PASS with 31. Its clock report
+missed the clk_reg arrival target (signoff/pending).
 
 History of the head's flow
 ==========================
@@ -402,3 +434,10 @@ revision out again with the flow of release 1.3. Its graft keeps registers
 that the ECO netlist drops (c004e00), and the ECO count reaches its limit of
 400. The sign-off runs at the release's testbench passed for all three
 configurations (fifteenth_pass.rst).
+
+Release 1.5 repairs two faults of the RTL and lays both grades out again
+with the flow of release 1.4. Both grades passed sign-off in ``make
+signoff`` and in the release runs. The ECO graft on the new base counts 455
+cells added and moved against the limit of 400, so the graft of 41b6a5a
+writes its database over the limit and the ECO revision's sign-off run
+judges the count (sixteenth_pass.rst).

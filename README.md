@@ -13,53 +13,53 @@ at 133.33 MHz (7.5 ns) with the DDR3 channel at 1066 MT/s, with the outline,
 pins, memories, floorplan and power grid of `rmc_top`. The ECO revision is not
 built on that grade.
 
-![rmc_top after routing, release 1.4: make signoff build of commit 331a2c1; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
+![rmc_top after routing, release 1.5: make signoff build of commit 43d7eef; the 133 MHz grade is in runs/rmc_top_133_routed.png](runs/rmc_top_routed.png)
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). The figures are those of release 1.4,
-which repairs four faults of the RTL (doc/design_review.rst, RF-1 to RF-4)
+[runs/README.rst](runs/README.rst). The figures are those of release 1.5,
+which repairs two faults of the RTL (doc/design_review.rst, RF-5 and RF-6)
 and lays both grades and the ECO revision out again. The layout figures come
-from `make signoff` of commit 331a2c1 and the ECO graft of c004e00 on its
-base (runs/fifteenth_pass.rst, sections 4 and 5). The sign-off figures are
-from the runs named in the last column on those databases, with the
-testbench of the release. The own figures come from the target, clock, scan
-shift and four-state checks of the same build.
+from `make signoff` of commit 43d7eef, ECO graft included
+(runs/sixteenth_pass.rst, sections 4 and 5). The sign-off figures are from
+the runs named in the last column on those databases, with the testbench of
+the release. The own figures come from the target, clock, scan shift and
+four-state checks of the same build.
 
 | Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` on the `make signoff` build of 331a2c1 and the ECO graft of c004e00: signoff_release14 and signoff_133_release14 at 0e4ab89, signoff_eco_release14 at a4f7bbb (runs/fifteenth_pass.rst section 6) |
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 and 18 of 20 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 and 19 of 20 by the twelve runs alone) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 29 of 30 and 19 of 20 (28 of 30 and 18 of 20 by the twelve runs alone) | `make signoff` of 331a2c1 and the runs of the first row |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; release run PASS, 30 checks | OPEN, 29 checks passed; open: goals, 451 cells added and moved against 400 (signoff/pending) | PASS, 29 checks; release run PASS, 31 checks | `make signoff` of 43d7eef (signoff/rmc_top, signoff/rmc_top_133, signoff/rmc_top_eco in its build), then `signoff run --release` on its databases at 7a0ee3f with the records of 5bd5f25 (signoff_release15, signoff_133_release15) and the ECO revision's run on the graft of 41b6a5a (signoff_eco15) (runs/sixteenth_pass.rst sections 5 and 6) |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 28 of 30 and 18 of 20 (27 of 30 and 18 of 20 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 28 of 30 and 19 of 20 (27 of 30 and 19 of 20 by the twelve runs alone) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 28 of 30 and 18 of 20 (27 of 30 and 18 of 20 by the twelve runs alone) | `make signoff` of 43d7eef |
 | Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.7% with the DDR3-1066 words (estimate 94.2%, doc/integration.rst 10.2) | bench run `workload` of the runs above |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
-| Scheduler ordering rules (Murphi) | no error; 12 expected failures fail | met, 16 runs | not run | not run (the RTL of the base) | 331a2c1, `make model` (runs/fifteenth_pass.rst section 3) |
-| Cells (planned 31,000) | ceiling 62,000 | 26,014 synthesized; 41,477 routed without fill | 25,881 synthesized; 41,420 routed without fill | 26,014 synthesized; 41,488 routed without fill | sign-off runs; by kind in `scripts/target_report.tcl` on each final database |
-| ECO cells added plus moved | <= 400 | n/a | 400 in the sign-off count, at the limit (graft report: 345 added, 55 moved, 402 removed, 22 dropped flops kept in place) | not built | ECO sign-off run on the graft of c004e00; runs/fifteenth_pass.rst section 5 |
+| Scheduler ordering rules (Murphi) | no error; 15 expected failures fail | met, 20 runs | not run | not run (the RTL of the base) | 1723384, `make model` (runs/sixteenth_pass.rst section 3) |
+| Cells (planned 31,000) | ceiling 62,000 | 26,134 synthesized; 41,338 routed without fill | 26,030 synthesized; 41,322 routed without fill | 26,134 synthesized; 41,478 routed without fill | sign-off runs; by kind in `scripts/target_report.tcl` on each final database |
+| ECO cells added plus moved | <= 400 | n/a | 451 in the sign-off count, over the limit (graft report: 394 added, 61 moved, 455; 410 removed; 22 dropped flops kept in place) | not built | ECO sign-off run signoff_eco15 on the graft of 41b6a5a; runs/sixteenth_pass.rst section 5 |
 | Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | sign-off runs |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.365 ns slow) | pass (setup +0.186 ns slow) | pass (setup +0.220 ns slow) | sign-off runs |
-| Hold, every mode and corner | >= 0 | pass (+0.056 ns fast) | pass (+0.056 ns fast) | pass (+0.058 ns fast) | sign-off runs |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.547 ns slow) | pass (setup +0.347 ns slow) | pass (setup +0.117 ns slow) | sign-off runs |
+| Hold, every mode and corner | >= 0 | pass (+0.051 ns fast) | pass (+0.051 ns fast) | pass (+0.041 ns fast) | sign-off runs |
 | Port budgets | limits file | pass | pass | pass | sign-off runs |
-| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.220 / 0.087 ns | 0.220 / 0.086 ns | 0.210 / 0.072 ns | sign-off runs |
-| Clock-pin slew at typical | <= 150 ps | 85.0 ps | 85.0 ps | 70.7 ps | sign-off runs |
+| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.183 / 0.053 ns | 0.187 / 0.054 ns | 0.211 / 0.060 ns | sign-off runs |
+| Clock-pin slew at typical | <= 150 ps | 82.3 ps | 82.3 ps | 78.6 ps | sign-off runs |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off runs |
-| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.335 ns | clock tree frozen | 0.294 ns | `make clocks` in `make signoff` of 331a2c1 |
-| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.528 ns (missed, signoff/pending) | clock tree frozen | 2.305 ns | as above |
-| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.439 to 0.571 ns | clock tree frozen | 0.498 to 0.567 ns | as above |
-| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.001 ns | clock tree frozen | -0.010 ns | as above |
-| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 136 / 53 ps | clock tree frozen | 113 / 48 ps | as above |
-| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,980 (open, signoff/pending) | 2,980 | 2,813 (reported) | `scripts/target_report.tcl` on each final database |
-| Hold delay cells | 2,300 (release 1.1) | 1,409 | 1,409 | 1,541 (reported) | as above |
-| Stop path, pick path, slow corner | >= 0 | stop +4.634 and +2.583 ns, pick +0.626 ns (1.3: +5.331, +2.314, +0.616) | stop +4.634 and +2.585 ns, pick +0.609 ns (1.3: +5.331, +2.314, +0.545) | stop +4.232 and +0.825 ns, pick +0.435 ns (1.3: +4.559, +1.428, +0.392) | as above |
-| Utilization, core less keep-out | 53% at floorplan | 55.1% routed | 55.1% routed | 55.1% routed | `scripts/target_report.tcl` |
-| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of the build of 331a2c1; each repair, fix and ECO round |
+| clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.273 ns | clock tree frozen | 0.345 ns | `make clocks` in `make signoff` of 43d7eef |
+| clk_core mean insertion delay, slow | 2.5 ns (release 1.1) | 2.158 ns | clock tree frozen | 2.165 ns | as above |
+| Macro clock advance, slow | 0.4 to 0.6 ns, every macro | 0.439 to 0.542 ns | clock tree frozen | 0.438 to 0.572 ns | as above |
+| clk_reg mean arrival from clk_core's, slow | within 0.03 ns (doc/spec.rst 2.1) | +0.004 ns | clock tree frozen | +0.049 ns (missed, signoff/pending) | as above |
+| Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 128 / 52 ps | clock tree frozen | 125 / 53 ps | as above |
+| Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,901 (open, signoff/pending) | 2,901 | 2,836 (reported) | `scripts/target_report.tcl` on each final database |
+| Hold delay cells | 2,300 (release 1.1) | 1,096 | 1,096 | 1,283 (reported) | as above |
+| Stop path, pick path, slow corner | >= 0 | stop +4.325 and +2.234 ns, pick +0.379 ns (1.4: +4.634, +2.583, +0.626) | stop +4.310 and +2.234 ns, pick +0.232 ns (1.4: +4.634, +2.585, +0.609) | stop +4.376 and +1.273 ns, pick +0.270 ns (1.4: +4.232, +0.825, +0.435) | as above |
+| Utilization, core less keep-out | 53% at floorplan | 55.0% routed | 55.0% routed | 55.1% routed | `scripts/target_report.tcl` |
+| Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of the build of 43d7eef; each repair, fix and ECO round |
 | Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes but the two spare flops named in its exception | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | sign-off runs |
 | DRC (kit deck, main rules) | clean | pass | pass | pass | sign-off runs |
-| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.20% VDD, 0.18% VSS | 0.20% VDD, 0.18% VSS | 0.17% VDD, 0.21% VSS | sign-off runs |
-| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 114.8 mW / 19.7 mW | 114.9 mW / 19.7 mW | 127.0 mW / 21.2 mW | sign-off runs |
-| Scan shift, 16 chains | pass | pass, longest chain 659 | pass, longest chain 659 | pass, longest chain 657 | `scripts/scan_shift.py` on each final netlist |
-| Four-state reset (Icarus) | no unknown control output | pass on RTL, synthesis and the final netlist | pass on the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
+| Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.16% VDD, 0.21% VSS | 0.16% VDD, 0.21% VSS | 0.18% VDD, 0.23% VSS | sign-off runs |
+| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 114.5 mW / 19.2 mW | 114.6 mW / 19.2 mW | 126.9 mW / 21.1 mW | sign-off runs; clock network as the sum over the clock cells in the power run's instance list |
+| Scan shift, 16 chains | pass | pass, longest chain 658 | pass, longest chain 659 | pass, longest chain 659 | `scripts/scan_shift.py` on each final netlist |
+| Four-state reset (Icarus) | no unknown control output | pass on the final netlist | pass on the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
 | Floorplan and scan targets | 8 checks | 8 pass | n/a | 8 pass at placement | CI, `scripts/check_floorplan.py` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written | written | written | `make views`, `make eco-views` on the databases above |
 
@@ -75,6 +75,7 @@ they left open.
 | 1.2 (tag `1.2`) | 0783130 (flow and RTL; the records follow it up to the tag) | `rmc_top` and its ECO revision unchanged from 1.1 (databases byte-identical), SIGNOFF PASS in `make signoff` and in the release runs; `rmc_top_133` not signed off: SIGNOFF OPEN on one gate-level run | `rmc_top_133:gatesim` (the testbench's 59 us core reset against the grade's 55.3 us at the reset tREFI, signoff/pending), the 2,400 clock cells of 1.1, and one surviving mutant in each sample | `make signoff` of 0783130 from a fresh clone, then `signoff run --release` on its databases ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)) |
 | 1.3 (tag `1.3`) | c7a45e6 (testbench and checks; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in `make signoff` with 28, 29 and 29 checks and in the release runs with 30, 31 and 31 checks, with the testbench right at both DRAM rates; every database byte-identical to release 1.2's | the 2,400 clock cells of 1.1, and the surviving mutants (4 and 98 in `make signoff`, 4, 16 and 98 by the twelve runs alone) | `make signoff` of c7a45e6 from a fresh clone, then `signoff run --release` on its databases ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) |
 | 1.4 (tag `1.4`) | a4f7bbb (RTL repairs, testbench and flow; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in the release runs with 30, 31 and 31 checks and the release's testbench; in `make signoff` of 331a2c1 `rmc_top_133` passed and `rmc_top` failed one gate-level run on a testbench wait, mended in 0d02c0e | the 2,400 clock cells of 1.1, the clk_core insertion delay of `rmc_top` (2.528 ns against 2.5 ns), the surviving mutants, and the weaknesses listed under Status | `make signoff` of 331a2c1 from a fresh clone, the ECO graft of c004e00 on its base, then the sign-off runs at 0e4ab89 and a4f7bbb ([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) |
+| 1.5 (tag `1.5`) | 41b6a5a (RTL repairs at 05144d4, testbench, model and graft; the records follow it up to the tag) | `rmc_top` and `rmc_top_133` SIGNOFF PASS in `make signoff` of 43d7eef with 28 and 29 checks and in the release runs with 30 and 31 checks; the ECO revision SIGNOFF OPEN with 29 checks passed, on its count of cells added and moved (451 against 400) | the ECO count, the grade's clk_reg arrival (0.049 ns against 0.03 ns), the 2,400 clock cells of 1.1, the surviving mutants (4, 5, 98, 99) and the weaknesses listed under Status | `make signoff` of 43d7eef from a fresh clone, the release runs at 7a0ee3f, the ECO graft of 41b6a5a on its base and its sign-off run ([runs/sixteenth_pass.rst](runs/sixteenth_pass.rst)) |
 
 The tags are references of the repository and not part of any commit, so a
 clone of main made without tags does not list them. This table is the record
@@ -82,20 +83,31 @@ of the releases.
 
 ## Status
 
-Release 1.4 repairs four faults of the RTL, each seen at the ports and each
-with a case of the testbench that fails on the RTL of release 1.3: the hold
-rule missed the bytes that the drain keeps beyond the last block command, a
-held read and a younger read that owned a bank could stop the scheduler, a
-STOP_LEVEL above 981 stopped recording for good, and a flush whose target
-had ended long before could cut the open segment (doc/design_review.rst,
-RF-1 to RF-4; runs/fifteenth_pass.rst). The scheduler's Murphi models check
-the new bank-ownership rule at two reads and two blocks. Both grades were
-laid out again from the repaired RTL with the same floorplan, pins, macros,
+Release 1.5 repairs two faults of the RTL, each seen at the ports and each
+with a case of the testbench that fails on the RTL of release 1.4: a segment
+with no stored row that ended where the segment before it ended was never
+taken, which stopped descriptors and recording until a core reset, and a
+host that stopped taking beats kept a block from its DRAM bank and stopped
+the drain (doc/design_review.rst, RF-5 and RF-6; runs/sixteenth_pass.rst).
+The scheduler's cycle model checks the new bank rule with a host that stops
+for good, and the testbench takes the locked DDR3 checker, whose REFRESH
+bound is that of the interface specification, section 3.2. Both grades were
+laid out again from the mended RTL with the same floorplan, pins, macros,
 power grid and flow, and the ECO revision was grafted again on the new base.
 The 133 MHz grade, `rmc_top_133`, keeps the RTL, floorplan, power grid, pins
 and macros of `rmc_top`, with its own placement, clock distribution and
 routing (doc/spec.rst, section 8), and every run at 7.5 ns follows the
-grade's boot rule (doc/integration.rst, section 10.2). All three configurations are SIGNOFF PASS on the new databases in the release runs with the release's testbench (runs/fifteenth_pass.rst, section 6). `make signoff` of 331a2c1 itself ended with `rmc_top` failing one gate-level run of the random test on a testbench wait, mended since, and with the clock report of `rmc_top` missing its insertion-delay target.
+grade's boot rule (doc/integration.rst, section 10.2).
+
+`rmc_top` and `rmc_top_133` are SIGNOFF PASS on the new databases in
+`make signoff` and in the release runs. The grade's clock report misses its
+clk_reg arrival target, so `make signoff` fails there on one of its own
+checks. The ECO revision is not signed off: its graft on the new base counts
+451 cells added and moved against the limit of 400, and its sign-off run ends
+SIGNOFF OPEN on that goal alone, with every other check passing. Its
+database, views and checks are built from the graft of 41b6a5a, which writes
+a graft over the limit so that it can be signed off and measured
+(runs/sixteenth_pass.rst, section 5).
 
 Release 1.1 is the design of `rmc_top`. It replaces the tree builder's single
 clock tree by a distribution built by script: a matched tree from the
@@ -120,34 +132,41 @@ patches, graft and views, the integration notes (doc/integration.rst), the own
 scan shift, four-state, target and clock reports, and CI. The history of the
 flow is kept in [runs/README.rst](runs/README.rst).
 
-The following items are open. The first two stand with their figures and
+The following items are open. The first three stand with their figures and
 causes in [signoff/pending](signoff/pending).
 
-- the release target of 2,400 clock cells (2,980 in release 1.4), which the
+- the ECO revision's count of cells added and moved, 451 in its sign-off
+  run against the limit of 400: the patch for the same change grew from 374
+  to 430 cells, because the ECO netlist's cones of rows_left_q and
+  short_end no longer read the drain's read decision from the net that the
+  graft keeps, so the ECO revision of release 1.5 is not signed off
+- the release target of 2,400 clock cells (2,901 in release 1.5), which the
   tree builder's clustering in powers of two limits
-- the clk_core mean insertion delay of `rmc_top`, 2.528 ns against the
-  2.5 ns of doc/spec.rst section 2.1, new in release 1.4 and not analysed
-- mutants 4 and 98 survive (runs/third_pass.rst, section 7), and mutants 16
-  (sched_rank.sv, the tFAW count) and 99 (sched_pick.sv, the PRE-ready term
-  of entry 0) are caught only by the extra bench runs, so the twelve runs
-  alone, which a release run counts, catch 28 of 30 and 18 of 20
+- the clk_reg mean arrival of `rmc_top_133`, 0.049 ns after clk_core's
+  against the 0.03 ns of doc/spec.rst section 2.1, which the second repair
+  stage sets before its own edits and does not measure again; it makes the
+  clock report of `make signoff` fail for that grade
+- mutants 4 and 98 survive (runs/third_pass.rst, section 7), mutant 5 (the
+  count guard of the boundary queue's flag, drain_boundary_queue.sv) and
+  mutant 99 (sched_pick.sv, the PRE-ready term of entry 0) survive as well,
+  and mutant 17 (sched_rank.sv, the tFAW count) is caught only by an extra
+  bench run, so the twelve runs alone catch 27 of 30 and 18 of 20. Mutant 5
+  only delays the drain's read by one cycle at a segment take, which no test
+  measures to the cycle
 - the tree stage's gate search skips groups behind `sg13g2_buf_1` trims in
   its later rounds, and the fanout split builds its own buffers
   (runs/eleventh_pass.rst, section 8)
-- found by reading and not simulated: a segment with no stored row that
-  ends at the pointer of the segment before it can be read past without
-  being taken, so its descriptor and those after it would not be written
-- the locked DDR3 checker bounds the spacing of REFRESH commands at
-  tREFI + 80 cycles, below the tREFI + 89 cycles that the interface
-  specification, section 3.2, derives; no bench run has reached it
-- with host_rd_ready low, the oldest read keeps its bank from a younger
-  block's PRE, so a host that stops taking beats can stall the drain
 - sustained readback reaches about 0.3 beats per cycle at PHY read
   latencies of 12 to 16 cycles, because six read staging entries bound the
   reads in flight; the requirements' one beat per cycle is met by the
   drain's writes, and the readback rate is not specified
-- `make ci` takes 20 min 39 s (1,239 s) on a clean clone of 3493954 with an
-  empty HOME and nothing else running, 39 s over the aim of about 20 minutes
+- the cycle model's liveness check does not cover starvation: a read that
+  loses its row to blocks again and again is no error there, and the review
+  run checks one such case (model-checking appendix, section 3.4)
+- `make ci` took 22 min 41 s (1,361 s, exit 0) on a clean clone of 41b6a5a
+  with an empty HOME, with the ECO revision's sign-off run of seven threads
+  and its views beside it; alone it took 1,239 s at release 1.4. Both are
+  over the aim of about 20 minutes
 
 ## Tools
 
