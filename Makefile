@@ -288,7 +288,7 @@ eco-bench-stage:
 	  --out build/signoff_bench_eco
 
 # synthesis of the patched RTL, for its cell and flop counts and as the
-# reference of the graft
+# reference of the graft, and its netlist before mapping, for the patch
 ECO_BUILD := build/eco/$(DESIGN)
 BASE_DIR  := $(BUILD_DIR)
 
@@ -298,6 +298,9 @@ eco-synth: eco-rtl
 	$(call stage,$(BUILD_DIR)/1_synth.v,$(FLOW_DIR)/synth.tcl $(RTL),\
 	  $(STAGE_ENV) RTL="$(RTL)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
 	  yosys -c $(FLOW_DIR)/synth.tcl)
+	$(call stage,$(BUILD_DIR)/1_structure.v,$(FLOW_DIR)/eco_structure.tcl $(RTL),\
+	  $(STAGE_ENV) RTL="$(RTL)" CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) OUTPUT=$(BUILD_DIR)/1_structure.v \
+	  yosys -c $(FLOW_DIR)/eco_structure.tcl)
 
 # The graft on the base's repaired routed database (the one that is signed
 # off), and fill, netlist, SPEF and GDS of the result. Both run in a make of
@@ -316,9 +319,9 @@ eco-stage eco-finish-stage: BUILD_DIR := $(ECO_BUILD)
 eco-stage:
 	$(call stage,$(BUILD_DIR)/7_eco.odb,\
 	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_diff.tcl $(FLOW_DIR)/edit.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/common.tcl scripts/clock_report.tcl $(SDC) \
-	  $(BASE_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BASE_DIR)/7_fix.odb,\
+	  $(BASE_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_structure.v $(BASE_DIR)/7_fix.odb,\
 	  $(STAGE_ENV) INPUT=$(BASE_DIR)/7_fix.odb OUTPUT=$(BUILD_DIR)/7_eco.odb \
-	  BASE_NETLIST=$(BASE_DIR)/1_synth.v ECO_NETLIST=$(BUILD_DIR)/1_synth.v \
+	  BASE_NETLIST=$(BASE_DIR)/1_synth.v ECO_NETLIST=$(BUILD_DIR)/1_synth.v ECO_STRUCTURE=$(BUILD_DIR)/1_structure.v \
 	  $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 eco-finish-stage:

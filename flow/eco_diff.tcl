@@ -29,10 +29,14 @@ read_verilog -lib $out_dir/clock_gate.v
 # Base and ECO netlists
 # ----------------------------------------------------------------------------
 
+# The ECO's mapped netlist is compared with the base. Its unmapped netlist
+# (eco_structure.tcl) is where the patch is cut, because it still has the
+# named signals that the mapping folds into the cones that read them.
+
 # A flop is named after its register plus the type that Yosys inferred
 # (u_drain.jump_q$_DFF_PN0_). The type can change with the logic in front,
 # so it is replaced by one fixed suffix.
-foreach {module path} [list base $::env(BASE_NETLIST) eco $::env(ECO_NETLIST)] {
+foreach {module path} [list base $::env(BASE_NETLIST) eco $::env(ECO_NETLIST) structure $::env(ECO_STRUCTURE)] {
   set file [open $path]
   set text [read $file]
   close $file
@@ -72,15 +76,16 @@ foreach {module path} [list base $::env(BASE_NETLIST) eco $::env(ECO_NETLIST)] {
   yosys rename $::env(DESIGN) $module
 }
 hierarchy -check
-flatten base eco
+flatten base eco structure
 
 # Every flop, clock gate and macro becomes ports named INSTANCE.PIN, so that
 # each register's next state is an output and its value an input.
 set cut_cells {t:sg13g2_dfrbpq_1 t:sg13g2_slgcp_1 t:RM_*}
-expose -evert {*}[lmap type $cut_cells {string cat base/ $type}] {*}[lmap type $cut_cells {string cat eco/ $type}]
+foreach module {base eco structure} {
+  expose -evert {*}[lmap type $cut_cells {string cat $module/ $type}]
+}
 yosys rename -hide w:_*
 opt_clean
-copy eco patch
 
 # ----------------------------------------------------------------------------
 # New and removed registers
@@ -134,7 +139,7 @@ foreach name [split [read $file] "\n"] {
 }
 close $file
 set file [open $out_dir/hidden.sel w]
-foreach module {base eco} {
+foreach module {base eco structure} {
   foreach line [split [string trim [tee -q -s result.string select -list $module/w:* $module/x:* %d]] "\n"] {
     if {![dict exists $database_nets [string range $line [string length $module/] end]]} {
       puts $file $line
@@ -146,6 +151,7 @@ select -read $out_dir/hidden.sel
 yosys rename -hide
 select -clear
 opt_clean
+yosys rename structure patch
 design -save split
 
 # The ECO netlist goes in as gold, because the solver gives the output of
@@ -206,8 +212,7 @@ close $file
 # ----------------------------------------------------------------------------
 
 # The logic behind the changed pins and nets, cut at the proved nets (as
-# NAME@i) and at the registers, is mapped again for area, because the
-# delay-driven mapping of the whole design makes it about half again as big.
+# NAME@i) and at the registers, is mapped for area.
 set file [open $out_dir/cut.sel w]
 foreach name [lsort [dict keys [wire_names eco]]] {
   if {[dict exists $base_wires $name] && $name ni $inner} {
@@ -248,8 +253,19 @@ close $file
 select -read $out_dir/unwanted.sel
 delete -port
 select -clear
+
+# every changed pin and net is in the unmapped netlist
+set outputs [port_names patch]
+foreach name [concat $points $inner] {
+  regsub {\[\d+\]$} $name {} bare
+  if {![dict exists $outputs $name] && ![dict exists $outputs $bare]} {
+    error "eco diff: $name is not a net of the unmapped ECO netlist"
+  }
+}
 hierarchy -top patch
 opt_clean -purge
+techmap
+opt -fast -purge
 
 set dont_use {
   sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_lgcp_1
