@@ -37,17 +37,17 @@ rmc_top_eco,bench_burst_beats_per_cycle,1
 rmc_top_eco,bench_cycles,18417
 rmc_top_eco,bench_dram_write_efficiency_pct,91.6
 rmc_top_eco,bench_ingress_rows_per_cycle,1
-rmc_top_eco,cell_area_um2,1.01006e+06
+rmc_top_eco,cell_area_um2,1.00904e+06
 rmc_top_eco,core_area_um2,5.54965e+06
 rmc_top_eco,die_area_um2,5.65436e+06
-rmc_top_eco,eco_cells_touched,451
+rmc_top_eco,eco_cells_touched,314
 rmc_top_eco,excepted_endpoints,2788
 rmc_top_eco,exceptions,14
-rmc_top_eco,hold_slack_ns,0.051193
+rmc_top_eco,hold_slack_ns,0.050425
 rmc_top_eco,max_delays_ns,28.999
 rmc_top_eco,period_ns,8.333
-rmc_top_eco,power_mw,114.6
-rmc_top_eco,setup_slack_ns,0.347476
+rmc_top_eco,power_mw,114.481
+rmc_top_eco,setup_slack_ns,0.540897
 rmc_top_eco,synth_cells,26030
 rmc_top_eco,timed_endpoints,43338
-rmc_top_eco,wire_length_um,4.9663e+06
+rmc_top_eco,wire_length_um,4.94554e+06
