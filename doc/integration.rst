@@ -28,8 +28,7 @@ floorplan, pins, macros, power grid and flow of the earlier releases. The
 figures of both grades are those of release 1.5, from the ``make signoff``
 build of commit 43d7eef, and each names the sign-off run, check or flow
 report it comes from. The ECO revision is grafted on that ``rmc_top`` by the
-graft of commit 41b6a5a, and section 9.4 gives its figures. Its count of
-cells added and moved is over the limit of 400, so it is not signed off.
+graft of commit 2ffbe69 (release 1.6), and section 9.4 gives its figures.
 
 2 Pins
 ======
@@ -442,26 +441,24 @@ to 8 hold for it, apart from the scan chain lengths of section 8. The graft
 keeps the 22 flops of the two drain registers that the ECO netlist no longer
 reads, on their clock leaves and scan chains.
 
-The graft of commit 41b6a5a on the base of the ``make signoff`` build of
-43d7eef counts 394 cells added and 61 moved in its own report, with no
-router violation and no base cell moved. Its sign-off run (signoff_eco15)
-counts 451 cells added and moved against the limit of 400 and ends SIGNOFF
-OPEN on that goal alone, with every other check passing. The graft of
-release 1.4 counted 400. The ECO revision's figures are listed below beside
-the base's.
+The graft of commit 2ffbe69 on the base of the ``make signoff`` build of
+43d7eef counts 267 cells added and 49 moved in its own report, with no
+router violation and no base cell moved. Its sign-off run (signoff_eco16)
+counts 314 cells added and moved against the limit of 400 and ends SIGNOFF
+PASS. The ECO revision's figures are listed below beside the base's.
 
 ========================================== ============== ============== ================
 Quantity                                   Source         Base           ECO revision
 ========================================== ============== ============== ================
 Signal pins                                final database 1,457          1,457
-Scheduler pick slack, slow                 target report  +0.379 ns      +0.232 ns
+Scheduler pick slack, slow                 target report  +0.379 ns      +0.367 ns
 Stop register to ``acq_stop`` slack, slow  target report  +2.234 ns      +2.234 ns
-Worst setup slack, slow                    sign-off run   +0.547 ns      +0.347 ns
-Worst hold slack, fast                     sign-off run   +0.051 ns      +0.051 ns
+Worst setup slack, slow                    sign-off run   +0.547 ns      +0.541 ns
+Worst hold slack, fast                     sign-off run   +0.051 ns      +0.050 ns
 Static IR drop, VDD                        sign-off run   0.16%          0.16%
 Static IR drop, VSS                        sign-off run   0.21%          0.21%
-Workload power                             sign-off run   114.5 mW       114.6 mW
-Cells added and moved                      sign-off run   n/a            451 (limit 400)
+Workload power                             sign-off run   114.5 mW       114.5 mW
+Cells added and moved                      sign-off run   n/a            314 (limit 400)
 ========================================== ============== ============== ================
 
 The channel figures of section 9.1 were not measured on the ECO revision.

@@ -108,6 +108,8 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-27 43d7eef  ECO (30)    n/a        n/a        n/a          n/a        0         n/a      sixteenth_pass.rst
 2026-12-27 41b6a5a  ECO         +0.024     0.000      +0.017 fast  n/a        0         41,322   sixteenth_pass.rst
 2026-12-27 41b6a5a  ECO s-o.    +0.347     0.000      +0.051 fast  0          0         41,322   sixteenth_pass.rst
+2026-12-27 2ffbe69  ECO         +0.171     0.000      +0.017 fast  n/a        0         41,195   seventeenth_pass.rst
+2026-12-27 2ffbe69  ECO s-o.    +0.541     0.000      +0.050 fast  0          0         41,195   seventeenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -441,3 +443,8 @@ signoff`` and in the release runs. The ECO graft on the new base counts 455
 cells added and moved against the limit of 400, so the graft of 41b6a5a
 writes its database over the limit and the ECO revision's sign-off run
 judges the count (sixteenth_pass.rst).
+
+Release 1.6 cuts the ECO's patch from the patched RTL's netlist before
+mapping (2ffbe69). The graft on the same base counts 316 cells added and
+moved in its own report and 314 in the sign-off run, and the ECO revision
+passed sign-off (seventeenth_pass.rst).

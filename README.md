@@ -18,30 +18,33 @@ built on that grade.
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are listed in
-[runs/README.rst](runs/README.rst). The figures are those of release 1.5,
-which repairs two faults of the RTL (doc/design_review.rst, RF-5 and RF-6)
-and lays both grades and the ECO revision out again. The layout figures come
-from `make signoff` of commit 43d7eef, ECO graft included
-(runs/sixteenth_pass.rst, sections 4 and 5). The sign-off figures are from
+[runs/README.rst](runs/README.rst). The figures are those of release 1.6.
+Release 1.5 repairs two faults of the RTL (doc/design_review.rst, RF-5 and
+RF-6) and lays both grades and the ECO revision out again, and release 1.6
+grafts the ECO revision again within its cell limit. The layout figures of
+both grades come from `make signoff` of commit 43d7eef
+(runs/sixteenth_pass.rst, section 4), and those of the ECO revision from the
+graft of commit 2ffbe69 on that build's base
+(runs/seventeenth_pass.rst). The sign-off figures are from
 the runs named in the last column on those databases, with the testbench of
 the release. The own figures come from the target, clock, scan shift and
 four-state checks of the same build.
 
 | Target | Limit | Base revision | ECO revision | 133 MHz grade | Commit, run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; release run PASS, 30 checks | OPEN, 29 checks passed; open: goals, 451 cells added and moved against 400 (signoff/pending) | PASS, 29 checks; release run PASS, 31 checks | `make signoff` of 43d7eef (signoff/rmc_top, signoff/rmc_top_133, signoff/rmc_top_eco in its build), then `signoff run --release` on its databases at 7a0ee3f with the records of 5bd5f25 (signoff_release15, signoff_133_release15) and the ECO revision's run on the graft of 41b6a5a (signoff_eco15) (runs/sixteenth_pass.rst sections 5 and 6) |
-| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 28 of 30 and 18 of 20 (27 of 30 and 18 of 20 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 28 of 30 and 19 of 20 (27 of 30 and 19 of 20 by the twelve runs alone) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 28 of 30 and 18 of 20 (27 of 30 and 18 of 20 by the twelve runs alone) | `make signoff` of 43d7eef |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; release run PASS, 30 checks | release run PASS, 31 checks (signoff_eco16_release); the `--record` run before it (signoff_eco16) passed 29 checks and failed only on the pending row of the old count, which was then removed | PASS, 29 checks; release run PASS, 31 checks | `make signoff` of 43d7eef (signoff/rmc_top, signoff/rmc_top_133, signoff/rmc_top_eco in its build), then `signoff run --release` on its databases at 7a0ee3f with the records of 5bd5f25 (signoff_release15, signoff_133_release15) and the ECO revision's runs on the graft of 2ffbe69, at 2ffbe69 (signoff_eco16) and d66db84 (signoff_eco16_release) (runs/sixteenth_pass.rst section 6, runs/seventeenth_pass.rst section 4) |
+| Bench runs (12), coverage, mutants | all pass; lines and branches >= 90%; mutants 26 of 30 and 14 of 20 | pass; lines 99.9%, branches 99.4%; mutants 28 of 30 and 18 of 20 (27 of 30 and 18 of 20 by the twelve runs alone) | pass; lines 99.9%, branches 99.4%; mutants 28 of 30 and 19 of 20 (27 of 30 and 19 of 20 by the twelve runs alone, survivors 4, 5, 17 and 98 in the release run) | pass at 7.5 ns with the boot rule; lines 99.9%, branches 99.4%; mutants 28 of 30 and 18 of 20 (27 of 30 and 18 of 20 by the twelve runs alone) | `make signoff` of 43d7eef |
 | Sustained write efficiency | >= 85% | 91.6% | 91.6% | 91.7% with the DDR3-1066 words (estimate 94.2%, doc/integration.rst 10.2) | bench run `workload` of the runs above |
 | Ingress rows per cycle in a burst | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Beats per cycle inside a block | >= 1.0 | 1.000 | 1.000 | 1.000 | as above |
 | Scheduler ordering rules (Murphi) | no error; 15 expected failures fail | met, 20 runs | not run | not run (the RTL of the base) | 1723384, `make model` (runs/sixteenth_pass.rst section 3) |
-| Cells (planned 31,000) | ceiling 62,000 | 26,134 synthesized; 41,338 routed without fill | 26,030 synthesized; 41,322 routed without fill | 26,134 synthesized; 41,478 routed without fill | sign-off runs; by kind in `scripts/target_report.tcl` on each final database |
-| ECO cells added plus moved | <= 400 | n/a | 451 in the sign-off count, over the limit (graft report: 394 added, 61 moved, 455; 410 removed; 22 dropped flops kept in place) | not built | ECO sign-off run signoff_eco15 on the graft of 41b6a5a; runs/sixteenth_pass.rst section 5 |
-| Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | sign-off runs |
-| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.547 ns slow) | pass (setup +0.347 ns slow) | pass (setup +0.117 ns slow) | sign-off runs |
-| Hold, every mode and corner | >= 0 | pass (+0.051 ns fast) | pass (+0.051 ns fast) | pass (+0.041 ns fast) | sign-off runs |
+| Cells (planned 31,000) | ceiling 62,000 | 26,134 synthesized; 41,338 routed without fill | 26,030 synthesized; 41,195 routed without fill | 26,134 synthesized; 41,478 routed without fill | sign-off runs; by kind in `scripts/target_report.tcl` on each final database |
+| ECO cells added plus moved | <= 400 | n/a | 314 in the sign-off count (graft report: 267 added, 49 moved, 316; 410 removed; 22 dropped flops kept in place) | not built | ECO sign-off run signoff_eco16 on the graft of 2ffbe69; runs/seventeenth_pass.rst |
+| Equivalence | pass | pass | pass, against the resynthesized patched RTL | pass | sign-off runs; in each, the RTL-to-netlist check proves all but 10 of about 34,500 compare points (bits of u_desc.wdata_q), which rest on 20,000 random cycles |
+| Setup and recovery, func and shift, slow / typical / fast | >= 0 | pass (setup +0.547 ns slow) | pass (setup +0.541 ns slow) | pass (setup +0.117 ns slow) | sign-off runs |
+| Hold, every mode and corner | >= 0 | pass (+0.051 ns fast) | pass (+0.050 ns fast) | pass (+0.041 ns fast) | sign-off runs |
 | Port budgets | limits file | pass | pass | pass | sign-off runs |
-| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.183 / 0.053 ns | 0.187 / 0.054 ns | 0.211 / 0.060 ns | sign-off runs |
+| Port-register skew, func / shift | 0.5 ns / 1.2 ns | 0.183 / 0.053 ns | 0.184 / 0.053 ns | 0.211 / 0.060 ns | sign-off runs |
 | Clock-pin slew at typical | <= 150 ps | 82.3 ps | 82.3 ps | 78.6 ps | sign-off runs |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off runs |
 | clk_core register arrival spread, slow | 0.4 ns (doc/spec.rst 2.1) | 0.273 ns | clock tree frozen | 0.345 ns | `make clocks` in `make signoff` of 43d7eef |
@@ -51,13 +54,13 @@ four-state checks of the same build.
 | Clock-pin slew, slow / fast | below 150 ps (doc/spec.rst 2.1) | 128 / 52 ps | clock tree frozen | 125 / 53 ps | as above |
 | Clock cells (tree, taps, SRAM feeds, trims) | 2,400 (release 1.1) | 2,901 (open, signoff/pending) | 2,901 | 2,836 (reported) | `scripts/target_report.tcl` on each final database |
 | Hold delay cells | 2,300 (release 1.1) | 1,096 | 1,096 | 1,283 (reported) | as above |
-| Stop path, pick path, slow corner | >= 0 | stop +4.325 and +2.234 ns, pick +0.379 ns (1.4: +4.634, +2.583, +0.626) | stop +4.310 and +2.234 ns, pick +0.232 ns (1.4: +4.634, +2.585, +0.609) | stop +4.376 and +1.273 ns, pick +0.270 ns (1.4: +4.232, +0.825, +0.435) | as above |
+| Stop path, pick path, slow corner | >= 0 | stop +4.325 and +2.234 ns, pick +0.379 ns (1.4: +4.634, +2.583, +0.626) | stop +4.325 and +2.234 ns, pick +0.367 ns (1.4: +4.634, +2.585, +0.609) | stop +4.376 and +1.273 ns, pick +0.270 ns (1.4: +4.232, +0.825, +0.435) | as above |
 | Utilization, core less keep-out | 53% at floorplan | 55.0% routed | 55.0% routed | 55.1% routed | `scripts/target_report.tcl` |
 | Global-route overflow, router violations | 0 | 0 and 0 | 0 router violations | 0 and 0 | routing stages of the build of 43d7eef; each repair, fix and ECO round |
 | Antenna, routing, LVS, grid | clean | pass | pass; [frozen] pins, pin order, outline and clock tree 0 changes but the two spare flops named in its exception | pass; [frozen] pins, pin order and outline against rmc_top 0 changes | sign-off runs |
 | DRC (kit deck, main rules) | clean | pass | pass | pass | sign-off runs |
 | Static IR drop, fed at TopMetal2 crossings | <= 3% per rail | 0.16% VDD, 0.21% VSS | 0.16% VDD, 0.21% VSS | 0.18% VDD, 0.23% VSS | sign-off runs |
-| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 114.5 mW / 19.2 mW | 114.6 mW / 19.2 mW | 126.9 mW / 21.1 mW | sign-off runs; clock network as the sum over the clock cells in the power run's instance list |
+| Power (workload) / clock network | figure; 40 mW clock (release 1.1) | 114.5 mW / 19.2 mW | 114.5 mW / 19.2 mW | 126.9 mW / 21.1 mW | sign-off runs; clock network as the sum over the clock cells in the power run's instance list |
 | Scan shift, 16 chains | pass | pass, longest chain 658 | pass, longest chain 659 | pass, longest chain 659 | `scripts/scan_shift.py` on each final netlist |
 | Four-state reset (Icarus) | no unknown control output | pass on the final netlist | pass on the final netlist | pass on the final netlist | `make checks`, `make eco-checks` |
 | Floorplan and scan targets | 8 checks | 8 pass | n/a | 8 pass at placement | CI, `scripts/check_floorplan.py` |
@@ -76,6 +79,7 @@ they left open.
 | 1.3 (tag `1.3`) | c7a45e6 (testbench and checks; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in `make signoff` with 28, 29 and 29 checks and in the release runs with 30, 31 and 31 checks, with the testbench right at both DRAM rates; every database byte-identical to release 1.2's | the 2,400 clock cells of 1.1, and the surviving mutants (4 and 98 in `make signoff`, 4, 16 and 98 by the twelve runs alone) | `make signoff` of c7a45e6 from a fresh clone, then `signoff run --release` on its databases ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) |
 | 1.4 (tag `1.4`) | a4f7bbb (RTL repairs, testbench and flow; the records follow it up to the tag) | `rmc_top`, its ECO revision and `rmc_top_133` SIGNOFF PASS in the release runs with 30, 31 and 31 checks and the release's testbench; in `make signoff` of 331a2c1 `rmc_top_133` passed and `rmc_top` failed one gate-level run on a testbench wait, mended in 0d02c0e | the 2,400 clock cells of 1.1, the clk_core insertion delay of `rmc_top` (2.528 ns against 2.5 ns), the surviving mutants, and the weaknesses listed under Status | `make signoff` of 331a2c1 from a fresh clone, the ECO graft of c004e00 on its base, then the sign-off runs at 0e4ab89 and a4f7bbb ([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) |
 | 1.5 (tag `1.5`) | 41b6a5a (RTL repairs at 05144d4, testbench, model and graft; the records follow it up to the tag) | `rmc_top` and `rmc_top_133` SIGNOFF PASS in `make signoff` of 43d7eef with 28 and 29 checks and in the release runs with 30 and 31 checks; the ECO revision SIGNOFF OPEN with 29 checks passed, on its count of cells added and moved (451 against 400) | the ECO count, the grade's clk_reg arrival (0.049 ns against 0.03 ns), the 2,400 clock cells of 1.1, the surviving mutants (4, 5, 98, 99) and the weaknesses listed under Status | `make signoff` of 43d7eef from a fresh clone, the release runs at 7a0ee3f, the ECO graft of 41b6a5a on its base and its sign-off run ([runs/sixteenth_pass.rst](runs/sixteenth_pass.rst)) |
+| 1.6 (tag `1.6`) | 2ffbe69 (ECO patch source; the records follow it up to the tag) | `rmc_top` and `rmc_top_133` as in release 1.5 (same databases and runs); the ECO revision SIGNOFF PASS in its release run (signoff_eco16_release, 31 checks), 314 cells added and moved against 400 | the grade's clk_reg arrival (0.049 ns against 0.03 ns), the 2,400 clock cells of 1.1, the surviving mutants (4, 5, 98, 99) and the weaknesses listed under Status | the ECO graft of 2ffbe69 on the base of the `make signoff` build of 43d7eef, then its sign-off runs at 2ffbe69 (`--record`) and d66db84 (`--release`), with `make eco-finish`, the ECO's scan shift, four-state and views run in the working tree on that build rather than in a fresh `make signoff` ([runs/seventeenth_pass.rst](runs/seventeenth_pass.rst)) |
 
 The tags are references of the repository and not part of any commit, so a
 clone of main made without tags does not list them. This table is the record
@@ -102,12 +106,12 @@ grade's boot rule (doc/integration.rst, section 10.2).
 `rmc_top` and `rmc_top_133` are SIGNOFF PASS on the new databases in
 `make signoff` and in the release runs. The grade's clock report misses its
 clk_reg arrival target, so `make signoff` fails there on one of its own
-checks. The ECO revision is not signed off: its graft on the new base counts
-451 cells added and moved against the limit of 400, and its sign-off run ends
-SIGNOFF OPEN on that goal alone, with every other check passing. Its
-database, views and checks are built from the graft of 41b6a5a, which writes
-a graft over the limit so that it can be signed off and measured
-(runs/sixteenth_pass.rst, section 5).
+checks. Release 1.6 cuts the ECO's patch from the patched RTL's netlist
+before mapping, where the cones still read the drain's named signals, so the
+patch holds 323 cells instead of 430 and the graft on the same base counts
+314 cells added and moved in its sign-off run, against the limit of 400. The
+ECO revision is SIGNOFF PASS on that graft, with its scan shift and
+four-state runs passing and its views written (runs/seventeenth_pass.rst).
 
 Release 1.1 is the design of `rmc_top`. It replaces the tree builder's single
 clock tree by a distribution built by script: a matched tree from the
@@ -132,14 +136,9 @@ patches, graft and views, the integration notes (doc/integration.rst), the own
 scan shift, four-state, target and clock reports, and CI. The history of the
 flow is kept in [runs/README.rst](runs/README.rst).
 
-The following items are open. The first three stand with their figures and
+The following items are open. The first two stand with their figures and
 causes in [signoff/pending](signoff/pending).
 
-- the ECO revision's count of cells added and moved, 451 in its sign-off
-  run against the limit of 400: the patch for the same change grew from 374
-  to 430 cells, because the ECO netlist's cones of rows_left_q and
-  short_end no longer read the drain's read decision from the net that the
-  graft keeps, so the ECO revision of release 1.5 is not signed off
 - the release target of 2,400 clock cells (2,901 in release 1.5), which the
   tree builder's clustering in powers of two limits
 - the clk_reg mean arrival of `rmc_top_133`, 0.049 ns after clk_core's
@@ -163,10 +162,11 @@ causes in [signoff/pending](signoff/pending).
 - the cycle model's liveness check does not cover starvation: a read that
   loses its row to blocks again and again is no error there, and the review
   run checks one such case (model-checking appendix, section 3.4)
-- `make ci` took 22 min 41 s (1,361 s, exit 0) on a clean clone of 41b6a5a
-  with an empty HOME, with the ECO revision's sign-off run of seven threads
-  and its views beside it; alone it took 1,239 s at release 1.4. Both are
-  over the aim of about 20 minutes
+- `make ci` took 29 min 22 s (1,762 s, exit 0) on a clean clone of d66db84
+  with an empty HOME, with the ECO revision's release run of seven threads
+  beside it, and 22 min 41 s (1,361 s) at 41b6a5a beside a run of the same
+  size; alone it took 1,239 s at release 1.4. All are over the aim of about
+  20 minutes
 
 ## Tools
 
@@ -201,7 +201,7 @@ sign-off command and judges every check of section 5 of the requirements.
 | `make model` | the Murphi models |
 | `make eco-rtl` | the ECO revision's RTL and bench: rtl/, tb/ and model/ with the patches in eco/ applied, in build/eco/src with its own design.json |
 | `make eco-bench` | `make eco-rtl`, then the bench run of `make bench` on signoff/rmc_top_eco.toml |
-| `make eco-synth` | synthesis of the ECO revision's RTL in build/eco/rmc_top |
+| `make eco-synth` | synthesis of the ECO revision's RTL in build/eco/rmc_top, and its netlist before mapping, from which the graft cuts its patch |
 | `make eco-finish` | the ECO graft on the base's repaired routed database, then fill, netlist, SPEF and GDS in build/eco/rmc_top |
 
 Build products go to `build/`, which is ignored by git.
