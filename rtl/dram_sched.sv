@@ -39,7 +39,7 @@ module dram_sched
   output logic                      rd_issue,
   output logic                      rd_issue_last,
   input  logic                      rd_slot_free,
-  input  logic                      rd_stage_full,
+  input  logic                      rd_host_refused,
 
   // status
   output logic [DRAM_ADDR_BITS-1:0] committed_addr,
@@ -272,6 +272,9 @@ module dram_sched
   logic [BANKS-1:0]                    bank_pre_now_ok;
   logic [BANKS-1:0]                    bank_rp_done;
 
+  logic [STAGE_DEPTH-1:0]              credit_q;
+  logic                                host_wait_q;
+
   sched_queue #(
     .STAGE_DEPTH (STAGE_DEPTH),
     .NEED_BITS   (COUNT_BITS)
@@ -290,7 +293,8 @@ module dram_sched
     .row_pick         (row_pick),
     .rank_row_pick    (prea_issue | ref_issue),
     .col_pick         (col_pick),
-    .read_stage_full  (rd_stage_full),
+    .read_credit      (credit_q[0]),
+    .read_host_wait   (host_wait_q),
     .slot_valid       (slot_valid),
     .slot_write       (slot_write),
     .slot_started     (slot_started),
@@ -416,7 +420,6 @@ module dram_sched
   logic read_clear;
   logic stage_beat;
   logic stage_settled;
-  logic [STAGE_DEPTH-1:0] credit_q;
 
   // WRITEs picked in the last two cycles are not yet popped from the
   // staging. A beat pushed in this cycle is in the FIFO before the pop of a
@@ -479,6 +482,25 @@ module dram_sched
       credit_q <= {1'b0, credit_q[STAGE_DEPTH-1:1]};
     end else if (rd_slot_free && !col_read) begin
       credit_q <= {credit_q[STAGE_DEPTH-2:0], 1'b1};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Host wait
+  // --------------------------------------------------------------------------
+
+  // Reads wait for the host from a cycle in which no entry is free and the
+  // host left a beat untaken, until every entry is free again. The oldest
+  // read then gives up its bank. Clearing only with every entry free leaves
+  // the bank to a block for its PRE, ACT and WRITEs. A host that takes a beat
+  // now and then would otherwise hand the bank back before the block's ACT.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wait_q <= 1'b0;
+    end else if (credit_q[STAGE_DEPTH-1]) begin
+      host_wait_q <= 1'b0;
+    end else if (!credit_q[0] && rd_host_refused) begin
+      host_wait_q <= 1'b1;
     end
   end
 

@@ -38,7 +38,7 @@ module readback
   input  logic                      rd_issue,
   input  logic                      rd_issue_last,
   output logic                      rd_slot_free,
-  output logic                      rd_stage_full,
+  output logic                      rd_host_refused,
 
   // DFI read data
   input  logic [BEAT_BITS-1:0]      dfi_rddata,
@@ -238,6 +238,7 @@ module readback
   logic                             stage_empty;
   logic                             stage_pop;
   logic [$clog2(STAGE_DEPTH+1)-1:0] unused_stage_count;
+  logic                             unused_stage_full;
 
   staging_fifo #(
     .WIDTH (BEAT_BITS + 1),
@@ -251,7 +252,7 @@ module readback
     .pop       (stage_pop),
     .pop_data  (stage_head),
     .count     (unused_stage_count),
-    .full      (rd_stage_full),
+    .full      (unused_stage_full),
     .empty     (stage_empty)
   );
 
@@ -264,6 +265,7 @@ module readback
   logic                 beat_last_q;
   logic                 beat_clk;
   logic                 slot_free_q;
+  logic                 refused_q;
 
   assign stage_pop = ~stage_empty & (~beat_valid_q | host_rd_ready);
 
@@ -290,16 +292,19 @@ module readback
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
       slot_free_q  <= 1'b0;
+      refused_q    <= 1'b0;
     end else begin
       beat_valid_q <= stage_pop | (beat_valid_q & ~host_rd_ready);
       slot_free_q  <= stage_pop;
+      refused_q    <= beat_valid_q & ~host_rd_ready;
     end
   end
 
-  assign host_rd_valid = beat_valid_q;
-  assign host_rd_data  = beat_data_q;
-  assign host_rd_last  = beat_last_q;
-  assign rd_slot_free  = slot_free_q;
+  assign host_rd_valid   = beat_valid_q;
+  assign host_rd_data    = beat_data_q;
+  assign host_rd_last    = beat_last_q;
+  assign rd_slot_free    = slot_free_q;
+  assign rd_host_refused = refused_q;
 
   // --------------------------------------------------------------------------
   // Checks

@@ -353,7 +353,7 @@ module rmc_top
   logic                      rd_issue;
   logic                      rd_issue_last;
   logic                      rd_slot_free;
-  logic                      rd_stage_full;
+  logic                      rd_host_refused;
   logic                      core_ready;
 
   readback #(
@@ -381,7 +381,7 @@ module rmc_top
     .rd_issue         (rd_issue),
     .rd_issue_last    (rd_issue_last),
     .rd_slot_free     (rd_slot_free),
-    .rd_stage_full    (rd_stage_full),
+    .rd_host_refused  (rd_host_refused),
     .dfi_rddata       (dfi_rddata),
     .dfi_rddata_valid (dfi_rddata_valid)
   );
@@ -411,7 +411,7 @@ module rmc_top
     .rd_issue          (rd_issue),
     .rd_issue_last     (rd_issue_last),
     .rd_slot_free      (rd_slot_free),
-    .rd_stage_full     (rd_stage_full),
+    .rd_host_refused   (rd_host_refused),
     .committed_addr    (committed_addr),
     .write_unit        (write_addr[DRAM_ADDR_BITS-1:4]),
     .straddle_next     (straddle_next),

@@ -30,8 +30,9 @@ module sched_queue
   input  logic                                          rank_row_pick,
   input  logic [QUEUE_DEPTH-1:0]                        col_pick,
 
-  // read staging full of beats that the host has not taken
-  input  logic                                          read_stage_full,
+  // read staging
+  input  logic                                          read_credit,
+  input  logic                                          read_host_wait,
 
   // slot contents
   output logic [QUEUE_DEPTH-1:0]                        slot_valid,
@@ -226,14 +227,15 @@ module sched_queue
   end
 
   // Blocks and the oldest read claim their banks, and the oldest claimant of
-  // a bank owns it. The oldest read does not claim while the read staging is
-  // full, because a host that takes no beats would otherwise keep a younger
-  // block from its row for good. A younger read owns its bank only while
-  // nothing claims it, because it could otherwise keep out the PRE of a
-  // block whose WRITEs the held oldest read waits for. A new claimant takes
-  // over its bank a cycle late, so the entry that owned the bank can still
-  // issue one row command. The flags and masks keep that command legal.
-  assign claim = valid_q & (write_q | (oldest_read & {SLOTS{~read_stage_full}}));
+  // a bank owns it. The oldest read does not claim while it waits for the
+  // host, because a host that takes beats slowly would otherwise keep the
+  // blocks of its bank, and every later block, waiting. A younger read owns
+  // its bank only while nothing claims it, because it could otherwise keep
+  // out the PRE of a block whose WRITEs the held oldest read waits for. A new
+  // claimant takes over its bank a cycle late, so the entry that owned the
+  // bank can still issue one row command. The flags and masks keep that
+  // command legal.
+  assign claim = valid_q & (write_q | (oldest_read & {SLOTS{~read_host_wait}}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,14 +256,15 @@ module sched_queue
   // and hits the open row, because that slot may take a column command in
   // the same cycle. Holding the column command instead could deadlock: an
   // older read held by the hold rule waits for the WRITEs of a younger block
-  // on the same row. A full read staging leaves no READ to wait for.
+  // on the same row. A read that waits for the host holds the PRE only while
+  // it has a free entry, which is the only time that it can take a READ.
   logic [SLOTS-1:0] column_ready;
   logic [SLOTS-1:0] pre_blocked_now;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       column_ready[i] = valid_q[i] & hit_q[i]
-                      & (write_q[i] ? first_write_q[i] : first_read_q[i] & ~read_stage_full);
+                      & (write_q[i] ? first_write_q[i] : first_read_q[i] & (read_credit | ~read_host_wait));
     end
     for (int i = 0; i < SLOTS; i++) begin
       pre_blocked_now[i] = |(column_ready & same_bank_q[i] & ~(SLOTS'(1) << i));
