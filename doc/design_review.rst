@@ -23,7 +23,9 @@ ports, each with its failing case, and their mends changed the hold rule, the
 bank ownership of the scheduler (model-checking appendix, 5.6 and 5.10), the
 stop threshold and the flush target. RF-5 and RF-6 were found after release
 1.4 in the same way, and their mends changed the drain's segment take and the
-scheduler's bank ownership and PRE block. The table below gives each failing case, its severity, the fix now in the design or the reason for
+scheduler's bank ownership and PRE block. RF-7 was found after release 1.6 in
+the same way, and its mend changed when the oldest read gives up its bank.
+The table below gives each failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Section numbers refer to the
 specification.
 
@@ -271,11 +273,18 @@ RF-5   A segment with no stored row that ends at  high     The boundary queue fl
        was read past in the take cycle of that             the drain does not read in the take cycle of
        segment and never taken, so descriptors             a segment followed by such an entry.
        and recording stopped.
-RF-6   With host_rd_ready low, the oldest read    high     While the read staging is full, the oldest     bench run review (case_stalled_host), model
-       kept its row open against the PRE of a              read neither claims its bank nor holds a PRE   runs pipeline_host_stop and pipeline_rule_1_4
-       younger block, so a host that stopped               (4.3, model-checking appendix 5.3 and 5.6).    (MC-17)
+RF-6   With host_rd_ready low, the oldest read    high     While reads wait for the host, the oldest read bench run review (case_stalled_host), model runs
+       kept its row open against the PRE of a              neither claims its bank nor holds a PRE (4.3,  pipeline_host_stop and pipeline_rule_1_4 (MC-17)
+       younger block, so a host that stopped               model-checking appendix 5.3 and 5.6).
        taking beats stopped the drain at the
        first block in that bank.
+RF-7   A host that takes one beat about every PHY high     Reads wait for the host from a cycle with no   bench run review (case_paced_host)
+       read latency keeps a beat in flight, so             free staging entry after a refused beat until
+       the read staging never fills, and the               every entry is free, and a read that waits
+       oldest read kept its bank for all of its            only for the PHY keeps its bank (4.3,
+       beats while the block of that bank and              interface specification 3.3).
+       every later block waited (0.05 row per
+       cycle at one beat in 16 cycles).
 ====== ========================================== ======== ============================================== ================================================
 
 The review of the reset rule worked these cases without a fault: boundary

@@ -273,9 +273,17 @@ beats wait outside the command queue and keep every later beat of the host
 waiting too. A beat that enters the range after its request was taken, when
 the drain reaches it, is held in the queue until COMMITTED has passed it, with
 every later beat behind it. One queue entry is always left free for block
-writes, and a read whose beats fill the read staging gives up its DRAM bank
-to a block, so neither held reads nor a host that keeps ``host_rd_ready`` at 0
-stop the drain.
+writes, so held reads never stop the drain.
+
+A read gives up its DRAM bank to a block while it waits for the host. That
+wait starts when the six read staging entries are all taken by beats that
+are in flight or not yet taken, and the host leaves a beat on
+``host_rd_data`` with ``host_rd_ready`` at 0. It ends once no beat is left in
+flight or in the staging behind ``host_rd_data``. A read whose beats are still
+on their way from the PHY keeps its bank. A host that keeps ``host_rd_ready``
+at 0, or that takes beats at any slower pace, therefore never stops the drain,
+and reads still complete while blocks keep coming (specification, section
+4.3).
 
 Data still in tier one or in the drain are not in DRAM. They reach DRAM when
 the drain completes their 2 KB block, or on a flush (section 5.2).

@@ -700,19 +700,44 @@ for younger entries may go early to other banks, which is how the scheduler
 works around bank conflicts and opens the next block's bank during the current
 block. ACT and PRE are issued only for the owner of their bank. Block writes
 and the oldest read claim their banks, and the oldest claimant of a bank owns
-it. The oldest read does not claim while the read staging is full of beats
-that the host has not taken, so a host that stops taking beats never keeps a
-block from its row. Any other read owns its bank only while it is the oldest
+it. The oldest read does not claim while reads wait for the host, as defined
+below, so a host that takes beats slowly or not at all never keeps a block
+from its row. Any other read owns its bank only while it is the oldest
 entry of that bank and no claimant is queued for it, so a read waiting behind
 the oldest read never keeps a block from its row either. A started block's
 bank is not precharged before its last WRITE.
 
+A read staging entry is reserved by a READ and freed in the cycle after its
+beat moves to ``host_rd_data``. readback registers a refused beat, a cycle in
+which ``host_rd_valid`` is 1 and ``host_rd_ready`` is 0. Reads wait for the
+host from the cycle after one in which no entry is free and the refused-beat
+register is 1, and they stop waiting in the cycle after one in which every
+entry is free. A read whose entries wait only for the PHY's read latency
+therefore keeps its bank. The wait ends only with every entry free, because a
+host that takes a beat now and then would otherwise hand the bank back to the
+read between a block's PRE and its ACT.
+
+A read that waits for the host keeps its place in the queue, and claims its
+bank again once every entry is free. Then at most the two blocks of the open
+row of that bank hold its PRE, so its first READ follows within the time
+listed below, at the reset values of the DRAM timing.
+
+============================================== ======
+Step                                           Cycles
+============================================== ======
+Wait flag, claim and owner registers           3
+WRITEs of two blocks, 86 cycles each           172
+tWR, PRE, tRP, ACT and tRCD                    11
+One refresh request to REF, and tRFC           111
+Total, rounded up                              300
+============================================== ======
+
 A PRE waits while another entry of its bank is the oldest of its kind and hits
 the open row, because that entry may take a column command in the same cycle.
-The oldest read does not hold a PRE while the read staging is full, because it
-cannot take a READ then. Holding the column command for the PRE instead could
-deadlock, because a held oldest read can wait for the WRITEs of a younger
-block on the same row.
+The oldest read does not hold a PRE while reads wait for the host and no entry
+is free, because it cannot take a READ then. Holding the column command for
+the PRE instead could deadlock, because a held oldest read can wait for the
+WRITEs of a younger block on the same row.
 
 A block's first WRITE is issued once its row is open, the write staging FIFO
 is full or holds the whole of a short block, and no WRITE was picked in the
