@@ -732,6 +732,28 @@ One refresh request to REF, and tRFC           111
 Total, rounded up                              300
 ============================================== ======
 
+A block also waits for a read that waits for the host for a bounded time.
+READs are issued only between blocks, so a read whose entries are all free
+issues its READs after the last WRITE of one block, and the block after it
+waits for the read only when it needs the read's bank. With a host that
+takes at most one beat in two cycles, the second beat of the read's data is
+refused in the cycle after it returns, and the block owns the bank three
+cycles later. The block's first WRITE then follows the last WRITE before it
+within the time listed below, for a PHY read latency of *L* cycles.
+
+============================================== ========
+Step                                           Cycles
+============================================== ========
+tWTR after the last WRITE                      4
+Six READs                                      6
+PHY read latency, and the second beat          *L* + 1
+Refused-beat, wait flag and owner registers    3
+PRE, tRP, ACT and tRCD of the block            6
+Margin for the first WRITE                     5
+One refresh request to REF, and tRFC           111
+Total                                          *L* + 136
+============================================== ========
+
 A PRE waits while another entry of its bank is the oldest of its kind and hits
 the open row, because that entry may take a column command in the same cycle.
 The oldest read does not hold a PRE while reads wait for the host and no entry
