@@ -145,13 +145,17 @@ eligible under these rules:
 * ACT and PRE are issued only for the owner of their bank under 5.6. The
   owner is registered with the flags, from the queue of the previous cycle.
 * A PRE waits while another entry of its bank, the oldest of its kind, hits
-  the open row. The oldest read does not hold the PRE while the read staging
-  is full (5.3).
+  the open row. While the oldest read waits for the host, it holds the PRE
+  only in a cycle with a free read staging entry (5.3).
 * WRITE goes to the oldest block and READ to the oldest read. Either may pass
   the other kind.
 * A READ takes a free read staging entry. Its data return at any later
   time, and the host frees the entry by taking the beat at any time after
   that.
+* The host-wait flag is cleared at a clock edge at which every read staging
+  entry is free. Otherwise it is set at an edge at which no entry is free and
+  a returned beat is on offer, which the host has then not taken in that
+  cycle.
 * Once a block's first WRITE is issued, the column slot belongs to that block
   until its last WRITE.
 * A READ of a block's last burst is not eligible from the time the block
@@ -178,8 +182,10 @@ symmetric. Bank and row of every read are chosen freely on arrival. A read
 may be a read of either block's last burst, the read that collides with a
 write. The drain stages a whole block at once, at any time before or after
 its block command. One refresh falls due at any time. The read staging has
-one entry. A state is 163 bits, with undefined row and timer fields in closed
-banks and empty queue slots.
+one entry. A state is 165 bits, with undefined row and timer fields in closed
+banks and empty queue slots. The host-wait flag is undefined once every read
+has taken its READ, and a queued read of a block that has been written drops
+the block's number, because neither can change a later command.
 
 The runs with the host stopped let the host stop taking beats for good once
 the read staging is full. This covers a stop at any time, because until the
@@ -249,19 +255,34 @@ live counters. DFI data latencies are replaced by a return of the read data
 at any time after the READ. The core reset sequence and repeated refresh are
 not modelled. A pick that idles while a command is eligible is not covered.
 
-The read staging counts as full while its entry holds returned data that the
-host has not taken, as the full flag of the RTL staging FIFO does. An entry
-that a READ has taken before its data return is not full, so the oldest read
-claims its bank and holds a PRE in that time, although it has no free entry
-for its READ. The one entry gives each of the three combinations of the READ
-credit and the full flag that six entries can give: a free entry, every entry
-taken with data still to return, and every entry full.
+The RTL registers a refused beat in readback and sets the host-wait flag from
+that register one cycle later. The model sets the flag at the clock edge at
+which a returned beat is on offer, one cycle earlier, which moves the
+hand-over of a bank by a cycle but cannot stop it for good. The host output
+register is not modelled either. The RTL frees an entry when its beat moves
+into that register, and the model when the host takes the beat.
+
+The one entry gives the four combinations of the READ credit and the
+host-wait flag: a free entry with the flag clear, a free entry with the flag
+still set up to the edge after the host took the beat, no free entry with the
+flag clear while the data return, and no free entry with the flag set. With
+one entry a free entry is also every entry free, so the flag never stays set
+past that edge. The flag then differs from the full flag of the staging FIFO
+only by its one-cycle delay. A read whose other entries wait for the PHY
+while the host holds back a beat, the case that the flag is made for, needs
+two or more entries, which only the runs with two entries in section 4 have.
 
 Liveness is shown as reachability of completion from every state, so
 starvation is not covered. A read that loses its row to blocks again and
 again is no error of the model. The review run of the testbench checks one
 such case: a 512-beat read during full-rate recording must complete within
-6,000 cycles.
+6,000 cycles. Blocks that wait behind a read which the host paces slowly are
+no error either, because completion stays reachable and every read of the
+model is one beat. No property of the model can therefore tell the host-wait
+flag from a rule that gives up the bank only with the staging FIFO full, and
+no expected-fail run shows the difference. The drain rate behind such a read
+is left to the directed test case_paced_host of the review run, in which the
+host takes one beat in 16 or 12 cycles with a PHY read latency of 16 cycles.
 
 The RTL registers which entry is the oldest of its kind one cycle early. The
 model takes it from the current queue, for the column pick and for the PRE
@@ -271,9 +292,9 @@ cannot stop one for good. A third block, a leftover in the cycle model and
 ownership in the message model are not modelled either.
 
 pipeline_no_reserve runs without the read staging (READ_STAGING 0). With the
-staging it took 336 s and 4,980,373 states in a run outside the target, over
-the five-minute limit. The reads that fill its queue need no staging entry to
-do so.
+staging it took 412 s and 6,094,259 states in a run outside the target, over
+the five-minute limit, and reported the same liveness violation. The reads
+that fill its queue need no staging entry to do so.
 
 4 Runs and results
 ==================
@@ -292,42 +313,45 @@ run of the target.
 ======================== =============================== ===================== ========= ======
 Run                      Change                          Result                States    Time
 ======================== =============================== ===================== ========= ======
-messages                 none                            no error              547,464   8 s
-messages_no_pick_hold    no hold at the pick             READ of uncommitted   547,464   6 s
+messages                 none                            no error              547,464   10 s
+messages_no_pick_hold    no hold at the pick             READ of uncommitted   547,464   11 s
                                                          bytes
-messages_full_blocks     same, no short blocks           READ of uncommitted   234,357   2 s
+messages_full_blocks     same, no short blocks           READ of uncommitted   234,357   5 s
                                                          bytes
-messages_no_range        no range term at the pick       READ of uncommitted   547,464   2 s
+messages_no_range        no range term at the pick       READ of uncommitted   547,464   4 s
                                                          bytes
-messages_no_leftover     same, no leftover               no error              381,132   5 s
-messages_no_reserve      no entry kept for blocks        liveness violated     650,436   11 s
-messages_read_order      READs in any order              READ out of host      547,464   5 s
+messages_no_leftover     same, no leftover               no error              381,132   6 s
+messages_no_reserve      no entry kept for blocks        liveness violated     650,436   12 s
+messages_read_order      READs in any order              READ out of host      547,464   7 s
                                                          order
-messages_write_order     WRITEs in any order             WRITE data out of     547,464   5 s
+messages_write_order     WRITEs in any order             WRITE data out of     547,464   7 s
                                                          order
-pipeline                 none                            no error              2,424,902 147 s
-pipeline_fast_timing     every timing parameter 1        no error              913,851   61 s
-pipeline_no_mask         no row-command mask             four errors, MC-1 to  1,315,185 19 s
+pipeline                 none                            no error              3,127,515 211 s
+pipeline_fast_timing     every timing parameter 1        no error              1,199,458 92 s
+pipeline_no_mask         no row-command mask             four errors, MC-1 to  1,361,998 35 s
                                                          MC-4
-pipeline_no_mask_rrd1    no mask, tRRD 1                 ACT to an open bank   23,595    1 s
-pipeline_no_pre_block    no PRE block                    PRE inside tRTP       2,424,902 33 s
-pipeline_rank_flags      rank limits from registered     ACT inside tRRD,      2,319,527 33 s
+pipeline_no_mask_rrd1    no mask, tRRD 1                 ACT to an open bank   23,595    2 s
+pipeline_no_pre_block    no PRE block                    PRE inside tRTP       3,127,515 52 s
+pipeline_rank_flags      rank limits from registered     ACT inside tRRD,      2,999,911 58 s
                          flags                           WRITE inside tRTW
-pipeline_no_reserve      no entry kept for blocks, no    liveness violated     1,879,179 142 s
+pipeline_no_reserve      no entry kept for blocks, no    liveness violated     1,539,491 131 s
                          read staging
-pipeline_read_owners     oldest entry of a bank owns it  liveness violated     2,248,267 139 s
-pipeline_host_stop       host stops                      no error              3,216,143 167 s
-pipeline_rule_1_4        host stops, bank rule of        every block completes 2,983,032 161 s
+pipeline_read_owners     oldest entry of a bank owns it  liveness violated     2,893,052 190 s
+pipeline_host_stop       host stops                      no error              4,291,094 244 s
+pipeline_rule_1_4        host stops, bank rule of        every block completes 4,014,844 257 s
                          release 1.4                     violated
-pipeline_read_claims     host stops, oldest read claims  every block completes 2,984,400 164 s
-                         with the staging full           violated
-pipeline_pre_wait_hit    host stops, oldest read holds   every block completes 3,210,105 164 s
-                         a PRE with the staging full     violated
+pipeline_read_claims     host stops, oldest read claims  every block completes 4,015,054 255 s
+                         while it waits for the host     violated
+pipeline_pre_wait_hit    host stops, oldest read holds   every block completes 4,285,784 269 s
+                         a PRE while it waits for the    violated
+                         host
 ======================== =============================== ===================== ========= ======
 
-The longest run, pipeline_host_stop, takes 167 s of its 300 s limit. The
-target took 22 min 5 s in all, with rumur 2025.02.02, on a machine that other
-jobs kept busy. The state counts of expected-fail runs can differ from one run
+The longest run, pipeline_pre_wait_hit, takes 269 s of its 300 s limit. The
+target took 32 min 22 s in all, with rumur 2025.02.02, on a machine that other
+jobs kept fully loaded (load average about 15 on 15 cores). Most of each
+cycle-model run is the final liveness pass of the verifier, which runs on one
+thread. The state counts of expected-fail runs can differ from one run
 of the target to the next, because the two threads meet the errors in another
 order.
 
@@ -347,14 +371,27 @@ after a block's last WRITE is already stopped by the tWR flag registered
 after its first WRITE.
 
 The runs with the host stopped report MC-17 when the oldest read keeps either
-its claim or its PRE wait with the read staging full. Each of the two alone
+its claim or its PRE wait while it waits for the host. Each of the two alone
 keeps a block from its bank, because under the ownership of release 1.4 the
 waiting read owns the bank, and under its PRE wait the read's row hit holds
 the block's PRE. With the rules of 5.3 and 5.6, pipeline_host_stop reports no
-error, and pipeline still passes while pipeline_read_owners still reports
-MC-16. Two more runs with the host stopped were made once outside the target,
-with every timing parameter 1 (1,209,393 states, 69 s) and with two read
-staging entries (2,902,177 states, 137 s). Neither reported an error.
+error. The three expected-fail runs report the same trace.
+
+Three more runs were made once outside the target, alongside it, with the
+switches listed below. None reported an error.
+
+============================ ====================================== ========= ======
+Run                          Change                                 States    Time
+============================ ====================================== ========= ======
+host_stop_fast_timing        host stops, every timing parameter 1   1,642,225 119 s
+host_stop_staging2           host stops, two read staging entries   3,329,540 191 s
+pipeline_staging2            two read staging entries               3,003,243 201 s
+============================ ====================================== ========= ======
+
+With two entries the host-wait flag can be set while one entry waits for the
+PHY, and it stays set after the host has freed one entry. The runs show that
+every request can still complete with a running host, and every block with a
+stopped one. They do not show the drain rate (3.4).
 
 5 Rules for the specification
 =============================
@@ -377,12 +414,21 @@ A PRE also waits while another entry of its bank is the oldest of its kind
 and hits the open row, because that entry may take its column command in the
 same cycle and the row and column command of one cycle never address the same
 bank (5.5). Holding the column command instead could deadlock when a held
-oldest read waits for the WRITEs of a younger block in the same row. The
-oldest read does not hold the PRE while the read staging is full, that is,
-while every staging entry holds a beat that the host has not taken. Entries
-taken by a READ whose data have not returned do not count. Otherwise a read
-that waits for the host keeps a block from its row for as long as the host
-takes no beats (MC-17). A read held under 5.10 still holds the PRE.
+oldest read waits for the WRITEs of a younger block in the same row. While
+the oldest read waits for the host, it holds the PRE only in a cycle in which
+a read staging entry is free, because only then can it take a READ. Otherwise
+a read that waits for the host keeps a block from its row for as long as the
+host takes no beats (MC-17). A read held under 5.10 still holds the PRE, and
+so does a read that waits only for its data from the PHY.
+
+Reads wait for the host while a host-wait flag is set. The readback block
+registers a refused beat, a cycle with ``host_rd_valid`` 1 and
+``host_rd_ready`` 0. The flag is set at a clock edge at which no read staging
+entry is free and a refused beat is registered, and cleared at an edge at
+which every entry is free. Clearing takes priority. An entry is freed when its beat leaves the
+staging FIFO for the host output register. The flag is not cleared by the
+first free entry, because a host that takes a beat now and then would
+otherwise hand the bank back to the read between a block's PRE and its ACT.
 
 5.4 Rank limits. tRRD, tFAW, tWTR, tRTW and tRFC are checked against live
 counters that include the previous cycle's command, never against registered
@@ -394,16 +440,17 @@ is issued with PREA or REF. PRE is never issued to a closed bank.
 
 5.6 Bank ownership. ACT and PRE are issued only for the owner of their bank.
 Block writes and the oldest read claim their banks, and the oldest claimant
-of a bank owns it. The oldest read does not claim while the read staging is
-full (5.3), and a read held under 5.10 claims as before. Another read owns its
-bank only while it is the oldest entry of that bank and no claimant is queued
-for the bank. Ownership is registered with the flags, so a new claimant takes
-over its bank one cycle late, and so does a block when the read staging fills.
-A younger entry may use an open row with its column command. The rule keeps
+of a bank owns it. The oldest read does not claim while it waits for the
+host (5.3). A read held under 5.10, or one that waits only for the PHY, still
+claims its bank. Another read owns its bank only while it is the oldest entry
+of that bank and no claimant is queued for the bank. Ownership is registered
+with the flags, so a new claimant takes over its bank one cycle late, and so
+does a block when the host-wait flag is set. A younger entry may use an open
+row with its column command. The rule keeps
 one bank from being opened and closed in turn by two entries. A read that
 owned a bank with a claimant queued for it could keep out a block's PRE while
 a held oldest read waits for a later block (MC-16). An oldest read that
-claimed its bank with the read staging full would keep a younger block of
+claimed its bank while it waits for the host would keep a younger block of
 that bank from its row for as long as the host takes no beats (MC-17).
 
 5.7 Order. WRITE is issued only for the oldest block and READ only for the
@@ -623,27 +670,34 @@ bank follow.
 6.16 MC-17, a read waiting for the host keeps a block from its bank (host stopped)
 ----------------------------------------------------------------------------------
 
-The first block A lies at bank 0 row 0. R0 to bank 1 row 0 is queued. The
-commands are listed below.
+The first block A lies at bank 0 row 0 and the second block B at bank 1 row
+0. R0, which reads B's last burst, is queued before B's block command, the
+drain takes A, and refresh falls due. The commands are listed below.
 
 ===== ============================ ==================================
 Cycle Phase 0                      Phase 2
 ===== ============================ ==================================
-1     ACT bank 1, row 0 (R0)
-3                                  READ bank 1, row 0 (R0)
+1     REF
+4     ACT bank 1, row 0 (R0)
+6                                  READ bank 1, row 0 (R0)
+8     ACT bank 0, row 0 (R1)
+9     PRE bank 1 (R2)
+10                                 READ bank 0, row 0 (R1)
 ===== ============================ ==================================
 
-R0's data return and fill the read staging, and the host stops taking beats.
-R1 to bank 0 row 1 enters after cycle 4, ahead of A's block command. Under the
-rule of release 1.4, R1 is the oldest read and, ahead of A, the oldest
-claimant of bank 0. It owns the bank and opens row 1, although it cannot take
-a READ. Its hit on row 1 also holds the PRE that A needs for row 0. A and the
-block after it are never written. pipeline_rule_1_4 and pipeline_read_claims
-report this trace. In the trace of pipeline_pre_wait_hit, R0 and R1 read bank
-1 row 1 and the second block B lies at bank 1 row 0. R1 yields bank 1 to B,
-but its hit on row 1 still holds B's PRE. Under 5.3 and 5.6, R1 neither claims
-its bank nor holds a PRE while the staging is full, and the blocks are written
-while the host still takes no beats.
+R1 to bank 0 row 0, R2 to bank 1 row 1 and A's block command enter after
+cycle 6, and the host takes R0's beat. R1, the oldest read, owns bank 0 ahead
+of A, and R2 owns bank 1 while no claimant is queued for it. B's block
+command enters after cycle 10. R1's data return and fill the read staging,
+the host leaves the beat untaken and stops taking beats. R2 is now the
+oldest read. Its ownership of bank 1 is registered from the cycle before the
+host-wait flag is set, so R2 can open row 1, although it cannot take a READ.
+Under the rule of release 1.4 and in pipeline_read_claims, R2 keeps claiming
+bank 1 ahead of B. In pipeline_pre_wait_hit, R2 gives bank 1 to B, but its
+hit on row 1 still holds the PRE that B needs for row 0. B is never written.
+The three runs report this trace. Under 5.3 and 5.6, R2 neither claims its
+bank nor holds a PRE while it waits for the host with no free entry, and B
+is written while the host still takes no beats.
 
 The directed test is case_stalled_host of the testbench's review run. Recording
 is enabled with ``host_rd_ready`` held at 0, and the host requests 64 beats of

@@ -101,8 +101,8 @@ run pipeline_read_owners    sched_pipeline "violated" READS_YIELD=false
 
 # cycle model, host stopped for good
 run pipeline_host_stop      sched_pipeline pass HOST_STOPS=true
-run pipeline_rule_1_4       sched_pipeline "every block completes" HOST_STOPS=true FULL_YIELDS=false FULL_NO_WAIT=false
-run pipeline_read_claims    sched_pipeline "every block completes" HOST_STOPS=true FULL_YIELDS=false
-run pipeline_pre_wait_hit   sched_pipeline "every block completes" HOST_STOPS=true FULL_NO_WAIT=false
+run pipeline_rule_1_4       sched_pipeline "every block completes" HOST_STOPS=true WAIT_YIELDS=false WAIT_NO_HOLD=false
+run pipeline_read_claims    sched_pipeline "every block completes" HOST_STOPS=true WAIT_YIELDS=false
+run pipeline_pre_wait_hit   sched_pipeline "every block completes" HOST_STOPS=true WAIT_NO_HOLD=false
 
 exit $failed

@@ -33,9 +33,9 @@ const
   WRITE_RESERVE : true;
   READS_YIELD   : true;
 
-  -- oldest read while the read staging is full
-  FULL_YIELDS   : true;
-  FULL_NO_WAIT  : true;
+  -- oldest read while it waits for the host
+  WAIT_YIELDS   : true;
+  WAIT_NO_HOLD  : true;
 
   -- host may stop taking read beats for good
   HOST_STOPS    : false;
@@ -137,6 +137,7 @@ var
   -- read staging, entries taken by READs and entries holding data
   staged       : staged_t;
   returned     : staged_t;
+  host_wait    : boolean;
   host_stopped : boolean;
 
 -- ============================================================================
@@ -166,21 +167,20 @@ begin
   return READ_STAGING = 0 | staged < READ_STAGING;
 end;
 
--- Full flag of the staging FIFO. Entries whose data have not returned do
--- not count.
+-- every entry holds data
 function staging_full() : boolean;
 begin
   return READ_STAGING > 0 & returned = READ_STAGING;
 end;
 
--- Blocks and the oldest read claim their banks, the read not while the
--- staging is full.
+-- Blocks and the oldest read claim their banks, the read not while it waits
+-- for the host.
 function claims(slot : slot_t) : boolean;
 begin
   if queue[slot].write then
     return true;
   end;
-  return oldest(false) = slot & !(FULL_YIELDS & staging_full());
+  return oldest(false) = slot & !(WAIT_YIELDS & host_wait);
 end;
 
 -- The oldest claimant of a bank owns it. Any other read owns its bank only
@@ -294,8 +294,8 @@ begin
 end;
 
 -- A PRE waits while another slot of its bank, the oldest of its kind, hits
--- the open row. A held read still holds it, and a read with the staging full
--- does not.
+-- the open row. A held read still holds it. A read that waits for the host
+-- holds it only while it has a free entry.
 function column_ready(slot : slot_t) : boolean;
 var
   b : bank_t;
@@ -307,7 +307,7 @@ begin
   if oldest(queue[slot].write) != slot then
     return false;
   end;
-  return queue[slot].write | !(FULL_NO_WAIT & staging_full());
+  return queue[slot].write | staging_free() | !(WAIT_NO_HOLD & host_wait);
 end;
 
 function pre_waits(pick : slot_t) : boolean;
@@ -422,11 +422,8 @@ begin
   return rank_read_ok();
 end;
 
-function pair_ok(row : row_pick_t; col : col_pick_t) : boolean;
+function pair_fits(row : row_pick_t; col : col_pick_t) : boolean;
 begin
-  if !row_ok(row) | !col_ok(col) then
-    return false;
-  end;
   if row = NO_ROW | col = COL_NONE then
     return true;
   end;
@@ -436,13 +433,19 @@ begin
   return queue[row].bank != queue[col_slot(col)].bank;
 end;
 
--- A command slot is left empty only when nothing is eligible for it.
+function pair_ok(row : row_pick_t; col : col_pick_t) : boolean;
+begin
+  return row_ok(row) & col_ok(col) & pair_fits(row, col);
+end;
+
+-- A command slot is left empty only when nothing is eligible for it. The
+-- pair itself has passed pair_ok, so only the other slot is checked again.
 function maximal(row : row_pick_t; col : col_pick_t) : boolean;
 begin
   if row = NO_ROW then
     for r : row_pick_t do
       if r != NO_ROW then
-        if pair_ok(r, col) then
+        if row_ok(r) & pair_fits(r, col) then
           return false;
         end;
       end;
@@ -451,7 +454,7 @@ begin
   if col = COL_NONE then
     for c : col_pick_t do
       if c != COL_NONE then
-        if pair_ok(row, c) then
+        if col_ok(c) & pair_fits(row, c) then
           return false;
         end;
       end;
@@ -645,6 +648,17 @@ begin
   undefine queue[queue_fill];
 end;
 
+-- A read of a written block collides with nothing any more. Dropping the
+-- block number merges it with the same read entered without one.
+procedure forget_written(slot : slot_t);
+begin
+  if queue[slot].collide != NO_BLOCK then
+    if writes_done > queue[slot].collide then
+      queue[slot].collide := NO_BLOCK;
+    end;
+  end;
+end;
+
 procedure advance(row : row_pick_t; col : col_pick_t);
 var
   b   : bank_t;
@@ -655,6 +669,16 @@ begin
     pre := flags[queue[row].bank].open;
   end;
   register_flags();
+
+  -- Host wait. It clears only with every entry free, so that a host taking a
+  -- beat now and then does not hand the bank back between a block's PRE and
+  -- ACT. The beat on offer is seen in this cycle, one cycle ahead of the
+  -- registered refusal of the RTL.
+  if staged = 0 then
+    host_wait := false;
+  elsif !staging_free() & returned > 0 then
+    host_wait := true;
+  end;
 
   -- timers
   for x : bank_t do
@@ -714,6 +738,13 @@ begin
       if queue[s].bursts = 0 then
         writes_done := writes_done + 1;
         remove_entry(s);
+        for x : slot_t do
+          if used(x) then
+            if !queue[x].write then
+              forget_written(x);
+            end;
+          end;
+        end;
       end;
     else
       bank[b].rtp := T_RTP - 1;
@@ -724,6 +755,10 @@ begin
       reads_done := reads_done + 1;
       remove_entry(s);
     end;
+  end;
+
+  if reads_done = READS then
+    undefine host_wait;
   end;
 end;
 
@@ -772,6 +807,7 @@ begin
   refresh := REFRESH_IDLE;
   staged := 0;
   returned := 0;
+  host_wait := false;
   host_stopped := false;
 end;
 end;
@@ -807,6 +843,7 @@ ruleset b : bank_t; r : row_t; collide : target_t do
     queue[queue_fill].bank := b;
     queue[queue_fill].row := r;
     queue[queue_fill].collide := collide;
+    forget_written(queue_fill);
     queue[queue_fill].flagged := false;
     queue_fill := queue_fill + 1;
     reads_in := reads_in + 1;
