@@ -10,8 +10,8 @@ DDR3 memory through an external DFI 4:1 PHY. It is one level with 13 SRAM
 macros. The die is 2,910.24 x 1,942.92 um, with a keep-out of
 582.24 x 487.62 um at its northwest corner (x 0 to 582.24 um, y 1,455.30 to
 1,942.92 um) for the chip's process and temperature monitor. In the final
-databases of release 1.5 the keep-out is a placement blockage and carries
-routing obstructions on Metal1 to TopMetal2.
+databases the keep-out is a placement blockage and carries routing
+obstructions on Metal1 to TopMetal2.
 
 The ports, registers and their behaviour are specified in the Ipiales-RMC
 interface specification. These notes state what the chip must provide at the
@@ -20,15 +20,13 @@ block's boundary and what it can rely on.
 The block is built in two speed grades from the same RTL, with the same
 outline, pins and macros. ``rmc_top`` runs clk_core at 8.333 ns (120 MHz) and
 ``rmc_top_133`` at 7.5 ns (133 MHz). Sections 2 to 9 give the figures of
-``rmc_top``, and section 10 gives what differs in ``rmc_top_133``. Release
-1.5 repairs two faults of the RTL, in the drain's take of segments without a
-stored row and in the scheduler's bank ownership while the read staging is
-full. Both grades were therefore placed, clocked and routed again with the
-floorplan, pins, macros, power grid and flow of the earlier releases. The
-figures of both grades are those of release 1.5, from the ``make signoff``
-build of commit 43d7eef, and each names the sign-off run, check or flow
-report it comes from. The ECO revision is grafted on that ``rmc_top`` by the
-graft of commit 2ffbe69 (release 1.6), and section 9.4 gives its figures.
+``rmc_top``, and section 10 gives what differs in ``rmc_top_133``. The
+figures are those of release 1.7, from the ``make signoff`` build of commit
+4ad1e45, and each names the sign-off run, check or flow report it comes
+from. Release 1.7 changed the scheduler's bank rule, and both grades were
+placed, clocked and routed again with the floorplan, pins, macros, power grid
+and flow of the earlier releases. The ECO revision is grafted on the
+``rmc_top`` of the same build, and section 9.4 gives its figures.
 
 2 Pins
 ======
@@ -38,7 +36,7 @@ the part of the cycle left to the logic outside the block, counted from the
 mean clock arrival at the block's registers. For an input it is the latest
 arrival after the clock edge, and for an output the time needed before the
 next edge. Hold is met with 0 ns outside. The counts and edges are those of
-the pins in the final databases of the ``make signoff`` build of 43d7eef.
+the pins in the final databases of the ``make signoff`` build of 4ad1e45.
 Both grades have the same pins, 1,457 signal pins and the two supply pins.
 
 ======================= ================== ==== ============================== ======== =======
@@ -99,22 +97,22 @@ pins carry the 40 ns tester clock.
 
 The mean clock arrival at the registers, counted from the pin, is listed
 below for the func mode, from the clocks check of the sign-off run of
-``rmc_top`` in the ``make signoff`` build of 43d7eef. The shift mode has the
+``rmc_top`` in the ``make signoff`` build of 4ad1e45. The shift mode has the
 same arrivals.
 
 ============ ================== ================== ==================
 Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
 ============ ================== ================== ==================
-clk_core     2.159 ns           1.381 ns           0.934 ns
-clk_reg      2.163 ns           1.363 ns           0.907 ns
+clk_core     2.621 ns           1.681 ns           1.144 ns
+clk_reg      2.651 ns           1.647 ns           1.094 ns
 ============ ================== ================== ==================
 
 The clock report of the same build (``make clocks``, on the flow's own
-extraction) gives a clk_core mean insertion delay of 2.158 ns at the slow
-corner. This meets the target of at most 2.5 ns in the Ipiales-RMC
-specification, section 2.1, which release 1.4 missed with 2.528 ns. The
-clock targets are listed in section 9.3, and the 133 MHz grade misses one of
-them (section 10.3).
+extraction) gives a clk_core mean insertion delay of 2.620 ns at the slow
+corner, which misses the target of at most 2.5 ns in the Ipiales-RMC
+specification, section 2.1. This miss and that of the clk_reg arrival target
+are open items. The clock targets are listed in section 9.3, and those of
+the 133 MHz grade in section 10.3.
 
 4 Resets
 ========
@@ -208,7 +206,7 @@ block is held while acquisition is idle, until a flush commits it.
 
 The block's supply pins (VDD, VSS) are its TopMetal1 straps, 2.20 um wide at
 a pitch of 100.8 um. Each net has 28 straps, listed below from the final
-databases of the ``make signoff`` build of 43d7eef, in which both grades
+databases of the ``make signoff`` build of 4ad1e45, in which both grades
 have the same straps. The grid carries no supply wiring inside the
 keep-out. TopMetal2 is left empty for the chip, whose TopMetal2 rails must
 run across the straps and feed them through TopVia2 at the crossings.
@@ -236,8 +234,8 @@ gave the results below with the power of the workload run.
 ==== =============== ============================================ ======================= ==================
 Rail Worst drop      Cell                                         Location                Left of 3% (36 mV)
 ==== =============== ============================================ ======================= ==================
-VDD  1.93 mV (0.16%) clkbuf_2_2__f_clock_tap_lane5_registers_net  1,865.24, 1,232.73 um   34.1 mV (2.84%)
-VSS  2.50 mV (0.21%) hold18148                                    12.20, 850.71 um        33.5 mV (2.79%)
+VDD  1.95 mV (0.16%) wire15006                                    1,456.76, 741.33 um     34.0 mV (2.84%)
+VSS  2.16 mV (0.18%) hold14193                                    12.20, 457.59 um        33.8 mV (2.82%)
 ==== =============== ============================================ ======================= ==================
 
 The chip's TopMetal2 rails and the TopVia2 cuts take their drop from the
@@ -248,21 +246,21 @@ last column.
 The power of the workload run (bench run workload, seed 1, func mode,
 typical corner 1.20 V 25 C) is listed below, from the power check of the
 same sign-off run. Activity comes from a run without cell delays, so glitch
-power is left out. All of the 152,831 pins were annotated.
+power is left out. All of the 153,861 pins were annotated.
 
 =============================== ==========
 Quantity                        Value
 =============================== ==========
-Total power                     114.5 mW
-Internal                        89.5 mW
-Switching                       25.0 mW
+Total power                     115.1 mW
+Internal                        89.8 mW
+Switching                       25.4 mW
 Leakage                         0.019 mW
-Clock network                   19.2 mW
-Registers                       39.5 mW
-Combinational logic             17.5 mW
+Clock network                   19.3 mW
+Registers                       39.9 mW
+Combinational logic             17.7 mW
 SRAM macros                     38.2 mW
-Mean supply current at 1.20 V   95 mA
-Workload length, energy         153.5 us, 17.6 uJ
+Mean supply current at 1.20 V   96 mA
+Workload length, energy         153.5 us, 17.7 uJ
 =============================== ==========
 
 8 Scan
@@ -271,29 +269,33 @@ Workload length, energy         153.5 us, 17.6 uJ
 Every register is scanned, in 16 chains that never mix the two clocks.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*. The chain lengths
 are listed below as the scan shift simulation (``scripts/scan_shift.py``)
-of the ``make signoff`` build of 43d7eef measured them on the final netlist,
-10,063 flops in all. The eight spare flops have every input tied and are on
+of the ``make signoff`` build of 4ad1e45 measured them on the final netlist,
+10,065 flops in all. The eight spare flops have every input tied and are on
 no chain.
 
 =================================== ======== ======
 Chains                              Clock    Flops
 =================================== ======== ======
-0, 3, 6, 9, 12                      clk_core 658
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14    clk_core 657
+5                                   clk_core 660
+0                                   clk_core 659
+4, 8, 10, 12                        clk_core 658
+1, 2, 3, 7, 9, 11, 13, 14           clk_core 657
+6                                   clk_core 655
 15                                  clk_reg  203
 =================================== ======== ======
 
-In the ECO revision the two new flops join chain 4, which then holds 659
-flops (scan shift simulation on its final netlist).
+In the ECO revision the two new flops join chain 4, which then holds 660
+flops as chain 5 does (scan shift simulation on its final netlist). A full
+load still takes 660 shift cycles.
 
 While shifting, ``test_mode`` and ``scan_en`` are 1, both reset pins are held
 at 1 and both clock pins carry the 40 ns tester clock. A full load or unload
-takes 658 shift cycles (26.32 us), and each shorter chain is padded with
-leading bits (455 on chain 15) to be loaded in the same pass. A quarter of
+takes 660 shift cycles (26.40 us), and each shorter chain is padded with
+leading bits (457 on chain 15) to be loaded in the same pass. A quarter of
 the shift period (10 ns) is left to the tester at each end of a chain. In
 the slack check of the sign-off run of ``rmc_top`` the shift mode has a worst
-setup slack of +27.265 ns at the slow corner and a worst hold slack of
-+0.051 ns at the fast corner.
+setup slack of +27.363 ns at the slow corner and a worst hold slack of
++0.065 ns at the fast corner.
 
 9 Channel congestion and timing margin
 ======================================
@@ -311,14 +313,14 @@ the column gap.
 ---------------
 
 The global route of the route stage in the ``make signoff`` build of
-43d7eef ended with no overflow on any layer. Its use of the routing resource
+4ad1e45 ended with no overflow on any layer. Its use of the routing resource
 left by the layer adjustments and blockages is listed below for the whole
-block, from the congestion report in the route stage's log.
+block, from the last congestion report in the route stage's log.
 
 ======= ====== ====== ====== ====== =====
 Layer   Metal2 Metal3 Metal4 Metal5 Total
 ======= ====== ====== ====== ====== =====
-Use     42.8%  47.0%  16.9%  18.4%  27.1%
+Use     42.2%  48.2%  17.5%  19.9%  28.0%
 ======= ====== ====== ====== ====== =====
 
 The channels are listed below for the final database of the same build.
@@ -336,22 +338,23 @@ overflow.
 Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
                                          cell          M4 / M5
 ==== ========= ============ ============ ============= ================ ============
-0    82        31.9%        71.6%        94.4%         3 / 0 / 0        0
-1    81        31.0%        79.5%        94.4%         116 / 109 / 67   0
-2    81        31.7%        76.0%        94.1%         111 / 109 / 1    0
-3    82        32.3%        73.6%        94.4%         2 / 0 / 1        0
-4    78        30.6%        77.2%        94.1%         114 / 109 / 75   0
-5    82        31.1%        77.4%        94.4%         111 / 109 / 1    0
+0    82        32.4%        74.6%        94.4%         5 / 0 / 3        0
+1    79        31.5%        79.9%        100.0%        113 / 109 / 69   0
+2    80        31.3%        75.0%        94.1%         112 / 109 / 4    0
+3    81        31.9%        74.6%        94.4%         2 / 0 / 5        0
+4    82        31.8%        78.1%        100.0%        113 / 109 / 71   0
+5    83        31.9%        79.3%        94.1%         110 / 109 / 25   0
 ==== ========= ============ ============ ============= ================ ============
 
 In lanes 1, 2, 4 and 5 the full cells are almost all in one row of router
 cells that straddles the lower edge of the macro above the channel. The
 macro blocks that row on Metal2 to Metal4, and its centre falls inside the
-channel only in these lanes. With half of Metal3 taken by the adjustment,
-wires take about 22% to 30% of the Metal3 tracks in the channels (about 41
-to 56 of 189), against 88 horizontal signals planned at about 50% use. No
-channel runs over capacity at the global route, and detailed routing ended
-with no violation (routing check of the sign-off run).
+channel only in these lanes. Metal3 has one full cell in lane 1 and two in
+lane 4. With half of Metal3 taken by the adjustment, wires take about 25% to
+30% of the Metal3 tracks in the channels (about 46 to 57 of 189), against 88
+horizontal signals planned at about 50% use. No channel runs over capacity
+at the global route, and detailed routing ended with no violation (routing
+check of the sign-off run).
 
 A change of the channel height moves every channel of a column together,
 because the pair pitch sets the array. The cost of one row per channel is
@@ -363,8 +366,8 @@ Quantity per row, each channel          Value
 Height                                  3.78 um
 Tracks on Metal3 and on Metal5          9 each (189 become 198 or 180)
 Row area                                2,965 um2
-Utilization of the fullest channel      30.7% with 20 rows, 34.1% with 18
-(lane 3, about 18,200 um2 of cells)
+Utilization of the fullest channel      30.8% with 20 rows, 34.2% with 18
+(lane 0, about 18,250 um2 of cells)
 Column height (three channels)          11.34 um (array top 1,458.00 um moves
                                         to 1,469.34 or 1,446.66 um)
 ======================================= ======================================
@@ -379,20 +382,20 @@ again.
 The setup slack of the scheduler pick path and the stop path at the slow
 corner (func mode, 1.08 V 125 C, extracted wires) is listed below, from the
 target report (``scripts/target_report.tcl``) on the final database of the
-``make signoff`` build of 43d7eef. The ECO revision is covered in
+``make signoff`` build of 4ad1e45. The ECO revision is covered in
 section 9.4.
 
 ================================================= ============
 Path                                              Slack
 ================================================= ============
-Scheduler pick, through the row and column pick   +0.379 ns
-Free count to the stop register                   +4.325 ns
-Stop register to ``acq_stop`` (3.75 ns budget)    +2.234 ns
+Scheduler pick, through the row and column pick   +0.174 ns
+Free count to the stop register                   +4.852 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +1.908 ns
 ================================================= ============
 
 The scheduler's pick and bank-state update take one cycle. The worst setup
 slack of the whole block in the slack check of the sign-off run is
-+0.547 ns at the slow corner, on another path (``dfi_rddata_valid`` to the
++0.242 ns at the slow corner, on another path (``dfi_rddata_valid`` to the
 clock gate of a read staging entry). The stop path has two register edges
 of latency against the four that the front end's skid allows, and
 ``acq_stop`` is driven from its stop register through one OR gate with the
@@ -402,29 +405,35 @@ reset pin.
 ------------------------------
 
 The sign-off runs of both grades in the ``make signoff`` build of commit
-43d7eef leave no item open at the boundary. Their timing, electrical,
-routing, antenna, DRC, LVS, grid and IR-drop checks pass. The clock
-targets of the Ipiales-RMC specification, section 2.1, are listed below for
-``rmc_top`` from the clock report of that build (``make clocks``).
+4ad1e45 pass their timing, electrical, routing, antenna, DRC, LVS, grid and
+IR-drop checks. The items left open at the boundary are clock targets of the
+Ipiales-RMC specification, section 2.1, which the clock report of that build
+(``make clocks``) checks on the flow's own extraction. The targets are
+listed below for ``rmc_top``.
 
-========================================== ============== =================
-Target                                     Limit          ``rmc_top``
-========================================== ============== =================
-clk_core register arrival spread, slow     at most 0.4 ns 0.273 ns
-clk_core mean insertion delay, slow        at most 2.5 ns 2.158 ns
-clk_reg mean arrival from clk_core's, slow within 0.03 ns +0.004 ns
-Macro clock advance, slow, every macro     0.4 to 0.6 ns  0.439 to 0.542 ns
-Clock-pin slew, slow / fast                below 150 ps   128 / 52 ps
-========================================== ============== =================
+========================================== ============== ================= ============
+Target                                     Limit          ``rmc_top``       Result
+========================================== ============== ================= ============
+clk_core register arrival spread, slow     at most 0.4 ns 0.313 ns          met
+clk_core mean insertion delay, slow        at most 2.5 ns 2.620 ns          missed, open
+clk_reg mean arrival from clk_core's, slow within 0.03 ns +0.030 ns         missed, open
+Macro clock advance, slow, every macro     0.4 to 0.6 ns  0.436 to 0.561 ns met
+Clock-pin slew, slow / fast                below 150 ps   131 / 51 ps       met
+========================================== ============== ================= ============
 
-Every target is met. The clock report of ``rmc_top_133`` misses one of them
+The clk_core insertion delay and the clk_reg arrival miss their targets and
+are open in release 1.7. The clk_reg arrival reads 0.030 ns and misses its
+target by less than the report's last digit. The paths between the domains are timed
+with the propagated clocks and pass in the slack check of the sign-off run.
+The clock report of ``rmc_top_133`` misses the clk_reg arrival target
 (section 10.3). The insertion delay target is the project's own. The pin
 budgets of section 2 count from the mean arrival of section 3, and every
-port path passes in the slack check of the sign-off run. The port registers' skew
-from the mean is at most 0.183 ns in the func mode and 0.053 ns in the
+port path passes in the slack check of the sign-off run. The port registers'
+skew from the mean is at most 0.192 ns in the func mode and 0.108 ns in the
 shift mode, within 0.5 ns and 1.2 ns (clocks check of the sign-off run).
-Hold at the macro inputs passes with +0.051 ns at the fast corner, which is
-also the worst hold slack of the block (slack check of the sign-off run).
+The worst hold slack of the block is +0.065 ns at the fast corner, on a scan
+path between two entries of the read staging, and hold at the macro inputs
+passes with at least that margin (slack check of the sign-off run).
 
 The block carries no metal fill. The sign-off runs checked the kit's DRC
 rules without the density rules, so metal and active density must be
@@ -441,24 +450,25 @@ to 8 hold for it, apart from the scan chain lengths of section 8. The graft
 keeps the 22 flops of the two drain registers that the ECO netlist no longer
 reads, on their clock leaves and scan chains.
 
-The graft of commit 2ffbe69 on the base of the ``make signoff`` build of
-43d7eef counts 267 cells added and 49 moved in its own report, with no
-router violation and no base cell moved. Its sign-off run (signoff_eco16)
-counts 314 cells added and moved against the limit of 400 and ends SIGNOFF
-PASS. The ECO revision's figures are listed below beside the base's.
+The graft on the base of the ``make signoff`` build of 4ad1e45 counts 270
+cells added, 52 moved and 410 removed in its own report, with no router
+violation and no base cell moved. Its sign-off run counts 322 cells added
+and moved against the limit of 400 and ends SIGNOFF PASS with 29 checks
+passed. The ECO revision's figures are listed below beside the base's.
 
 ========================================== ============== ============== ================
 Quantity                                   Source         Base           ECO revision
 ========================================== ============== ============== ================
 Signal pins                                final database 1,457          1,457
-Scheduler pick slack, slow                 target report  +0.379 ns      +0.367 ns
-Stop register to ``acq_stop`` slack, slow  target report  +2.234 ns      +2.234 ns
-Worst setup slack, slow                    sign-off run   +0.547 ns      +0.541 ns
-Worst hold slack, fast                     sign-off run   +0.051 ns      +0.050 ns
+Scheduler pick slack, slow                 target report  +0.174 ns      +0.176 ns
+Free count to stop register slack, slow     target report  +4.852 ns      +4.852 ns
+Stop register to ``acq_stop`` slack, slow  target report  +1.908 ns      +1.914 ns
+Worst setup slack, slow                    sign-off run   +0.242 ns      +0.244 ns
+Worst hold slack, fast                     sign-off run   +0.065 ns      +0.065 ns
 Static IR drop, VDD                        sign-off run   0.16%          0.16%
-Static IR drop, VSS                        sign-off run   0.21%          0.21%
-Workload power                             sign-off run   114.5 mW       114.5 mW
-Cells added and moved                      sign-off run   n/a            314 (limit 400)
+Static IR drop, VSS                        sign-off run   0.18%          0.18%
+Workload power                             sign-off run   115.1 mW       115.2 mW
+Cells added and moved                      sign-off run   n/a            322 (limit 400)
 ========================================== ============== ============== ================
 
 The channel figures of section 9.1 were not measured on the ECO revision.
@@ -474,9 +484,9 @@ feed points are those of ``rmc_top``, so the chip's floorplan, power feed
 and routing over the block take either grade without change. Its placement,
 clock distribution and routing are its own, so its GDS, netlist and timing
 views differ from those of ``rmc_top``. The ECO revision is built on
-``rmc_top`` only. The figures of this section are those of release 1.5,
+``rmc_top`` only. The figures of this section are those of release 1.7,
 from the grade's sign-off run in the ``make signoff`` build of commit
-43d7eef, which ended SIGNOFF PASS with 29 checks passed, and from the flow's
+4ad1e45, which ended SIGNOFF PASS with 29 checks passed, and from the flow's
 reports of that build.
 
 10.1 Clocks and budgets
@@ -501,8 +511,8 @@ the same arrivals.
 ============ ================== ================== ==================
 Clock        Slow, 1.08 V 125 C Typical, 1.20 V    Fast, 1.32 V -40 C
 ============ ================== ================== ==================
-clk_core     2.166 ns           1.393 ns           0.947 ns
-clk_reg      2.214 ns           1.350 ns           0.861 ns
+clk_core     2.291 ns           1.470 ns           0.996 ns
+clk_reg      2.363 ns           1.467 ns           0.974 ns
 ============ ================== ================== ==================
 
 10.2 Resets and DRAM timing
@@ -588,16 +598,18 @@ run with extracted wires and 5% OCV.
 ============================== ============ ============ ============
 Slack                          Slow         Typical      Fast
 ============================== ============ ============ ============
-Setup                          +0.117 ns    +1.250 ns    +1.796 ns
-Hold                           +0.209 ns    +0.105 ns    +0.041 ns
+Setup                          +0.186 ns    +1.228 ns    +1.785 ns
+Hold                           +0.220 ns    +0.111 ns    +0.055 ns
 ============================== ============ ============ ============
 
-The worst setup path at the slow corner runs from ``dfi_rddata_valid`` to
-the clock gate of a read staging entry, as in ``rmc_top``. The shift mode
-has +27.356 ns of setup and +0.065 ns of hold. The port registers' skew from
-the mean is 0.211 ns (clk_core) and 0.049 ns (clk_reg) in the func mode at
-the slow corner, within 0.5 ns, and at most 0.060 ns in the shift mode,
-within 1.2 ns (clocks check). The paths that the requirements name are
+The worst setup path at the slow corner runs from ``host_req_valid`` to the
+readback's request counter (``u_readback.req_left_q``). In ``rmc_top`` it
+ends at the clock gate of a read staging entry (section 9.2). The worst hold
+path at the fast corner ends at a macro data input. The shift mode has
++27.545 ns of setup and +0.055 ns of hold. The port registers' skew from the
+mean is 0.190 ns (clk_core) and 0.148 ns (clk_reg) in the func mode at the
+slow corner, within 0.5 ns, and at most 0.100 ns in the shift mode, within
+1.2 ns (clocks check). The paths that the requirements name are
 listed below at the slow corner, from the target report
 (``scripts/target_report.tcl``, ``make GRADE=133 targets``) on the flow's
 own extraction of the final database, beside those of ``rmc_top`` from
@@ -606,21 +618,22 @@ section 9.2.
 ================================================= ============ ============
 Path                                              rmc_top_133  rmc_top
 ================================================= ============ ============
-Scheduler pick, through the row and column pick   +0.270 ns    +0.379 ns
-Free count to the stop register                   +4.376 ns    +4.325 ns
-Stop register to ``acq_stop`` (3.75 ns budget)    +1.273 ns    +2.234 ns
+Scheduler pick, through the row and column pick   +0.165 ns    +0.174 ns
+Free count to the stop register                   +4.541 ns    +4.852 ns
+Stop register to ``acq_stop`` (3.75 ns budget)    +1.473 ns    +1.908 ns
 ================================================= ============ ============
 
 The clock distribution meets every clock target of the specification at
 7.5 ns but one. In the clock report (``make GRADE=133 clocks``) the mean
-arrival of clk_reg at the slow corner is 0.049 ns after that of clk_core,
+arrival of clk_reg at the slow corner is 0.073 ns after that of clk_core,
 where the target is within 0.03 ns, so the report fails on this target.
-The miss is open in release 1.5. The paths between the domains are timed with
-the propagated clocks and pass in the slack check of the grade's sign-off
-run. The same report gives a clk_core mean insertion delay of 2.165 ns
-against 2.5 ns (``rmc_top`` has 2.158 ns), a register arrival spread of
-0.345 ns, a macro clock advance of 0.438 to 0.572 ns and a clock-pin slew of
-at most 125 ps slow and 53 ps fast.
+The miss is an open item of release 1.7. The paths between the domains are
+timed with the propagated clocks and pass in the slack check of the grade's
+sign-off run. The same report gives a clk_core mean insertion delay of
+2.290 ns against 2.5 ns, which the grade meets and ``rmc_top`` misses with
+2.620 ns (section 9.3). It also gives a register arrival spread of 0.308 ns,
+a macro clock advance of 0.485 to 0.576 ns and a clock-pin slew of at most
+134 ps slow and 50 ps fast.
 
 10.4 Power and IR drop
 ----------------------
@@ -632,11 +645,11 @@ that of ``rmc_top``, so the power rises nearly with the clock frequency.
 =============================== ============ ============
 Quantity                        rmc_top_133  rmc_top
 =============================== ============ ============
-Total power                     126.9 mW     114.5 mW
-Clock network                   21.1 mW      19.2 mW
+Total power                     128.1 mW     115.1 mW
+Clock network                   21.7 mW      19.3 mW
 Macros                          42.4 mW      38.2 mW
 Worst static drop, VDD          0.18%        0.16%
-Worst static drop, VSS          0.23%        0.21%
+Worst static drop, VSS          0.21%        0.18%
 =============================== ============ ============
 
 The drop is analysed with the feed points of section 7, which are the same
@@ -645,34 +658,35 @@ in both grades.
 10.5 Layout
 -----------
 
-In the ``make signoff`` build of 43d7eef, ``make GRADE=133 grade-compare``
+In the ``make signoff`` build of 4ad1e45, ``make GRADE=133 grade-compare``
 shows that the grade's design file differs from that of ``rmc_top`` only in
 the clocks and the flow's SDC, so both grades are built from the same RTL
 files. It also shows that the floorplan and power-grid databases equal those
 of ``rmc_top`` (``cmp``) and that the feed points found on the TopMetal1
 straps of both final databases are the same. The sign-off run's [frozen]
 check finds no change of pins, pin order or outline against ``rmc_top``'s
-final database. The grade has 41,478 placed cells against 41,338, and 52.4%
-utilization against 52.3%, in the sign-off command's counts.
+final database. The grade has 42,084 placed cells against 41,937, and 52.5%
+utilization against 52.4%, in the sign-off command's counts.
 
 The grade's channel use was measured as in section 9.1, on its final
 database of the same build, and is listed below. The global route of its
-route stage used 42.0%, 47.0%, 16.8% and 18.0% of Metal2 to Metal5 (26.8% in
-all) with no overflow, against 42.8%, 47.0%, 16.9% and 18.4% in
+route stage used 42.4%, 47.8%, 17.5% and 19.7% of Metal2 to Metal5 (27.9% in
+all) with no overflow, against 42.2%, 48.2%, 17.5% and 19.9% in
 ``rmc_top``.
 
 ==== ========= ============ ============ ============= ================ ============
 Lane Tie cells Utilization  Metal3 use   Metal3 worst  Full cells, M2 / Over capacity
                                          cell          M4 / M5
 ==== ========= ============ ============ ============= ================ ============
-0    83        32.2%        73.9%        94.4%         3 / 0 / 2        0
-1    78        30.9%        78.8%        100.0%        110 / 109 / 69   0
-2    79        31.4%        74.4%        94.1%         111 / 109 / 2    0
-3    81        32.2%        73.3%        94.1%         2 / 0 / 1        0
-4    80        30.5%        76.1%        100.0%        113 / 109 / 71   0
-5    80        30.8%        77.6%        94.4%         111 / 109 / 0    0
+0    82        31.7%        74.0%        94.4%         5 / 0 / 2        0
+1    79        31.9%        80.9%        100.0%        115 / 109 / 67   0
+2    80        30.9%        74.8%        94.1%         113 / 109 / 3    0
+3    80        32.0%        74.3%        94.1%         1 / 0 / 1        0
+4    81        30.9%        77.5%        100.0%        115 / 109 / 69   0
+5    84        30.8%        79.0%        100.0%        111 / 109 / 1    0
 ==== ========= ============ ============ ============= ================ ============
 
 The figures are within a few points of those of ``rmc_top``, and the full
 cells lie in the same row under the macro edge in lanes 1, 2, 4 and 5.
+Metal3 has one full cell in lanes 1 and 5 and two in lane 4.
 
