@@ -110,6 +110,16 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-27 41b6a5a  ECO s-o.    +0.347     0.000      +0.051 fast  0          0         41,322   sixteenth_pass.rst
 2026-12-27 2ffbe69  ECO         +0.171     0.000      +0.017 fast  n/a        0         41,195   seventeenth_pass.rst
 2026-12-27 2ffbe69  ECO s-o.    +0.541     0.000      +0.050 fast  0          0         41,195   seventeenth_pass.rst
+2026-12-28 6c0dc1d  placement   +0.132     0.000      n/a          n/a        n/a       n/a      eighteenth_pass.rst
+2026-12-28 6c0dc1d  clock tree  +0.074     0.000      +0.036 fast  n/a        n/a       n/a      eighteenth_pass.rst
+2026-12-28 6c0dc1d  global rt.  +0.032     0.000      -0.021 fast  0          n/a       n/a      eighteenth_pass.rst
+2026-12-28 6c0dc1d  route       -0.013     -0.013     -0.239 fast  0          0         41,574   eighteenth_pass.rst
+2026-12-28 6c0dc1d  repair (6)  -0.505     -2.884     +0.012 fast  0          0         41,884   eighteenth_pass.rst
+2026-12-28 6c0dc1d  repair 2    -0.193     -0.193     +0.023 fast  0          0         41,933   eighteenth_pass.rst
+2026-12-28 6c0dc1d  fix         +0.126     0.000      +0.021 fast  0          0         41,950   eighteenth_pass.rst
+2026-12-28 4ad1e45  sign-off    +0.242     0.000      +0.065 fast  0          0         41,937   eighteenth_pass.rst
+2026-12-28 4ad1e45  ECO         +0.126     0.000      +0.021 fast  n/a        0         41,810   eighteenth_pass.rst
+2026-12-28 4ad1e45  ECO s-o.    +0.244     0.000      +0.065 fast  0          0         41,797   eighteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==============
 
 (1) Routed from the clock tree of the 8b52d15 placement, with the clock-tree,
@@ -278,6 +288,14 @@ Date       Commit   Stage       WNS (ns)   TNS (ns)   Hold (ns)    Overflow   DR
 2026-12-27 05144d4  repair 2    -0.041     -0.108     -0.034 fast  0          0         n/a      sixteenth_pass.rst
 2026-12-27 05144d4  fix         +0.043     0.000      -0.058 fast  0          0         41,478   sixteenth_pass.rst
 2026-12-27 43d7eef  sign-off 31 +0.117     0.000      +0.041 fast  0          0         41,478   sixteenth_pass.rst
+2026-12-28 6c0dc1d  placement   -0.028     -8.1       n/a          n/a        n/a       n/a      eighteenth_pass.rst
+2026-12-28 6c0dc1d  clock tree  +0.092     0.000      +0.040 fast  n/a        n/a       n/a      eighteenth_pass.rst
+2026-12-28 6c0dc1d  global rt.  -0.317     -0.354     +0.031 fast  0          n/a       n/a      eighteenth_pass.rst
+2026-12-28 6c0dc1d  route       +0.173     0.000      -0.232 fast  0          0         41,787   eighteenth_pass.rst
+2026-12-28 6c0dc1d  repair (6)  -0.127     -0.231     -0.029 fast  0          0         42,065   eighteenth_pass.rst
+2026-12-28 6c0dc1d  repair 2    -0.037     -0.039     -0.029 fast  0          0         42,086   eighteenth_pass.rst
+2026-12-28 6c0dc1d  fix         +0.086     0.000      +0.015 fast  0          0         42,097   eighteenth_pass.rst
+2026-12-28 4ad1e45  sign-off    +0.186     0.000      +0.055 fast  0          0         42,084   eighteenth_pass.rst
 ========== ======== =========== ========== ========== ============ ========== ========= ======== ==================
 
 (25) The final database of release 1.1 timed at the grade's periods by
@@ -448,3 +466,10 @@ Release 1.6 cuts the ECO's patch from the patched RTL's netlist before
 mapping (2ffbe69). The graft on the same base counts 316 cells added and
 moved in its own report and 314 in the sign-off run, and the ECO revision
 passed sign-off (seventeenth_pass.rst).
+
+Release 1.7 mends the scheduler's bank rule for a read that waits for the
+host (6c0dc1d) and lays both grades out again with the flow of release 1.6.
+All three configurations passed sign-off in ``make signoff`` of 4ad1e45 and
+in the release runs. The ECO graft on the new base counts 322 cells added
+and moved. The clock reports miss the clk_core insertion delay of
+``rmc_top`` and the clk_reg arrival of both grades (eighteenth_pass.rst).
