@@ -172,9 +172,12 @@ causes in [signoff/pending](signoff/pending).
   cannot tell the host-wait rule from the full-flag rule of release 1.5; the
   review run's cases check both (model-checking appendix, section 3.4). Its
   slowest run took 269 s of its 300 s limit on a fully loaded machine
-- `make ci` took 28 min 2 s (exit 0) on a clean clone of 4ad1e45 with an
-  empty HOME, beside the layout build of both grades, and 1,239 s alone at
-  release 1.4; both are over the aim of about 20 minutes
+- `.ci/run` took 38 min 3 s (2,283 s, exit 0) alone on a clean clone of
+  4884a89 with an empty HOME, against 1,239 s alone at release 1.4, over the
+  aim of about 20 minutes. The flow part ended after 14 minutes, and the
+  command's Verilator build of the bench model, with its four compile jobs
+  beside the other benches and the flow, took 17 of the base bench's
+  33 minutes. The cause of the growth since release 1.4 was not measured
 
 ## Tools
 
