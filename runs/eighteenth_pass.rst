@@ -275,3 +275,44 @@ looked up. Line and branch coverage are 99.9% and 99.4%.
   review run.
 - No ECO or metal-change script was replaced by the new layout, so none was
   left outside the build.
+
+8 The build repeated on a new machine
+=====================================
+
+The build folders of sections 4 to 6 were lost with the machine that held
+them. ``make signoff`` ran again from a fresh clone of 1642584 with an empty
+HOME, on the machine that replaced it, with the thread counts of the
+Makefile. The commits after 4ad1e45 change only the records, which no flow
+stage reads. The figures of every stage that was compared equal
+those of sections 4 and 6, listed below. The ECO graft and its sign-off run
+had not ended when this record was written, so they are not compared.
+
+================================== ==================== ====================
+Figure, build of 1642584           rmc_top, 8.333 ns    rmc_top_133, 7.5 ns
+================================== ==================== ====================
+Placement, WNS                     +0.132 ns            -0.028 ns
+Tree, WNS slow / hold fast         +0.074 / +0.036 ns   +0.092 / +0.040 ns
+Route, WNS / hold fast             -0.013 / -0.239 ns   +0.173 / -0.232 ns
+Repair, WNS after                  -0.505 ns            -0.127 ns
+Final, WNS / hold fast (flow)      +0.126 / +0.021 ns   +0.086 / +0.015 ns
+Final cells, fill excluded         41,950               42,097
+Sign-off                           PASS, 28 checks      PASS, 29 checks
+Setup slow / hold fast, sign-off   +0.242 / +0.065 ns   +0.186 / +0.055 ns
+Workload power                     115.13 mW            128.06 mW
+Write efficiency                   91.6%                91.7%
+================================== ==================== ====================
+
+The matching report of the tree stage (reports/cts_matching.rpt) shows
+where the clk_core insertion delay of ``rmc_top`` comes from. The matching
+keeps the first round's latest tap as the target of every round, so that a
+delay cell that overshoots does not raise it. In the first round the three
+east taps of ``rmc_top`` read 2.403 to 2.589 ns on global-route estimates,
+and tap east1, the latest, got no cell. In the second round the same taps
+read 2.045 to 2.140 ns. Every tap was then brought up to 2.589 ns, about
+0.45 ns above what the second round's arrivals needed. The estimates of
+``rmc_top`` move between rounds at taps that got no cell: tap east1 by
+-0.505 ns from the first round to the second, and taps west0 and west1 by
+-0.277 ns from the second to the third. On the grade such moves are at
+most 0.08 ns, and its target was 2.243 ns. Why the estimates of
+``rmc_top`` move was not found, since the stage keeps no database between
+its rounds. No change to the stage was made in this release.

@@ -147,8 +147,11 @@ causes in [signoff/pending](signoff/pending).
   which the second repair stage sets before its own edits and does not
   measure again
 - the clk_core mean insertion delay of `rmc_top`, 2.620 ns against the
-  2.5 ns of release 1.1, from a tree stage that built 2.546 ns where release
-  1.5's built 2.135 ns; the tree stage was not run again
+  2.5 ns of release 1.1. The tree stage built 2.546 ns where release 1.5's
+  built 2.135 ns, because its matching keeps the first round's latest tap as
+  its target and the first round's estimate of the east taps was about
+  0.45 ns later than the second round's (runs/eighteenth_pass.rst,
+  section 8); the stage was not changed
 - mutants 4 and 98 survive (runs/third_pass.rst, section 7), mutant 5 (the
   count guard of the boundary queue's flag, drain_boundary_queue.sv)
   survives as well, and mutant 17 (sched_rank.sv, the tFAW count) is caught
