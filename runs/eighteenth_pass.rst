@@ -282,7 +282,7 @@ looked up. Line and branch coverage are 99.9% and 99.4%.
 The build folders of sections 4 to 6 were lost with the machine that held
 them. ``make signoff`` ran again from a fresh clone of 1642584 with an empty
 HOME, on the machine that replaced it, with the thread counts of the
-Makefile. The commits after 4ad1e45 change only the records, which no flow
+Makefile. The commits after 4ad1e45 change only documents and records, which no flow
 stage reads. The figures of every stage that was compared equal
 those of sections 4 and 6, listed below. The ECO graft and its sign-off run
 had not ended when this record was written, so they are not compared.
